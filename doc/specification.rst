@@ -1,0 +1,249 @@
+Marmolada-CAE specification
+===========================
+
+The channel access engine ``cae`` serves the three links of a tri-band Wi-Fi 7 access point (2.4, 5 and 6 GHz).
+For each link it runs EDCA contention for four access categories, keeps a 64-bit context for each of 1,024 stations, sweeps those contexts once per slot, sorts the due stations into a candidate list, and builds trigger and grant descriptors for the TX builder while a TXOP ledger charges every grant.
+It is implemented flat in ASAP7 at 800 MHz as one level, ``cae``, with about 48,000 standard cells and 16 SRAM macros, in an L-shaped outline around the TX builder.
+
+What is seen at the ports and registers is given in the interface note (Marmolada-CAE interface).
+This note gives the structure, the timing that the structure fixes, the clocks, the floorplan and the derived sizes.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - contents
+   * - ``u_clocks``
+     - ``cae_clocks``
+     - ``clk_core``, ungated
+     - divider gate, four regional gates with enable registers, power-save sequencer, 8 TU tick, test clock muxes, reset synchronizers
+   * - ``u_registers``
+     - ``cae_registers``
+     - ``clk_cfg``
+     - AXI4-Lite slave, configuration, counters, indirect access
+   * - ``u_status``
+     - ``cae_status``
+     - ``clk_core``, ungated
+     - queue-manager skid buffer, four status banks ``u_bank0`` to ``u_bank3``, fan-out to the lanes, credits, refill
+   * - ``g_link[L].u_phy``
+     - ``cae_phy``
+     - ``clk_phyL`` and ungated ``clk_core``
+     - input registers, TX request logic, event FIFO, arm crossing
+   * - ``g_link[L].u_link``
+     - ``cae_link``
+     - gated ``clk_core`` of link L
+     - sweep control ``u_sweep``, lanes ``u_lane0`` to ``u_lane3``, context banks ``u_bank0`` to ``u_bank3``, EDCA engine ``u_edca``
+   * - ``u_common``
+     - ``cae_common``
+     - gated ``clk_core`` of the common region
+     - sorter ``u_sorter``, ledger ``u_ledger``, builder ``u_builder``
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper module: ``cae_context_bank`` (fakeram_256x64), ``cae_status_bank`` (fakeram7_256x32), ``cae_clock_gate`` (ICGx1), ``cae_clock_mux`` and ``cae_sync`` (two-stage synchronizer).
+
+Units
+-----
+
+The signals between units are listed in the top level ``cae``.
+Per-link buses are packed with link 0 in the low bits, and per-lane buses with lane 0 in the low bits.
+Lane B of a link owns stations 256 B to 256 B + 255 of that link, so a station number splits into a lane (bits 9:8) and a bank address (bits 7:0).
+
+Context update lanes
+~~~~~~~~~~~~~~~~~~~~
+
+A lane owns one context bank.
+The bank is single-port with a registered read, so a context is read in one cycle and written back in the next, from the read data held in the SRAM's output register.
+The update between ``rd_out`` and ``wd_in`` is combinational and must fit one cycle.
+
+During a sweep the four lanes of a link run in step from one address counter in ``u_sweep``.
+Context k is read on even cycle 2k and written on cycle 2k + 1, so 256 contexts take 512 cycles.
+Each written-back context that is due with a known buffer status yields a candidate (queue size as key, station, AC), registered at the lane, on the cycle after its write-back.
+``sweep_start`` pulses one cycle before the first read, and ``sweep_done`` pulses once the last candidate of the sweep has left the lanes.
+``sweep_unknown`` gives the count of due stations with unknown buffer status over the whole link, valid with ``sweep_done``.
+The sweep also ORs, per AC, whether any active context had a nonzero MU-EDCA timer after its update. The EDCA engine takes these four bits at ``sweep_done``.
+
+Outside a sweep, a lane applies the head of its update queue by the same read and write pair.
+The queue holds ``CANDIDATE_DEPTH + 8`` entries: ``CANDIDATE_DEPTH`` are kept for reloads, one for software, and the rest are the credits of ``u_status``.
+Each entry holds a kind, a bank address and 15 bits of data.
+A push port for each producer has its own ready; pushes of one cycle are ordered reload, software, status.
+
+.. list-table:: Update kinds from ``u_status`` (``upd_kind``)
+   :header-rows: 1
+
+   * - kind
+     - meaning
+     - ``upd_data``
+   * - 0
+     - buffer status report
+     - [11:0] queue size, [13:12] AC, [14] known
+   * - 1
+     - association: active, trigger timer 0, status unknown
+     - unused
+   * - 2
+     - disassociation: inactive
+     - unused
+   * - 3
+     - refill after power save: queue size, AC and known from the status word, then every timer less the time spent stopped
+     - as kind 0
+
+A refill subtracts ``ps_ticks`` from each MU-EDCA timer and ``ps_slots`` from the trigger timer, stopping at 0.
+Both stand still during the refill.
+A lane pulses ``upd_credit`` for each entry from ``u_status`` that it has applied.
+
+EDCA engine
+~~~~~~~~~~~
+
+``u_edca`` holds the four ACs' AIFS, backoff and ECW, the LFSR and the arm state, as the interface note describes.
+It takes events from ``u_phy`` (``ev_valid``, ``ev_type``, ``ev_ac``, ``ev_success``, ``ev_count``) and the list's ACs from the builder (``backlog_valid``, ``backlog_ac``).
+On a slot event that makes an AC expire at the next boundary, it pulses ``arm_valid`` with the AC, the event's busy count and the AC's TXOP limit from its current parameter set.
+It arms no new transmission while ``link_stop`` is 1.
+While ``phy_abort`` is 1 (the PHY reset synchronized into ``clk_core``), it clears the arm and any TX in progress as for TX not started.
+
+PHY event interface
+~~~~~~~~~~~~~~~~~~~
+
+``u_phy`` registers each event at the port in ``clk_phyN``.
+The PHY side counts busy events (4 bits), drops types 0 and 7 to 15, tags each event with the count and writes it into an eight-entry asynchronous FIFO with Gray pointers and two-stage synchronizers.
+The core side reads one event per ``clk_core`` cycle and presents it for one cycle on ``ev_*``.
+
+An arm crosses to ``clk_phyN`` by a toggle and held data.
+At the next slot event the PHY side raises ``tx_request`` for one ``clk_phyN`` cycle if the count matches, and otherwise discards the arm and writes an event of type 7 (arm discarded) into the FIFO.
+A busy event also discards a waiting arm with a type 7 event.
+The request is registered from the port register of the slot event, so it leaves two ``clk_phyN`` edges after the event is sampled.
+
+While ``link_stopped`` is 1, the core side delivers no event.
+It keeps the medium state (busy or idle) and counts slot events in ``stopped_slots`` (reset at the stop, saturating).
+On restart it delivers one medium-idle event (type 3) if the medium is idle.
+
+Candidate sorter
+~~~~~~~~~~~~~~~~
+
+``u_sorter`` keeps a list of ``CANDIDATE_DEPTH`` entries per link, each a 12-bit key, a 10-bit station and a 2-bit AC, ordered by key from largest and by station from lowest among equal keys.
+Candidates are registered again at its input.
+Up to four candidates of a link arrive every second cycle, and two are inserted per cycle.
+A new key is compared with every entry, and each entry selects from itself, its neighbour above, or one of the two new keys.
+``sweep_start`` clears the link's list; ``sweep_done`` hands it to the builder once every held candidate has been inserted.
+
+Ledger and builder
+~~~~~~~~~~~~~~~~~~
+
+``u_ledger`` keeps one open flag, AC and remaining time per link.
+It opens on ``arm_valid``, is charged by the builder on each accepted descriptor, closes on TX ended, and closes with a refund on TX not started, arm discarded (type 7) or ``phy_abort``.
+``u_builder`` holds one list buffer per link with its RA count, reads the status word of each user through ``bs_rd_*`` (result on ``bs_rd_data_valid`` a fixed number of cycles later), and sends sets as the interface note describes.
+``backlog_valid`` and ``backlog_ac`` give, per link, whether an unsent list is buffered and, as a mask of four bits, the ACs of its candidates.
+On an accepted user descriptor it pushes a reload (``rl_valid``, ``rl_station``) to the station's link.
+A list of a link whose ``link_stop`` is 1 is discarded.
+
+Queue-manager interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_status`` takes an update into a two-entry skid buffer, writes the status word (queue size, AC, links, known) into its bank, and pushes the update to lane ``station[9:8]`` of each link whose bit is set and that is not stopped or stopping (``link_stop``).
+It keeps a credit counter per lane and holds an update while a lane that it must reach has none.
+Each bank has a fixed arbiter: a builder read goes first, then a refill read, a software access and a queue-manager write.
+On ``link_refill`` it reads all 1,024 status words and pushes a refill for each to the link's lanes, through the same ordered path as updates, which continue to reach a refilling link; ``refill_done`` rises when the last refill has been pushed.
+
+Registers
+~~~~~~~~~
+
+``u_registers`` is clocked by ``clk_cfg``.
+Configuration outputs are held in ``clk_cfg`` registers and read directly by ``clk_core`` logic, which is a synchronous path.
+An indirect request (``ind_valid`` with its fields) is held for exactly one ``clk_cfg`` cycle, and the core side takes it in the ``clk_core`` cycle where ``cfg_take`` is 1, so it is taken once.
+A core-side completion (``ind_done`` with ``ind_rdata``) is held until the end of a ``cfg_take`` cycle, so ``clk_cfg`` samples it once.
+``lfsr_load`` is a one-cycle ``clk_cfg`` pulse taken the same way.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``u_clocks`` derives ``clk_cfg`` by an ICG that passes every second ``clk_core`` pulse, with its enable toggling in ``clk_core`` and held on during reset.
+``cfg_take`` is a ``clk_core`` register that is 1 in each cycle that ends with a ``clk_cfg`` rising edge; ``cfg_phase`` is a copy of it at the port.
+The core reset is synchronized by two ``clk_core`` stages (``core_rst_n``), and ``cfg_rst_n`` by two ``clk_cfg`` stages from ``core_rst_n``.
+Each PHY domain's reset (``phy_rst_n``) is the AND of ``rst_phyN_n`` and ``rst_core_n`` synchronized by three ``clk_phyN`` stages, and ``phy_core_rst_n`` is the same AND synchronized by two ``clk_core`` stages.
+In ``test_mode`` every gate is open and each ``clk_phyN`` is replaced by ``clk_core``.
+
+The power-save sequencer runs per link: running, stopping (``link_stop`` 1), stopped (gate closed), refilling (``link_refill``), then running.
+Stopping ends when ``link_idle`` is 1 for the link (sweep and queues idle, no indirect access pending, no arm and no TX in progress).
+Refilling ends when ``refill_done`` and ``link_idle`` are both 1.
+``ps_ticks`` counts 8 TU ticks while the link is stopped, saturating at 255, and is cleared at the next stop.
+The common gate closes when all three links are stopped and ``common_idle`` is 1.
+A core reset opens every gate.
+
+Timing that the structure fixes
+-------------------------------
+
+Sweep
+~~~~~
+
+Each lane reads one context on an even cycle and writes it back on the next, so a bank of 256 contexts takes 512 cycles, or 0.64 us at 800 MHz.
+The four lanes of a link run in step, so the link's 1,024 contexts take the same 512 cycles, well inside the 9 us slot.
+Updates that arrive during a sweep wait in the lane queues.
+After the sweep the bank is free for about 7,700 cycles of the slot, and a queue entry takes two of them.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+The update from ``rd_out`` to ``wd_in`` has one cycle.
+At SS the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1250
+   * - setup uncertainty, 3%
+     - 37.5
+   * - SRAM clock to ``rd_out``, 218 ps typical with the 10% macro derate
+     - 240
+   * - SRAM setup on ``wd_in``
+     - 50
+   * - left for the update logic and wires
+     - 922
+
+We hold the update logic to 730 ps at SS so that the 5% cell derate and the wire to the macro pins fit in the rest.
+For this reason the lane is placed at its bank's pin edge, and hold buffers for the bank inputs go on the flop side of the write-data merge, never on the ``wd_in`` nets.
+
+TX request
+~~~~~~~~~~
+
+The slot-boundary event is registered at the port and the armed request is registered at the next ``clk_phyN`` edge, so ``phyN_tx_request`` rises two ``clk_phyN`` cycles (4.2 ns, 3.4 core cycles) after the event is sampled.
+The limit is 12 core cycles (15 ns).
+The arm itself is computed one slot earlier and only needs to cross into ``clk_phyN`` within that slot.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - scheme
+   * - ``clk_phyN``
+     - ``clk_core``
+     - events
+     - eight-entry FIFO, Gray pointers through two-stage synchronizers
+   * - ``clk_core``
+     - ``clk_phyN``
+     - arm (AC, busy count)
+     - toggle through a two-stage synchronizer, data held until the next arm
+   * - ``clk_core``
+     - ``clk_cfg``
+     - indirect completions, counters, status
+     - synchronous; completions held until a ``cfg_take`` cycle
+   * - ``clk_cfg``
+     - ``clk_core``
+     - configuration, indirect requests, ``PS_REQ``
+     - synchronous; requests taken in a ``cfg_take`` cycle
+   * - ports
+     - every domain
+     - ``rst_core_n``, ``rst_phyN_n``
+     - reset synchronizers
+
+``clk_cfg`` and ``clk_core`` are related: every ``clk_cfg`` edge falls on a ``clk_core`` edge, so their paths are timed normally and need no exception.
+Arms are at most one per slot and events at most one per ``clk_phyN`` cycle, so the FIFO never fills: the core side drains one event per 1.25 ns cycle against one written per 2.08 ns.
