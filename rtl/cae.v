@@ -1,6 +1,6 @@
 // Multi-link channel access engine, top level.
 `ifndef CAE_CANDIDATE_DEPTH
-`define CAE_CANDIDATE_DEPTH 8
+`define CAE_CANDIDATE_DEPTH 4
 `endif
 
 module cae #(

@@ -1,0 +1,95 @@
+Marmolada-CAE design review
+===========================
+
+The plan was reviewed before design work by engineers who had no part in it, working concrete cases through the plan and recomputing its budgets.
+Each finding below changed the plan, and the table names the bench test or the implementation run that covers it.
+Bench tests are runs of the top-level testbench (``tb/cae_tb.sv``), named by their ``+test=`` argument, and each prints ``TEST`` followed by the case name.
+Runs are recorded under ``runs/``.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A busy event a few ns after slot event k finds no arm to drop; the arm lands later and fires at the next idle boundary with AIFS not counted.
+     - high
+     - The PHY side counts busy events and tags every event with the count. An arm carries the count it was computed from, and a stale arm is discarded and reported.
+     - bench ``+test=arm_race``, case ``review1_busy_overtakes_arm``
+   * - 2
+     - A queue-manager write and a builder read of one status bank in one cycle lose one access; a software status write never reaches the status bank.
+     - medium
+     - Fixed arbiter per status bank (builder read first, writes held in the skid buffer); software status accesses use the same path.
+     - bench ``+test=collisions``, case ``review2_status_bank_users``
+   * - 3
+     - Lane update queues overflow at the end of a loaded sweep, because the full flag arrives late from 270 um away.
+     - medium
+     - Per-producer ready at each lane, entries kept for reloads, and credits in ``u_status`` sized for the round trip.
+     - bench ``+test=queues``, case ``review3_queue_overflow``
+   * - 4
+     - A ledger that opens on TX start refuses or never charges a set built about 8 us earlier.
+     - medium
+     - The ledger opens at the arm, charges each descriptor as it is accepted and refunds a discarded arm or a failed start. A set is sent only while the ledger is open.
+     - bench ``+test=ledger``, case ``review4_ledger_opens_at_arm``
+   * - 5
+     - A ``clk_cfg`` request held for two ``clk_core`` cycles is taken twice, and a one-cycle ``clk_core`` event is gone before ``clk_cfg`` samples it.
+     - medium
+     - Every transfer is qualified by ``cfg_take``, the divider phase registered in ``clk_core``. Counters run in ``clk_core``.
+     - bench ``+test=collisions``, case ``review5_cfg_core_handshake``
+   * - 6
+     - The ``clk_cfg`` phase after reset was left to chance, so an AXI4-Lite master on the other phase loses 1.25 ns.
+     - high
+     - The divider runs during core reset, ``cfg_rst_n`` follows ``core_rst_n``, and ``cfg_phase`` leaves the block.
+     - bench ``+test=resets``, case ``review6_cfg_phase``; STA of the AXI4-Lite budgets against ``clk_cfg``
+   * - 7
+     - A stopped link stalls ``qm_ready`` or loses updates, and a TX outcome for it is dropped.
+     - high
+     - ``u_status`` skips stopped links and refills their contexts on restart; ``u_phyN`` keeps the medium state in ungated registers.
+     - bench ``+test=powersave``, case ``review7_stopped_link_updates``
+   * - 8
+     - Power-save entry acts on a stale idle sample, so a write, an update or a slot event accepted just before the gate closes is lost.
+     - high
+     - Request and acknowledge: producers stop first and the gate closes only once every issued request has landed.
+     - bench ``+test=powersave``, case ``review8_stop_request_timing``
+   * - 9
+     - The common gate closes with ``desc_valid`` high, so the TX builder takes one descriptor on every edge.
+     - high
+     - The common gate closes only when the builder holds no list, ``desc_valid`` is low and no TXOP is open.
+     - bench ``+test=powersave``, case ``review9_common_gate_descriptor``
+   * - 10
+     - With ``desc_ready`` low for longer than a slot, the sorter can neither hand off nor clear.
+     - medium
+     - One list buffer per link in the builder, replaced by a newer list when none of it has been sent.
+     - bench ``+test=backpressure``, case ``review10_descriptor_backpressure``, at ``CANDIDATE_DEPTH`` 4, 8 and 16
+   * - 11
+     - A stock-like M8 and M9 mesh reads 4.6 to 9% of static drop against the whole 3%.
+     - high
+     - M8 and M9 sized for at most 0.5 ohm from a pad to the farthest point it feeds, bumps fed over a 16 um pad footprint, the densest mesh over the banks.
+     - run: static IR on the placed database, drop per layer over the link0 bank row and the status banks
+   * - 12
+     - Enable registers on an early root branch break the 80 ps skew limit.
+     - high
+     - Enable registers beside the gates but balanced with the leaves.
+     - run after clock tree synthesis: latency per region with enable and divider registers; gating checks on all five gates at SS and FF
+   * - 13
+     - Hold buffers on the shared ``wd_in`` nets eat the read-modify-write margin.
+     - medium
+     - Hold delay on the flop side of the write-data merge only; update logic held to 730 ps.
+     - run after hold repair: ``rd_out`` to ``wd_in`` setup at SS, queue head to ``wd_in`` hold at FF, buffers on ``wd_in`` nets
+   * - 14
+     - Four MU-EDCA timers counted in slots need 72 bits.
+     - medium
+     - Timers count in units of 8 TU, 8 bits each, decremented by the sweep after each tick.
+     - bench ``+test=mutimer``, case ``review14_mu_timer_expiry``
+   * - 15
+     - The first outline was over the starting utilization.
+     - medium
+     - The outline is recomputed from synthesis at 53%.
+     - run: the floorplan check's utilization over the L, taps counted, on the placed database
