@@ -130,18 +130,21 @@ module cae_clocks (
   endgenerate
 
   // 8 TU TICK
+  // An up counter compared with the register, so a new MU_TICK value takes effect at once
+  // rather than after the old period has run out.
   reg [23:0] tick_count;
   reg        mu_tick_reg;
+  wire       tick_due = (tick_count + 24'd1 >= mu_tick_cycles);
 
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
-      tick_count  <= mu_tick_cycles;
+      tick_count  <= 24'd0;
       mu_tick_reg <= 1'b0;
-    end else if (tick_count <= 24'd1) begin
-      tick_count  <= mu_tick_cycles;
+    end else if (tick_due) begin
+      tick_count  <= 24'd0;
       mu_tick_reg <= 1'b1;
     end else begin
-      tick_count  <= tick_count - 24'd1;
+      tick_count  <= tick_count + 24'd1;
       mu_tick_reg <= 1'b0;
     end
   end

@@ -40,6 +40,22 @@ module cae_edca #(
   reg [3:0]  arm_count_reg;
   reg [15:0] arm_txop_reg;
 
+  // BUILDER BACKLOG
+  // The backlog comes from the common region across the notch corner, so it is registered
+  // here. It changes at most once per list, far from the slot events that read it.
+  reg        backlog_valid_q;
+  reg [3:0]  backlog_ac_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      backlog_valid_q <= 1'b0;
+      backlog_ac_q    <= 4'd0;
+    end else begin
+      backlog_valid_q <= backlog_valid;
+      backlog_ac_q    <= backlog_ac;
+    end
+  end
+
   // EVENT DECODE
   wire event_live   = ev_valid && !phy_abort;
   wire slot_event   = event_live && (ev_type == 4'd1);
@@ -99,7 +115,7 @@ module cae_edca #(
     for (ac = 0; ac < 4; ac = ac + 1) begin : g_expire
       wire [3:0]  aifs_now    = aifs[4*ac +: 4];
       wire [14:0] backoff_now = backoff[15*ac +: 15];
-      wire        contends    = backlog_valid && backlog_ac[ac] && (aifsn[4*ac +: 4] != 4'd0) && !link_stop;
+      wire        contends    = backlog_valid_q && backlog_ac_q[ac] && (aifsn[4*ac +: 4] != 4'd0) && !link_stop;
       wire        near_zero   = ((aifs_now == 4'd0) && (backoff_now <= 15'd2))
                              || ((aifs_now == 4'd1) && (backoff_now <= 15'd1))
                              || ((aifs_now == 4'd2) && (backoff_now == 15'd0));
