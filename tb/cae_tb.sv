@@ -1,0 +1,2801 @@
+`timescale 1ns/1ps
+
+module cae_tb;
+  import cae_model_pkg::*;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  int depth = 8;
+  real period_ns = 1.25;
+  real phy_period_ns = 2.08334;
+  cae_model model;
+  cae_random rng;
+  cae_random ready_rng;
+  int bench_errors = 0;
+  bit trace = 1'b0;
+
+  // CLOCKS AND RESETS
+  logic clk_core = 1'b0;
+  logic clk_phy0 = 1'b0;
+  logic clk_phy1 = 1'b0;
+  logic clk_phy2 = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic [2:0] rst_phy_n = 3'b000;
+  wire cfg_phase;
+
+  // AXI4-LITE
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [15:0] axi_awaddr = 16'b0;
+  logic [2:0] axi_awprot = 3'b0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = 32'b0;
+  logic [3:0] axi_wstrb = 4'b0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [15:0] axi_araddr = 16'b0;
+  logic [2:0] axi_arprot = 3'b0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  // QUEUE MANAGER AND TX BUILDER
+  logic qm_valid = 1'b0;
+  wire qm_ready;
+  logic [63:0] qm_data = 64'b0;
+  wire desc_valid;
+  logic desc_ready = 1'b0;
+  wire [127:0] desc_data;
+
+  // PHY PORTS
+  logic [2:0] phy_event_valid = 3'b0;
+  logic [39:0] phy_event_data [3];
+  wire [2:0] phy_tx_request;
+  wire [1:0] phy_tx_ac [3];
+
+  // TEST PINS
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'b0;
+  wire [15:0] scan_out;
+
+  cae dut (
+    .clk_core         (clk_core),
+    .clk_phy0         (clk_phy0),
+    .clk_phy1         (clk_phy1),
+    .clk_phy2         (clk_phy2),
+    .rst_core_n       (rst_core_n),
+    .rst_phy0_n       (rst_phy_n[0]),
+    .rst_phy1_n       (rst_phy_n[1]),
+    .rst_phy2_n       (rst_phy_n[2]),
+    .cfg_phase        (cfg_phase),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awprot       (axi_awprot),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_arprot       (axi_arprot),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .qm_valid         (qm_valid),
+    .qm_ready         (qm_ready),
+    .qm_data          (qm_data),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_data        (desc_data),
+    .phy0_event_valid (phy_event_valid[0]),
+    .phy0_event_data  (phy_event_data[0]),
+    .phy0_tx_request  (phy_tx_request[0]),
+    .phy0_tx_ac       (phy_tx_ac[0]),
+    .phy1_event_valid (phy_event_valid[1]),
+    .phy1_event_data  (phy_event_data[1]),
+    .phy1_tx_request  (phy_tx_request[1]),
+    .phy1_tx_ac       (phy_tx_ac[1]),
+    .phy2_event_valid (phy_event_valid[2]),
+    .phy2_event_data  (phy_event_data[2]),
+    .phy2_tx_request  (phy_tx_request[2]),
+    .phy2_tx_ac       (phy_tx_ac[2]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // CLOCK GENERATION
+  // The PHY clocks start at different phases so that no edge lines up with clk_core.
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : phy0_clock
+    #0.31;
+    forever begin
+      #(phy_period_ns / 2.0);
+      clk_phy0 = ~clk_phy0;
+    end
+  end
+
+  initial begin : phy1_clock
+    #0.77;
+    forever begin
+      #(phy_period_ns / 2.0);
+      clk_phy1 = ~clk_phy1;
+    end
+  end
+
+  initial begin : phy2_clock
+    #1.43;
+    forever begin
+      #(phy_period_ns / 2.0);
+      clk_phy2 = ~clk_phy2;
+    end
+  end
+
+  // TIME BASE
+  longint core_cycle = 0;
+  longint phy0_edge = 0;
+  longint phy1_edge = 0;
+  longint phy2_edge = 0;
+
+  initial
+    for (int link = 0; link < 3; link++)
+      phy_event_data[link] = 40'b0;
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge clk_phy0)
+    phy0_edge <= phy0_edge + 1;
+
+  always @(posedge clk_phy1)
+    phy1_edge <= phy1_edge + 1;
+
+  always @(posedge clk_phy2)
+    phy2_edge <= phy2_edge + 1;
+
+  // Edges of clk_phyN counted before the current one.
+  function automatic longint phy_edge(int link);
+    case (link)
+      0: return phy0_edge;
+      1: return phy1_edge;
+      default: return phy2_edge;
+    endcase
+  endfunction
+
+  function automatic real now();
+    return $realtime / period_ns;
+  endfunction
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic core_until(real time_cycles);
+    while (now() < time_cycles)
+      @(posedge clk_core);
+  endtask
+
+  task automatic phy_tick(int link);
+    case (link)
+      0: @(posedge clk_phy0);
+      1: @(posedge clk_phy1);
+      default: @(posedge clk_phy2);
+    endcase
+  endtask
+
+  task automatic phy_wait(int link, int cycles);
+    repeat (cycles) phy_tick(link);
+  endtask
+
+  task automatic phy_until(int link, real time_cycles);
+    while (now() < time_cycles)
+      phy_tick(link);
+  endtask
+
+  // ERRORS
+  function automatic void fail(string text);
+    bench_errors++;
+    $display("ERROR cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  function automatic void test_start(string name);
+    $display("TEST %s (cycle %0d)", name, core_cycle);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + model.error_count();
+    $display("SUMMARY descriptors %0d sets %0d (%0d checked by shape only) tx_requests %0d/%0d/%0d after_close %0d",
+             model.descriptors, model.sets_checked, model.relaxed_sets, tx_requests[0], tx_requests[1],
+             tx_requests[2], model.links[0].orphan_descriptors + model.links[1].orphan_descriptors
+             + model.links[2].orphan_descriptors);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  endtask
+
+  // RESET STATE
+  bit core_in_reset = 1'b1;
+  real core_reset_fall = 0.0;
+  real core_reset_rise = -1.0e9;
+  bit [2:0] phy_in_reset = 3'b111;
+  real phy_reset_fall [3];
+  bit checks_on = 1'b0;
+
+  initial
+    for (int link = 0; link < 3; link++)
+      phy_reset_fall[link] = 0.0;
+
+  bit permissive = 1'b0;
+
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_fall = now();
+    model.reset(now());
+    if (permissive)
+      for (int link = 0; link < 3; link++)
+        model.links[link].edca_exact = 0;
+    desc_pending = 1'b0;
+    for (int link = 0; link < 3; link++) begin
+      tx_expect_edge[link] = -1;
+      phy_reset_fall[link] = now();
+    end
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_rise = now();
+  endtask
+
+  task automatic phy_reset_assert(int link);
+    rst_phy_n[link] = 1'b0;
+    phy_in_reset[link] = 1'b1;
+    phy_reset_fall[link] = now();
+    model.links[link].phy_reset(now());
+    tx_expect_edge[link] = -1;
+  endtask
+
+  task automatic phy_reset_release(int link);
+    rst_phy_n[link] = 1'b1;
+    phy_in_reset[link] = 1'b0;
+  endtask
+
+  // Reset from time 0, released on a clk_core edge once every domain has seen several edges.
+  task automatic power_on_reset();
+    core_reset_assert();
+    rst_phy_n = 3'b000;
+    for (int link = 0; link < 3; link++)
+      phy_in_reset[link] = 1'b1;
+    #100;
+    for (int link = 0; link < 3; link++)
+      phy_reset_release(link);
+    #20;
+    @(posedge clk_core);
+    core_reset_release();
+    checks_on = 1'b1;
+    core_wait(16);
+  endtask
+
+  // AXI4-LITE MASTER
+  // Inputs change only after a clk_core edge that ends a cfg_phase cycle, and outputs
+  // are sampled at those edges.
+  bit axi_lock = 1'b0;
+  int axi_timeout = 64;
+  int axi_handshake_edges = 0;
+  longint axi_write_edge = 0;
+
+  task automatic cfg_wait();
+    do
+      @(posedge clk_core);
+    while (cfg_phase !== 1'b1);
+  endtask
+
+  task automatic axi_acquire();
+    while (axi_lock)
+      @(posedge clk_core);
+    axi_lock = 1'b1;
+  endtask
+
+  task automatic axi_release();
+    axi_lock = 1'b0;
+  endtask
+
+  task automatic axi_write_raw(bit [15:0] address, bit [31:0] data, bit [3:0] strobe, output bit [1:0] response,
+                               output bit done);
+    bit address_done;
+    bit data_done;
+    int waited;
+    response = 2'b11;
+    done = 1'b0;
+    cfg_wait();
+    axi_awaddr <= address;
+    axi_awprot <= rng.next() % 8;
+    axi_awvalid <= 1'b1;
+    axi_wdata <= data;
+    axi_wstrb <= strobe;
+    axi_wvalid <= 1'b1;
+    axi_bready <= 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      cfg_wait();
+      if (core_in_reset)
+        break;
+      if (!address_done && axi_awready === 1'b1) begin
+        address_done = 1'b1;
+        axi_awvalid <= 1'b0;
+      end
+      if (!data_done && axi_wready === 1'b1) begin
+        data_done = 1'b1;
+        axi_wvalid <= 1'b0;
+      end
+      waited++;
+      if (waited > axi_timeout)
+        break;
+    end
+    axi_handshake_edges = waited;
+    axi_write_edge = core_cycle;
+    if (address_done && data_done) begin
+      waited = 0;
+      do begin
+        cfg_wait();
+        waited++;
+      end while (axi_bvalid !== 1'b1 && waited <= axi_timeout && !core_in_reset);
+      if (axi_bvalid === 1'b1 && !core_in_reset) begin
+        response = axi_bresp;
+        done = 1'b1;
+      end
+    end
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_bready <= 1'b0;
+    if (!done && !core_in_reset)
+      fail($sformatf("AXI write to %04h got no response (awready or wready or bvalid missing)", address));
+    if (done && response != RESP_OKAY && response != RESP_SLVERR)
+      fail($sformatf("AXI write to %04h answered %0d, neither OKAY nor SLVERR", address, response));
+  endtask
+
+  task automatic axi_read_raw(bit [15:0] address, output bit [31:0] data, output bit [1:0] response,
+                              output bit done);
+    int waited;
+    bit address_done;
+    data = 32'b0;
+    response = 2'b11;
+    done = 1'b0;
+    cfg_wait();
+    axi_araddr <= address;
+    axi_arprot <= rng.next() % 8;
+    axi_arvalid <= 1'b1;
+    axi_rready <= 1'b1;
+    address_done = 1'b0;
+    waited = 0;
+    while (!address_done) begin
+      cfg_wait();
+      if (core_in_reset)
+        break;
+      if (axi_arready === 1'b1) begin
+        address_done = 1'b1;
+        axi_arvalid <= 1'b0;
+      end
+      waited++;
+      if (waited > axi_timeout)
+        break;
+    end
+    if (address_done) begin
+      waited = 0;
+      do begin
+        cfg_wait();
+        waited++;
+      end while (axi_rvalid !== 1'b1 && waited <= axi_timeout && !core_in_reset);
+      if (axi_rvalid === 1'b1 && !core_in_reset) begin
+        data = axi_rdata;
+        response = axi_rresp;
+        done = 1'b1;
+      end
+    end
+    axi_arvalid <= 1'b0;
+    axi_rready <= 1'b0;
+    if (!done && !core_in_reset)
+      fail($sformatf("AXI read of %04h got no response (arready or rvalid missing)", address));
+    if (done && response != RESP_OKAY && response != RESP_SLVERR)
+      fail($sformatf("AXI read of %04h answered %0d, neither OKAY nor SLVERR", address, response));
+    if (done && response == RESP_SLVERR && data != 32'b0)
+      fail($sformatf("AXI read of %04h answered SLVERR with data %08h, not 0", address, data));
+  endtask
+
+  // Writes a register and keeps the model in step.
+  task automatic axi_write(bit [15:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    bit [1:0] response;
+    bit [1:0] expected;
+    bit done;
+    axi_acquire();
+    axi_write_raw(address, data, strobe, response, done);
+    if (done) begin
+      expected = model.register_write(address, data, strobe, now());
+      if (response != expected)
+        fail($sformatf("AXI write to %04h answered %0d, expected %0d", address, response, expected));
+    end
+    axi_release();
+  endtask
+
+  task automatic axi_read(bit [15:0] address, output bit [31:0] data, output bit [1:0] response);
+    bit done;
+    axi_acquire();
+    axi_read_raw(address, data, response, done);
+    axi_release();
+  endtask
+
+  // Reads a register and compares the bits that the model knows.
+  task automatic axi_check(bit [15:0] address, string what = "");
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [1:0] expected_response;
+    bit done;
+    axi_acquire();
+    axi_read_raw(address, data, response, done);
+    model.register_read(address, now(), expected, mask, expected_response);
+    axi_release();
+    if (!done)
+      return;
+    if (response != expected_response)
+      fail($sformatf("read of %04h %s answered %0d, expected %0d", address, what, response, expected_response));
+    else if (((data ^ expected) & mask) != 32'b0)
+      fail($sformatf("read of %04h %s gave %08h, expected %08h (checked bits %08h)", address, what, data,
+                     expected, mask));
+  endtask
+
+  function automatic bit [15:0] link_address(int link, bit [7:0] offset);
+    return 16'h0100 + 16'h0100 * link[15:0] + {8'b0, offset};
+  endfunction
+
+  // INDIRECT ACCESS
+  // Queue-manager traffic leaves the station of an indirect access alone while it is open.
+  bit ind_lock = 1'b0;
+  int ind_station = -1;
+
+  task automatic ind_acquire(int station);
+    while (ind_lock)
+      @(posedge clk_core);
+    ind_lock = 1'b1;
+    ind_station = station;
+  endtask
+
+  task automatic ind_done();
+    ind_lock = 1'b0;
+    ind_station = -1;
+  endtask
+
+  // Polls IND_CMD until busy clears and returns the error bit.
+  task automatic ind_wait(output bit error, input int limit = 3000);
+    bit [31:0] data;
+    bit [1:0] response;
+    real start;
+    start = now();
+    error = 1'b0;
+    forever begin
+      axi_read(ADDR_IND_CMD, data, response);
+      if (!data[31]) begin
+        error = data[30];
+        return;
+      end
+      if (now() - start > limit) begin
+        fail($sformatf("IND_CMD busy for more than %0d cycles", limit));
+        return;
+      end
+      core_wait(8);
+    end
+  endtask
+
+  // Sends the command and returns its response. The time that the model applies it is
+  // the write handshake.
+  task automatic ind_command(bit [31:0] command, output bit [1:0] response, output real taken);
+    bit done;
+    axi_acquire();
+    axi_write_raw(ADDR_IND_CMD, command, 4'hF, response, done);
+    taken = real'(axi_write_edge);
+    axi_release();
+  endtask
+
+  task automatic ind_setup(int link, int station, bit target, bit [63:0] word);
+    bit [31:0] address;
+    address = 32'b0;
+    address[9:0] = station[9:0];
+    address[13:12] = link[1:0];
+    address[16] = target;
+    axi_write(ADDR_IND_ADDR, address);
+    axi_write(ADDR_IND_WDATA0, word[31:0]);
+    axi_write(ADDR_IND_WDATA1, word[63:32]);
+  endtask
+
+  // Waits until the command can be taken outside the guard windows of the link.
+  task automatic ind_guard(int link);
+    while (in_guard(3'b001 << link, now()) || in_guard(3'b001 << link, now() + 24.0))
+      core_wait(4);
+  endtask
+
+  task automatic ind_context_write(int link, int station, bit [63:0] word, output bit [1:0] response);
+    real taken;
+    bit error;
+    ind_acquire(station);
+    ind_setup(link, station, 1'b0, word);
+    ind_guard(link);
+    ind_command(32'h2, response, taken);
+    if (response == RESP_OKAY)
+      model.ind_context_write(link, station, word, taken);
+    ind_wait(error);
+    model.links[link].settle(station);
+    if (error != (response == RESP_SLVERR))
+      fail($sformatf("context write link %0d station %0d answered %0d with error bit %0d", link, station,
+                     response, error));
+    ind_done();
+  endtask
+
+  task automatic ind_context_read(int link, int station, output bit [63:0] word, output bit [1:0] response,
+                                  input bit check = 1'b1);
+    real taken;
+    bit error;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [1:0] ignored;
+    bit [63:0] expected;
+    bit [63:0] mask;
+    ind_acquire(station);
+    ind_setup(link, station, 1'b0, 64'b0);
+    ind_guard(link);
+    ind_command(32'h1, response, taken);
+    expected = model.ind_context_read(link, station, taken, mask);
+    if (station == model.trace_station)
+      $display("TRACE cycle %0d read command link %0d expects %016h", core_cycle, link, expected);
+    ind_wait(error);
+    axi_read(ADDR_IND_RDATA0, low, ignored);
+    axi_read(ADDR_IND_RDATA1, high, ignored);
+    word = {high, low};
+    if (error != (response == RESP_SLVERR))
+      fail($sformatf("context read link %0d station %0d answered %0d with error bit %0d", link, station,
+                     response, error));
+    if (check && response == RESP_OKAY && ((word ^ expected) & mask) != 64'b0)
+      fail($sformatf("context of link %0d station %0d reads %016h, expected %016h (known bits %016h)", link,
+                     station, word, expected, mask));
+    ind_done();
+  endtask
+
+  task automatic ind_status_write(int station, bit [31:0] word);
+    real taken;
+    bit error;
+    bit [1:0] response;
+    ind_acquire(station);
+    ind_setup(0, station, 1'b1, {32'b0, word});
+    ind_command(32'h2, response, taken);
+    if (response == RESP_OKAY)
+      model.ind_status_write(station, word, taken);
+    else
+      fail($sformatf("status write of station %0d answered %0d", station, response));
+    ind_wait(error);
+    model.settle_status(station);
+    if (error)
+      fail($sformatf("status write of station %0d set the error bit", station));
+    ind_done();
+  endtask
+
+  task automatic ind_status_read(int station, output bit [31:0] word, input bit check = 1'b1);
+    real taken;
+    bit error;
+    bit [1:0] response;
+    bit [1:0] ignored;
+    bit [31:0] expected;
+    bit exact;
+    ind_acquire(station);
+    ind_setup(0, station, 1'b1, 64'b0);
+    ind_command(32'h1, response, taken);
+    expected = model.status[station];
+    exact = model.status_exact[station];
+    ind_wait(error);
+    axi_read(ADDR_IND_RDATA0, word, ignored);
+    if (response != RESP_OKAY || error)
+      fail($sformatf("status read of station %0d answered %0d with error bit %0d", station, response, error));
+    else if (check && exact && word != expected)
+      fail($sformatf("status of station %0d reads %08h, expected %08h", station, word, expected));
+    ind_done();
+  endtask
+
+  // QUEUE-MANAGER DRIVER
+  int qm_timeout = 600;
+  int lane_pushes [3][4];
+  longint qm_accepted = 0;
+
+  bit qm_lock = 1'b0;
+
+  task automatic qm_send(bit [63:0] word, output bit accepted);
+    int waited;
+    while (qm_lock)
+      @(posedge clk_core);
+    qm_lock = 1'b1;
+    qm_valid <= 1'b1;
+    qm_data <= word;
+    waited = 0;
+    accepted = 1'b0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+    end while (qm_ready !== 1'b1 && waited < qm_timeout);
+    if (qm_ready === 1'b1) begin
+      accepted = 1'b1;
+      qm_accepted++;
+      model.qm_update(word, now());
+      count_pushes(word);
+    end else
+      fail($sformatf("queue-manager update %016h not accepted in %0d cycles", word, qm_timeout));
+    qm_valid <= 1'b0;
+    qm_lock = 1'b0;
+  endtask
+
+  task automatic qm_put(bit [63:0] word);
+    bit accepted;
+    qm_send(word, accepted);
+  endtask
+
+  function automatic bit [2:0] qm_targets(bit [63:0] word);
+    if (word[63:60] == 4'd0)
+      return word[29:27];
+    if (word[63:60] == 4'd1)
+      return 3'b111;
+    return 3'b000;
+  endfunction
+
+  function automatic void count_pushes(bit [63:0] word);
+    bit [2:0] targets;
+    targets = qm_targets(word);
+    for (int link = 0; link < 3; link++)
+      if (targets[link] && now() - last_slot[link] < SWEEP_BUSY_MAX)
+        lane_pushes[link][word[9:8]]++;
+  endfunction
+
+  // Keeps each lane below its credits during a sweep, so that no update waits in u_status.
+  function automatic bit qm_fits(bit [63:0] word);
+    bit [2:0] targets;
+    targets = qm_targets(word);
+    for (int link = 0; link < 3; link++)
+      if (targets[link] && now() - last_slot[link] < SWEEP_BUSY_MAX && lane_pushes[link][word[9:8]] >= 5)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // GUARD WINDOWS
+  // Stimulus that changes contexts stays away from sweep starts where exact prediction matters.
+  real next_slot [3];
+  real last_slot [3];
+  bit guards_on = 1'b0;
+
+  initial
+    for (int link = 0; link < 3; link++) begin
+      next_slot[link] = 1.0e15;
+      last_slot[link] = -1.0e9;
+    end
+
+  function automatic bit in_guard(bit [2:0] mask, real time_cycles);
+    if (!guards_on)
+      return 1'b0;
+    for (int link = 0; link < 3; link++) begin
+      if (!mask[link])
+        continue;
+      if (time_cycles > next_slot[link] - GUARD_BEFORE - 12.0 && time_cycles < next_slot[link] + GUARD_AFTER + 12.0)
+        return 1'b1;
+      if (time_cycles > last_slot[link] - 4.0 && time_cycles < last_slot[link] + GUARD_AFTER + 12.0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // DESCRIPTOR STREAM
+  int ready_percent = 70;
+  bit ready_hold_low = 1'b0;
+  bit ready_force_high = 1'b0;
+  bit desc_pending = 1'b0;
+  bit [127:0] desc_last = 128'b0;
+  longint desc_accepted = 0;
+  int trigger_order [$];
+
+  function automatic bit ready_next();
+    real next_edge;
+    next_edge = now() + 1.0;
+    if (ready_hold_low)
+      return 1'b0;
+    if (in_guard(3'b111, next_edge))
+      return 1'b0;
+    if (ready_force_high)
+      return 1'b1;
+    // A set still open this long after its arm is finished before the next list arrives.
+    for (int link = 0; link < 3; link++)
+      if (model.links[link].set != null && model.links[link].set.accepted > 0 && next_edge - last_slot[link] > 380.0)
+        return 1'b1;
+    return ready_rng.chance(ready_percent);
+  endfunction
+
+  always @(posedge clk_core)
+    desc_ready <= ready_next();
+
+  always @(posedge clk_core)
+    if (checks_on && !core_in_reset && now() - core_reset_rise > 4.0) begin
+      if (desc_pending && (desc_valid !== 1'b1 || desc_data !== desc_last))
+        fail($sformatf("desc_valid or desc_data changed before acceptance: held %s", describe(desc_last)));
+      if (desc_valid !== 1'b0 && desc_valid !== 1'b1)
+        fail("desc_valid unknown");
+      if (desc_valid === 1'b1)
+        model.present(desc_data, now());
+      if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        desc_accepted++;
+        if (desc_data[127:124] == 4'd1)
+          trigger_order.push_back(int'(desc_data[123:122]));
+        check_reload(desc_data);
+        model.accept(desc_data, now());
+      end
+      desc_pending = desc_valid === 1'b1 && desc_ready !== 1'b1;
+      desc_last = desc_data;
+    end else
+      desc_pending = 1'b0;
+
+  // PHY EVENTS
+  // Reserved event bits carry noise, because they must be ignored.
+  bit [2:0] slot_armed;
+  longint last_slot_edge [3];
+  real last_slot_ns [3];
+  longint tx_expect_edge [3];
+  int tx_expect_ac [3];
+  longint tx_seen_edge [3];
+  int tx_seen_ac [3];
+  int tx_requests [3];
+  int tx_latency_max = 0;
+  bit [2:0] tx_forbidden = 3'b000;
+  bit [2:0] phy_events_dropped = 3'b000;
+
+  initial
+    for (int link = 0; link < 3; link++) begin
+      slot_armed[link] = 1'b0;
+      last_slot_edge[link] = -100;
+      last_slot_ns[link] = -1.0e9;
+      tx_expect_edge[link] = -1;
+      tx_expect_ac[link] = 0;
+      tx_seen_edge[link] = -100;
+      tx_seen_ac[link] = 0;
+      tx_requests[link] = 0;
+    end
+
+  task automatic phy_send(int link, int kind, int ac = 0, bit success = 1'b0);
+    bit [39:0] data;
+    bit tx;
+    int tx_ac;
+    bit armed;
+    int armed_ac;
+    real taken;
+    data[32:0] = {rng.next(), rng.next()} & 33'h1_FFFF_FFFF;
+    data[39:36] = kind[3:0];
+    data[35:34] = ac[1:0];
+    data[33] = success;
+    phy_event_valid[link] <= 1'b1;
+    phy_event_data[link] <= data;
+    phy_tick(link);
+    taken = now();
+    phy_event_valid[link] <= 1'b0;
+    if (trace)
+      $display("TRACE %0t phy%0d event %0d ac %0d success %0d sampled at edge %0d", $realtime, link, kind, ac, success,
+               phy_edge(link));
+    if (phy_in_reset[link] || core_in_reset || phy_events_dropped[link])
+      return;
+    if (kind == EV_SLOT) begin
+      count_slot(link);
+      last_slot_edge[link] = phy_edge(link);
+      last_slot_ns[link] = $realtime;
+      last_slot[link] = taken;
+      for (int lane = 0; lane < 4; lane++)
+        lane_pushes[link][lane] = 0;
+      model.links[link].slot(taken, model.tick_possible(taken), tx, tx_ac, armed, armed_ac);
+      slot_armed[link] = armed;
+      if (tx) begin
+        tx_expect_edge[link] = phy_edge(link) + 2;
+        tx_expect_ac[link] = tx_ac;
+      end
+    end else
+      model.links[link].phy_event(kind, ac, success, taken);
+  endtask
+
+  // TX REQUEST MONITOR
+  // The request is seen two clk_phyN edges after the edge that sampled the slot event.
+  function automatic void tx_monitor(int link);
+    bit request;
+    longint edge_index;
+    int latency;
+    request = phy_tx_request[link];
+    edge_index = phy_edge(link);
+    if (!checks_on)
+      return;
+    if (phy_in_reset[link] || core_in_reset) begin
+      if ((now() - phy_reset_fall[link]) * period_ns > 12.0 && request !== 1'b0)
+        fail($sformatf("phy%0d_tx_request is %b during reset", link, request));
+      return;
+    end
+    if (request !== 1'b0 && request !== 1'b1) begin
+      fail($sformatf("phy%0d_tx_request unknown", link));
+      return;
+    end
+    if (request) begin
+      tx_requests[link]++;
+      tx_seen_edge[link] = edge_index;
+      tx_seen_ac[link] = phy_tx_ac[link];
+      latency = int'($ceil(($realtime - last_slot_ns[link]) / period_ns - 0.001));
+      if (latency > tx_latency_max)
+        tx_latency_max = latency;
+      if (trace)
+        $display("TRACE %0t phy%0d_tx_request ac %0d edge %0d, slot at edge %0d", $realtime, link, phy_tx_ac[link],
+                 edge_index, last_slot_edge[link]);
+      if (tx_forbidden[link])
+        fail($sformatf("phy%0d_tx_request while the link is stopped", link));
+      if (!model.links[link].edca_exact) begin
+        if (edge_index != last_slot_edge[link] + 2)
+          fail($sformatf("phy%0d_tx_request at edge %0d, slot event sampled at edge %0d", link, edge_index,
+                         last_slot_edge[link]));
+      end else if (edge_index != tx_expect_edge[link])
+        fail($sformatf("phy%0d_tx_request (ac %0d) not expected at edge %0d (slot event at edge %0d, expected edge %0d)",
+                       link, phy_tx_ac[link], edge_index, last_slot_edge[link], tx_expect_edge[link]));
+      else if (phy_tx_ac[link] != tx_expect_ac[link][1:0])
+        fail($sformatf("phy%0d_tx_ac %0d, expected %0d", link, phy_tx_ac[link], tx_expect_ac[link]));
+    end else if (model.links[link].edca_exact && edge_index == tx_expect_edge[link])
+      fail($sformatf("phy%0d_tx_request missing at edge %0d (ac %0d expected)", link, edge_index,
+                     tx_expect_ac[link]));
+  endfunction
+
+  always @(posedge clk_phy0)
+    tx_monitor(0);
+
+  always @(posedge clk_phy1)
+    tx_monitor(1);
+
+  always @(posedge clk_phy2)
+    tx_monitor(2);
+
+  // RESET OUTPUT MONITOR
+  // During a core reset the ready and valid outputs must be 0 once the reset has crossed into
+  // clk_core (four cycles) and clk_cfg (the minimum length).
+  always @(posedge clk_core)
+    if (checks_on && core_in_reset) begin
+      if (now() - core_reset_fall > 4.0) begin
+        if (qm_ready !== 1'b0)
+          fail($sformatf("qm_ready is %b during core reset", qm_ready));
+        if (desc_valid !== 1'b0)
+          fail($sformatf("desc_valid is %b during core reset", desc_valid));
+      end
+      if ((now() - core_reset_fall) * period_ns > 24.0)
+        if ({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0)
+          fail($sformatf("AXI outputs aw %b w %b b %b ar %b r %b during core reset", axi_awready, axi_wready,
+                         axi_bvalid, axi_arready, axi_rvalid));
+    end
+
+  // AXI outputs belong to clk_cfg, so they never change at an edge that ends a cycle with
+  // cfg_phase low.
+  bit [4:0] axi_outputs_before = 5'b0;
+  bit cfg_phase_before = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (checks_on && !core_in_reset && now() - core_reset_rise > 40.0) begin
+      if (cfg_phase !== ~cfg_phase_before)
+        fail($sformatf("cfg_phase %b twice in a row", cfg_phase));
+      if (cfg_phase === 1'b1 && {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== axi_outputs_before)
+        fail("AXI outputs changed in a clk_core cycle that did not follow a clk_cfg edge");
+    end
+    cfg_phase_before = cfg_phase;
+    axi_outputs_before = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid};
+  end
+
+  // CONFIGURATION
+  bit [2:0] station_links [1024];
+  int active_stations [3][$];
+
+  initial
+    for (int station = 0; station < 1024; station++)
+      station_links[station] = 3'b000;
+
+  task automatic configure_link(int link, bit [31:0] normal [4], bit [31:0] mu [4], int trigger, int user_us,
+                                int ap_us, int ra, int lfsr_seed);
+    for (int ac = 0; ac < 4; ac++) begin
+      axi_write(link_address(link, OFFSET_EDCA + 8'(4 * ac)), normal[ac]);
+      axi_write(link_address(link, OFFSET_MU_EDCA + 8'(4 * ac)), mu[ac]);
+    end
+    axi_write(link_address(link, OFFSET_TRIG_INTERVAL), trigger);
+    axi_write(link_address(link, OFFSET_GRANT), {ap_us[15:0], user_us[15:0]});
+    axi_write(link_address(link, OFFSET_RA), ra);
+    axi_write(link_address(link, OFFSET_LFSR_SEED), lfsr_seed);
+  endtask
+
+  // Random parameters, with TXOP limits that sometimes trim or refuse users.
+  task automatic configure_random(int link);
+    bit [31:0] normal [4];
+    bit [31:0] mu [4];
+    int user_us;
+    int ap_us;
+    int txop;
+    user_us = rng.range(40, 400);
+    ap_us = rng.range(20, 80);
+    for (int ac = 0; ac < 4; ac++) begin
+      int ecw_min;
+      int choice;
+      ecw_min = rng.range(0, 4);
+      choice = rng.range(0, 9);
+      if (choice == 0)
+        txop = ap_us - 5;
+      else if (choice < 4)
+        txop = ap_us + user_us * rng.range(1, 3) + rng.range(1, user_us - 1);
+      else
+        txop = rng.range(1500, 4096);
+      normal[ac] = edca_word((ac == 0 && rng.chance(20)) ? 0 : rng.range(1, 6), ecw_min,
+                             ecw_min + rng.range(0, 3), txop);
+      ecw_min = rng.range(0, 5);
+      mu[ac] = edca_word(rng.range(2, 8), ecw_min, ecw_min + rng.range(0, 3), rng.range(200, 4096));
+    end
+    configure_link(link, normal, mu, rng.range(3, 10), user_us, ap_us, rng.range(0, 15), rng.range(1, 65535));
+  endtask
+
+  // STATION SET-UP
+  // Every station is made inactive on every link first, because the memories come up random.
+  task automatic clear_stations();
+    for (int station = 0; station < 1024; station++)
+      qm_put(qm_word(1, 3'b000, 0, 0, station));
+    qm_valid <= 1'b0;
+  endtask
+
+  task automatic setup_station(int station, bit [2:0] member, bit known, int ac, int queue_size,
+                               bit [31:0] mu_timers, int trigger);
+    bit [1:0] response;
+    station_links[station] = member;
+    for (int link = 0; link < 3; link++)
+      if (member[link]) begin
+        ind_context_write(link, station, context_word(1'b1, known, ac, queue_size, mu_timers, trigger), response);
+        if (response != RESP_OKAY)
+          fail($sformatf("set-up write of link %0d station %0d answered %0d", link, station, response));
+        active_stations[link] = {active_stations[link], station};
+      end
+    if (known)
+      qm_put(qm_word(0, member, queue_size, ac, station));
+  endtask
+
+  function automatic int random_queue_size();
+    int choice;
+    choice = rng.range(0, 9);
+    if (choice == 0)
+      return 0;
+    if (choice < 4)
+      return 16 * rng.range(1, 4);
+    return rng.range(1, 4095);
+  endfunction
+
+  function automatic bit [31:0] random_mu_timers(int percent);
+    bit [31:0] timers;
+    timers = 32'b0;
+    for (int ac = 0; ac < 4; ac++)
+      if (rng.chance(percent))
+        timers[8 * ac +: 8] = rng.range(1, 255);
+    return timers;
+  endfunction
+
+  task automatic setup_pool(int per_link, int shared_percent, int unknown_percent, int mu_percent);
+    int made;
+    made = 0;
+    while (made < 3 * per_link) begin
+      int station;
+      bit [2:0] member;
+      station = rng.range(0, 1023);
+      if (station_links[station] != 3'b000)
+        continue;
+      member = 3'b001 << rng.range(0, 2);
+      if (rng.chance(shared_percent))
+        member = member | (3'b001 << rng.range(0, 2));
+      setup_station(station, member, !rng.chance(unknown_percent), rng.range(0, 3), random_queue_size(),
+                    random_mu_timers(mu_percent), rng.range(0, 12));
+      made += $countones(member);
+    end
+  endtask
+
+  // LINK TRAFFIC
+  bit stop_traffic = 1'b0;
+  bit [2:0] link_pause = 3'b000;
+  bit [2:0] link_pause_forced = 3'b000;
+  bit [2:0] link_paused = 3'b000;
+  bit [2:0] ledger_check_due = 3'b000;
+  int busy_percent = 15;
+  int late_busy_percent = 10;
+  int not_started_percent = 10;
+  int check_percent = 30;
+
+  int set_limit = 400;
+
+  task automatic wait_set_done(int link, int limit);
+    real start;
+    start = now();
+    while (model.links[link].set != null && !model.links[link].set.orphan && model.links[link].edca_exact) begin
+      if (now() - start > limit) begin
+        fail($sformatf("set of link %0d not complete %0d cycles after its arm", link, limit));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic send_slot(int link);
+    phy_send(link, EV_SLOT);
+  endtask
+
+  // Answers a TX request seen at this slot, as a PHY would.
+  task automatic answer_tx(int link);
+    int ac;
+    ac = tx_seen_ac[link];
+    phy_wait(link, rng.range(2, 12));
+    if (rng.chance(not_started_percent)) begin
+      phy_send(link, EV_TX_NOT_STARTED, ac);
+      return;
+    end
+    phy_send(link, EV_TX_STARTED, ac);
+    core_wait(rng.range(40, 250));
+    wait_set_done(link, set_limit);
+    phy_send(link, EV_TX_ENDED, ac, rng.chance(75));
+    ledger_check_due[link] = 1'b1;
+    if (rng.chance(50)) begin
+      phy_wait(link, rng.range(2, 10));
+      phy_send(link, EV_IDLE);
+    end
+  endtask
+
+  task automatic late_busy(int link, real slot_time);
+    wait_set_done(link, 300);
+    core_until(slot_time + rng.range(150, 380));
+    phy_send(link, EV_BUSY);
+    phy_wait(link, rng.range(2, 20));
+    phy_send(link, EV_IDLE);
+  endtask
+
+  task automatic busy_pair(int link, real slot_time);
+    core_until(slot_time + rng.range(30, 380));
+    phy_send(link, EV_BUSY);
+    phy_wait(link, rng.range(2, 30));
+    phy_send(link, EV_IDLE);
+  endtask
+
+  task automatic check_link_registers(int link);
+    axi_check(link_address(link, OFFSET_ENGINE), $sformatf("ENGINE link %0d", link));
+    if (ledger_check_due[link]) begin
+      axi_check(link_address(link, OFFSET_LEDGER_LAST), $sformatf("LEDGER_LAST link %0d", link));
+      ledger_check_due[link] = 1'b0;
+    end
+  endtask
+
+  // Waits for the planned slot time, moving it if the program is late.
+  task automatic wait_for_slot(int link);
+    if (now() > next_slot[link] - GUARD_BEFORE - 16.0)
+      next_slot[link] = now() + GUARD_BEFORE + 24.0;
+    phy_until(link, next_slot[link]);
+  endtask
+
+  task automatic link_traffic(int link, int slots, int gap_low, int gap_high);
+    real slot_time;
+    next_slot[link] = now() + rng.range(100, 400);
+    for (int index = 0; index < slots && !stop_traffic; index++) begin
+      if (link_pause[link] && (link_pause_forced[link] || !model.links[link].edca_exact
+                               || (!model.links[link].arm_outstanding && !model.links[link].tx_in_progress))) begin
+        next_slot[link] = 1.0e15;
+        link_paused[link] = 1'b1;
+        wait (!link_pause[link]);
+        link_paused[link] = 1'b0;
+        next_slot[link] = now() + rng.range(100, 200);
+      end
+      wait_for_slot(link);
+      send_slot(link);
+      slot_time = last_slot[link];
+      next_slot[link] = slot_time + rng.range(gap_low, gap_high);
+      phy_wait(link, 3);
+      if (tx_seen_edge[link] > last_slot_edge[link])
+        answer_tx(link);
+      else if (slot_armed[link] && rng.chance(late_busy_percent))
+        late_busy(link, slot_time);
+      else if (!model.links[link].arm_outstanding && !model.links[link].tx_in_progress && rng.chance(busy_percent))
+        busy_pair(link, slot_time);
+      core_until(slot_time + 610.0);
+      if (rng.chance(check_percent))
+        check_link_registers(link);
+    end
+    next_slot[link] = 1.0e15;
+  endtask
+
+  // QUEUE-MANAGER TRAFFIC
+  task automatic qm_traffic(real end_time, int gap_low, int gap_high, int assoc_percent);
+    while (now() < end_time && !stop_traffic) begin
+      int station;
+      bit [63:0] word;
+      int choice;
+      core_wait(rng.range(gap_low, gap_high));
+      station = pick_station();
+      choice = rng.range(0, 99);
+      if (choice < assoc_percent)
+        word = qm_word(1, station_links[station], rng.range(0, 4095), rng.range(0, 3), station);
+      else if (choice < assoc_percent + 3)
+        word = qm_word(rng.range(2, 15), station_links[station], rng.range(0, 4095), rng.range(0, 3), station);
+      else
+        word = qm_word(0, station_links[station], random_queue_size(), rng.range(0, 3), station);
+      word[59:30] = rng.next();
+      word[12:10] = rng.next();
+      if (in_guard(qm_targets(word), now()) || in_guard(qm_targets(word), now() + 16.0) || !qm_fits(word)
+          || station == ind_station)
+        continue;
+      qm_put(word);
+    end
+  endtask
+
+  function automatic int pick_station();
+    int link;
+    link = rng.range(0, 2);
+    if (active_stations[link].size() == 0 || rng.chance(5))
+      return rng.range(0, 1023);
+    return active_stations[link][rng.range(0, active_stations[link].size() - 1)];
+  endfunction
+
+  // INDIRECT TRAFFIC
+  task automatic indirect_traffic(real end_time, int gap_low, int gap_high);
+    while (now() < end_time && !stop_traffic) begin
+      int link;
+      int station;
+      bit [63:0] word;
+      bit [31:0] status;
+      bit [1:0] response;
+      int choice;
+      core_wait(rng.range(gap_low, gap_high));
+      link = rng.range(0, 2);
+      station = pick_station();
+      choice = rng.range(0, 99);
+      if (choice < 45)
+        ind_context_read(link, station, word, response);
+      else if (choice < 70) begin
+        if (station_links[station][link])
+          word = context_word(1'b1, !rng.chance(20), rng.range(0, 3), random_queue_size(), random_mu_timers(5),
+                              rng.range(0, 12));
+        else
+          word = context_word(1'b0, 1'b0, 0, 0, 32'b0, 0);
+        ind_context_write(link, station, word, response);
+      end else if (choice < 90)
+        ind_status_read(station, status);
+      else
+        ind_status_write(station, status_word(1'b1, station_links[station], rng.range(0, 3), random_queue_size()));
+    end
+  endtask
+
+  // FINAL CHECKS
+  task automatic check_counters(int link);
+    axi_check(link_address(link, OFFSET_SLOT_COUNT), $sformatf("SLOT_COUNT link %0d", link));
+    axi_check(link_address(link, OFFSET_TX_COUNT), $sformatf("TX_COUNT link %0d", link));
+    axi_check(link_address(link, OFFSET_ARM_DROP), $sformatf("ARM_DROP link %0d", link));
+    axi_check(link_address(link, OFFSET_DESC_COUNT), $sformatf("DESC_COUNT link %0d", link));
+    axi_check(link_address(link, OFFSET_SWEEP_SKIP), $sformatf("SWEEP_SKIP link %0d", link));
+    axi_check(link_address(link, OFFSET_LIST_DROP), $sformatf("LIST_DROP link %0d", link));
+    axi_check(link_address(link, OFFSET_ENGINE), $sformatf("ENGINE link %0d", link));
+    axi_check(link_address(link, OFFSET_LEDGER_LAST), $sformatf("LEDGER_LAST link %0d", link));
+  endtask
+
+  // Returns the largest sweep length seen on any link and checks each against 512.
+  task automatic check_sweep_cycles(output int largest, input bit swept [3]);
+    bit [31:0] data;
+    bit [1:0] response;
+    largest = 0;
+    for (int link = 0; link < 3; link++) begin
+      axi_read(link_address(link, OFFSET_SWEEP_CYCLES), data, response);
+      if (int'(data[25:16]) > largest)
+        largest = int'(data[25:16]);
+      if (swept[link] && (data[9:0] != 10'd512 || data[25:16] != 10'd512))
+        fail($sformatf("SWEEP_CYCLES link %0d reads last %0d largest %0d, expected 512", link, data[9:0],
+                       data[25:16]));
+    end
+  endtask
+
+  task automatic check_contexts(int link, int count);
+    bit [63:0] word;
+    bit [1:0] response;
+    for (int index = 0; index < count && index < active_stations[link].size(); index++) begin
+      ind_context_read(link, active_stations[link][index], word, response);
+      if (response != RESP_OKAY)
+        fail($sformatf("context read link %0d answered %0d", link, response));
+    end
+  endtask
+
+  task automatic drain(int cycles);
+    stop_traffic = 1'b1;
+    core_wait(cycles);
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    int sweep_largest;
+    bit swept [3];
+    real end_time;
+    test_start("workload");
+    clear_stations();
+    for (int link = 0; link < 3; link++)
+      configure_random(link);
+    setup_pool(40, 25, 15, 8);
+    for (int link = 0; link < 3; link++)
+      phy_send(link, EV_IDLE);
+    guards_on = 1'b1;
+    ready_percent = 60;
+    not_started_percent = 0;
+    end_time = now() + 36000.0;
+    fork
+      link_traffic(0, 40, 700, 900);
+      link_traffic(1, 40, 700, 900);
+      link_traffic(2, 40, 700, 900);
+      qm_traffic(end_time, 8, 60, 8);
+      indirect_traffic(end_time, 150, 500);
+    join
+    drain(1200);
+    for (int link = 0; link < 3; link++) begin
+      check_counters(link);
+      check_contexts(link, 12);
+      swept[link] = 1'b1;
+    end
+    check_sweep_cycles(sweep_largest, swept);
+    $display("FIGURE sweep_cycles %0d", sweep_largest);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    if (tx_latency_max > 12)
+      fail($sformatf("TX request latency %0d clk_core cycles, above 12", tx_latency_max));
+  endtask
+
+  // FIXED PARAMETERS
+  // With AIFSN a and a backoff of 0 a link arms at slot a - 1 after a medium-idle
+  // event, if a list is buffered then.
+  task automatic configure_fixed(int link, int aifsn, int ecw, int txop, int trigger, int user_us = 100,
+                                 int ap_us = 50, int ra = 4);
+    bit [31:0] normal [4];
+    bit [31:0] mu [4];
+    for (int ac = 0; ac < 4; ac++) begin
+      normal[ac] = edca_word(aifsn, ecw, ecw, txop);
+      mu[ac] = normal[ac];
+    end
+    configure_link(link, normal, mu, trigger, user_us, ap_us, ra, 16'h5A00 + link);
+  endtask
+
+  task automatic set_txop(int link, int txop);
+    for (int ac = 0; ac < 4; ac++) begin
+      bit [31:0] word;
+      word = model.links[link].edca[ac];
+      word[31:16] = txop[15:0];
+      axi_write(link_address(link, OFFSET_EDCA + 8'(4 * ac)), word);
+      axi_write(link_address(link, OFFSET_MU_EDCA + 8'(4 * ac)), word);
+    end
+  endtask
+
+  task automatic set_aifsn(int link, int aifsn);
+    for (int ac = 0; ac < 4; ac++) begin
+      bit [31:0] word;
+      word = model.links[link].edca[ac];
+      word[3:0] = aifsn[3:0];
+      axi_write(link_address(link, OFFSET_EDCA + 8'(4 * ac)), word);
+      axi_write(link_address(link, OFFSET_MU_EDCA + 8'(4 * ac)), word);
+    end
+  endtask
+
+  // MANUAL SLOTS
+  int tx_outcome [3];                 // 0 success, 1 failure, 2 not started
+
+  initial
+    for (int link = 0; link < 3; link++)
+      tx_outcome[link] = 0;
+
+  task automatic answer_with(int link, int outcome);
+    int ac;
+    ac = tx_seen_ac[link];
+    phy_wait(link, rng.range(2, 8));
+    if (outcome == 2) begin
+      phy_send(link, EV_TX_NOT_STARTED, ac);
+      return;
+    end
+    phy_send(link, EV_TX_STARTED, ac);
+    core_wait(rng.range(30, 120));
+    wait_set_done(link, set_limit);
+    phy_send(link, EV_TX_ENDED, ac, outcome == 0);
+    ledger_check_due[link] = 1'b1;
+  endtask
+
+  task automatic slot_step(int link, int gap = 640);
+    real slot_time;
+    wait_for_slot(link);
+    send_slot(link);
+    slot_time = last_slot[link];
+    next_slot[link] = slot_time + gap;
+    phy_wait(link, 3);
+    if (tx_seen_edge[link] > last_slot_edge[link])
+      answer_with(link, tx_outcome[link]);
+    core_until(slot_time + 610.0);
+  endtask
+
+  // ECW keeps its reset value until a TX succeeds, so one successful TX of AC 2 with
+  // ECWmin 0 is made first. Afterwards every backoff of AC 2 is 0 and arms fall on
+  // known slots.
+  task automatic settle_ecw(int link, int aifsn);
+    bit [1:0] response;
+    int station;
+    station = 1000 + link;
+    station_links[station] = 3'b001 << link;
+    set_aifsn(link, 1);
+    ind_context_write(link, station, context_word(1'b1, 1'b1, 2, 4000, 32'b0, 0), response);
+    qm_put(qm_word(0, 3'b001 << link, 4000, 2, station));
+    phy_send(link, EV_IDLE);
+    tx_outcome[link] = 0;
+    next_slot[link] = now() + 100.0;
+    for (int round = 0; round < 16 && model.links[link].ecw[2] != 0; round++)
+      slot_step(link, 640);
+    if (model.links[link].ecw[2] != 0)
+      fail($sformatf("test set-up: no successful TX of AC 2 on link %0d in 16 slots", link));
+    ind_context_write(link, station, context_word(1'b1, 1'b1, 2, 4000, 32'b0, 1000), response);
+    set_aifsn(link, 0);
+    slot_step(link, 640);
+    set_aifsn(link, aifsn);
+    phy_send(link, EV_IDLE);
+  endtask
+
+  task automatic check_context(int link, int station);
+    bit [63:0] word;
+    bit [1:0] response;
+    ind_context_read(link, station, word, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("context read of link %0d station %0d answered %0d", link, station, response));
+  endtask
+
+  // TEST: COLLISIONS
+  // Reads and writes of one register meet in one cycle. The read sees the write when
+  // both are taken at the same clk_cfg edge or the write earlier.
+  task automatic axi_same_cycle(bit [15:0] address, bit [31:0] data);
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit [1:0] expected_response;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit write_answered;
+    bit read_answered;
+    longint write_edge;
+    longint read_edge;
+    bit [31:0] read_data;
+    bit [1:0] read_response;
+    bit [1:0] write_response;
+    int waited;
+    model.register_read(address, now(), old_value, mask, expected_response);
+    axi_acquire();
+    cfg_wait();
+    axi_awaddr <= address;
+    axi_awvalid <= 1'b1;
+    axi_wdata <= data;
+    axi_wstrb <= 4'hF;
+    axi_wvalid <= 1'b1;
+    axi_bready <= 1'b1;
+    axi_araddr <= address;
+    axi_arvalid <= 1'b1;
+    axi_rready <= 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    write_answered = 1'b0;
+    read_answered = 1'b0;
+    write_edge = 0;
+    read_edge = 0;
+    read_data = 32'b0;
+    read_response = 2'b11;
+    write_response = 2'b11;
+    waited = 0;
+    while (!(write_answered && read_answered) && waited < axi_timeout) begin
+      cfg_wait();
+      waited++;
+      if (address_done && data_done && !write_answered && axi_bvalid === 1'b1) begin
+        write_answered = 1'b1;
+        write_response = axi_bresp;
+        axi_bready <= 1'b0;
+      end
+      if (read_done && !read_answered && axi_rvalid === 1'b1) begin
+        read_answered = 1'b1;
+        read_data = axi_rdata;
+        read_response = axi_rresp;
+        axi_rready <= 1'b0;
+      end
+      if (!address_done && axi_awready === 1'b1) begin
+        address_done = 1'b1;
+        axi_awvalid <= 1'b0;
+        write_edge = core_cycle;
+      end
+      if (!data_done && axi_wready === 1'b1) begin
+        data_done = 1'b1;
+        axi_wvalid <= 1'b0;
+        write_edge = core_cycle;
+      end
+      if (!read_done && axi_arready === 1'b1) begin
+        read_done = 1'b1;
+        axi_arvalid <= 1'b0;
+        read_edge = core_cycle;
+      end
+    end
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_arvalid <= 1'b0;
+    axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+    axi_release();
+    if (!(write_answered && read_answered)) begin
+      fail($sformatf("read and write of %04h in one cycle: write answered %0d, read answered %0d", address,
+                     write_answered, read_answered));
+      return;
+    end
+    void'(model.register_write(address, data, 4'hF, real'(write_edge)));
+    model.register_read(address, now(), new_value, mask, expected_response);
+    expected = (read_edge < write_edge) ? old_value : new_value;
+    $display("NOTE read and write of %04h: write taken at cycle %0d, read at cycle %0d", address, write_edge,
+             read_edge);
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY)
+      fail($sformatf("read and write of %04h answered %0d and %0d", address, write_response, read_response));
+    else if (((read_data ^ expected) & mask) != 32'b0)
+      fail($sformatf("read meeting a write of %04h gave %08h, expected %08h", address, read_data, expected));
+  endtask
+
+  task automatic collision_axi();
+    test_start("collision_axi_read_write");
+    axi_same_cycle(link_address(0, OFFSET_TRIG_INTERVAL), 32'h0000_0007);
+    axi_same_cycle(link_address(1, OFFSET_RA), 32'h0000_0009);
+    axi_same_cycle(ADDR_IND_WDATA0, 32'hA5A5_5A5A);
+    axi_same_cycle(link_address(2, OFFSET_GRANT), 32'h0032_0064);
+    axi_write(link_address(0, OFFSET_TRIG_INTERVAL), 4);
+    axi_write(link_address(1, OFFSET_RA), 4);
+  endtask
+
+  // A sweep reads the context as it stood at its start; updates queued during it
+  // follow in arrival order.
+  task automatic collision_sweep_updates();
+    bit [1:0] response;
+    test_start("collision_sweep_queued_updates");
+    setup_station(10, 3'b001, 1'b1, 2, 100, 32'b0, 1);
+    setup_station(20, 3'b001, 1'b1, 2, 2000, 32'b0, 1);
+    phy_send(0, EV_IDLE);
+    next_slot[0] = now() + 200.0;
+    wait_for_slot(0);
+    send_slot(0);
+    next_slot[0] = last_slot[0] + 700.0;
+    core_until(last_slot[0] + 100.0);
+    qm_put(qm_word(0, 3'b001, 3000, 2, 10));
+    fork
+      ind_context_write(0, 10, context_word(1'b1, 1'b1, 2, 500, 32'b0, 0), response);
+      begin
+        core_wait(70);
+        qm_put(qm_word(0, 3'b001, 4000, 2, 10));
+      end
+    join
+    check_context(0, 10);
+    core_until(last_slot[0] + 610.0);
+    tx_outcome[0] = 2;
+    slot_step(0, 700);
+    slot_step(0, 700);
+    slot_step(0, 700);
+  endtask
+
+  // Reload, software write and queue-manager update of one context close together,
+  // queued behind a sweep. Same-cycle arrival cannot be forced from the ports, so the
+  // result must be one of the orders of the three.
+  function automatic bit [63:0] apply_update(bit [63:0] word, int kind, bit [63:0] written, int trigger,
+                                             bit [63:0] report);
+    if (kind == 0)
+      word[15:0] = trigger[15:0];
+    else if (kind == 1)
+      word = written;
+    else
+      word[62:48] = report[62:48];
+    return word;
+  endfunction
+
+  task automatic collision_same_context();
+    int offsets [5] = '{-12, -8, -4, 0, 4};
+    bit [63:0] base;
+    bit [63:0] written;
+    bit [63:0] report;
+    bit [63:0] word;
+    bit [1:0] response;
+    bit error;
+    int orders [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    test_start("collision_reload_software_queue");
+    axi_write(link_address(1, OFFSET_TRIG_INTERVAL), 9);
+    setup_station(300, 3'b010, 1'b1, 2, 800, 32'b0, 0);
+    phy_send(1, EV_IDLE);
+    tx_outcome[1] = 2;
+    next_slot[1] = now() + 200.0;
+    slot_step(1, 700);
+    foreach (offsets[trial]) begin
+      bit matched;
+      int seen_order;
+      ready_hold_low = 1'b1;
+      base = model.links[1].contexts[300];
+      written = context_word(1'b1, 1'b1, 2, 333 + trial, 32'b0, 5);
+      report = context_word(1'b0, 1'b1, 2, 1200 + trial, 32'b0, 0);
+      wait_for_slot(1);
+      send_slot(1);
+      next_slot[1] = last_slot[1] + 700.0;
+      if (!slot_armed[1])
+        fail("collision trial: link 1 did not arm as predicted");
+      ind_acquire(300);
+      ind_setup(1, 300, 1'b0, written);
+      core_until(last_slot[1] + 120.0);
+      fork
+        begin
+          ready_hold_low = 1'b0;
+          ready_force_high = 1'b1;
+        end
+        begin
+          real taken;
+          core_wait(offsets[trial] + 14);
+          ind_command(32'h2, response, taken);
+          if (response == RESP_OKAY)
+            model.ind_context_write(1, 300, written, taken);
+        end
+        begin
+          core_wait(offsets[trial] + 16);
+          qm_put(qm_word(0, 3'b010, 1200 + trial, 2, 300));
+        end
+      join
+      ready_force_high = 1'b0;
+      ind_wait(error);
+      ind_done();
+      core_until(last_slot[1] + 540.0);
+      ind_context_read(1, 300, word, response, 1'b0);
+      matched = 1'b0;
+      seen_order = -1;
+      for (int order = 0; order < 6; order++) begin
+        bit [63:0] result;
+        result = base;
+        for (int step = 0; step < 3; step++)
+          result = apply_update(result, orders[order][step], written, 9, report);
+        if (result == word && !matched) begin
+          matched = 1'b1;
+          seen_order = order;
+        end
+      end
+      if (!matched)
+        fail($sformatf("reload, software write and update of one context gave %016h, no order of the three",
+                       word));
+      else
+        $display("NOTE offset %0d: updates applied in order %0d %0d %0d (0 reload, 1 software, 2 queue manager)",
+                 offsets[trial], orders[seen_order][0], orders[seen_order][1], orders[seen_order][2]);
+      // A legal result is taken over, so that the next sweep is predicted again.
+      model.links[1].adopt(300, word, now());
+      core_until(last_slot[1] + 610.0);
+      slot_step(1, 700);
+      ind_context_write(1, 300, context_word(1'b1, 1'b1, 2, 800, 32'b0, 0), response);
+    end
+  endtask
+
+  // Three links arm within a few cycles while desc_ready is low; after the first set
+  // the others follow in round-robin order after it.
+  task automatic collision_round_robin();
+    test_start("collision_round_robin");
+    for (int link = 0; link < 3; link++) begin
+      axi_write(link_address(link, OFFSET_TRIG_INTERVAL), 1);
+      tx_outcome[link] = 2;
+    end
+    setup_station(5, 3'b001, 1'b1, 2, 300, 32'b0, 0);
+    setup_station(261, 3'b010, 1'b1, 2, 300, 32'b0, 0);
+    setup_station(517, 3'b100, 1'b1, 2, 300, 32'b0, 0);
+    for (int first = 0; first < 3; first++) begin
+      real start;
+      // bring every link to a slot with a list buffered and nothing armed
+      for (int round = 0; round < 4; round++) begin
+        bit ready_all;
+        ready_all = 1'b1;
+        for (int link = 0; link < 3; link++)
+          if (model.links[link].arm_outstanding || model.links[link].tx_in_progress || model.links[link].buffer == null)
+            ready_all = 1'b0;
+        if (ready_all)
+          break;
+        for (int link = 0; link < 3; link++)
+          phy_send(link, EV_IDLE);
+        for (int link = 0; link < 3; link++)
+          next_slot[link] = now() + 100.0;
+        fork
+          slot_step(0, 700);
+          slot_step(1, 700);
+          slot_step(2, 700);
+        join
+      end
+      ready_hold_low = 1'b1;
+      start = now() + 150.0;
+      for (int link = 0; link < 3; link++)
+        next_slot[link] = start + 40.0 * ((link - first + 3) % 3);
+      trigger_order.delete();
+      fork
+        slot_step(0, 700);
+        slot_step(1, 700);
+        slot_step(2, 700);
+        begin
+          core_until(start + 220.0);
+          ready_hold_low = 1'b0;
+          ready_force_high = 1'b1;
+          core_wait(120);
+          ready_force_high = 1'b0;
+        end
+      join
+      if (trigger_order.size() != 3)
+        fail($sformatf("round robin: %0d sets after three arms", trigger_order.size()));
+      else if (trigger_order[0] != first || trigger_order[1] != (first + 1) % 3 || trigger_order[2] != (first + 2) % 3)
+        fail($sformatf("round robin after link %0d: sets of links %0d %0d %0d, expected %0d %0d %0d", first,
+                       trigger_order[0], trigger_order[1], trigger_order[2], first, (first + 1) % 3,
+                       (first + 2) % 3));
+      fork
+        slot_step(0, 700);
+        slot_step(1, 700);
+        slot_step(2, 700);
+      join
+    end
+  endtask
+
+  // Marmolada-CAE design review, finding 2: status bank users
+  task automatic review2_status_bank();
+    int users [6] = '{266, 276, 286, 296, 306, 316};
+    bit streaming;
+    bit [31:0] status;
+    test_start("review2_status_bank_users");
+    axi_write(link_address(2, OFFSET_TRIG_INTERVAL), 1);
+    foreach (users[index])
+      setup_station(users[index], 3'b100, 1'b1, 2, 100 * (index + 1), 32'b0, 0);
+    phy_send(2, EV_IDLE);
+    tx_outcome[2] = 2;
+    ready_percent = 50;
+    next_slot[2] = now() + 100.0;
+    streaming = 1'b1;
+    fork
+      begin
+        for (int round = 0; round < 4; round++)
+          slot_step(2, 700);
+        streaming = 1'b0;
+      end
+      begin
+        int index;
+        index = 0;
+        while (streaming) begin
+          int station;
+          station = (index % 8 < 6) ? users[index % 8] : 256 + rng.range(0, 255);
+          qm_put(qm_word(0, 3'b000, rng.range(1, 4095), rng.range(0, 3), station));
+          index++;
+        end
+      end
+    join
+    ready_percent = 100;
+    foreach (users[index])
+      ind_status_read(users[index], status);
+
+    qm_put(qm_word(0, 3'b000, 111, 1, 356));
+    ind_status_read(356, status);
+    ind_status_write(356, status_word(1'b1, 3'b010, 2, 222));
+    ind_status_read(356, status);
+    qm_put(qm_word(0, 3'b000, 333, 3, 356));
+    ind_status_read(356, status);
+    qm_put(qm_word(0, 3'b000, 444, 0, 356));
+    ind_status_write(356, status_word(1'b1, 3'b001, 1, 555));
+    qm_put(qm_word(0, 3'b000, 666, 2, 356));
+    core_wait(20);
+    ind_status_read(356, status);
+  endtask
+
+  // Marmolada-CAE design review, finding 5: transfers between clk_cfg and clk_core
+  task automatic review5_indirect_phases();
+    bit [1:0] response;
+    bit [63:0] word;
+    test_start("review5_cfg_core_handshake");
+    for (int index = 0; index < 12; index++) begin
+      fork
+        ind_context_write(0, 7, context_word(1'b0, 1'b1, index % 4, 16 * index + 1, {8'(index), 24'b0}, index),
+                          response);
+        begin
+          core_wait(20 + index % 4);
+          qm_put(qm_word(0, 3'b001, index, 0, 8));
+        end
+      join
+      ind_context_read(0, 7, word, response);
+      ind_context_read(0, 8, word, response);
+    end
+  endtask
+
+  task automatic review5_counters();
+    tx_outcome[0] = 2;
+    phy_send(0, EV_IDLE);
+    next_slot[0] = now() + 200.0;
+    wait_for_slot(0);
+    send_slot(0);
+    send_slot(0);
+    send_slot(0);
+    phy_send(0, EV_IDLE);
+    next_slot[0] = last_slot[0] + 700.0;
+    core_until(last_slot[0] + 610.0);
+    slot_step(0, 700);
+    slot_step(0, 700);
+    ready_force_high = 1'b1;
+    slot_step(0, 700);
+    slot_step(0, 700);
+    ready_force_high = 1'b0;
+  endtask
+
+  task automatic test_collisions();
+    test_start("collisions");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 100;
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 1, 0, 3000, 4);
+    fork
+      settle_ecw(0, 1);
+      settle_ecw(1, 1);
+      settle_ecw(2, 1);
+    join
+    collision_axi();
+    collision_sweep_updates();
+    collision_same_context();
+    collision_round_robin();
+    review2_status_bank();
+    review5_indirect_phases();
+    review5_counters();
+    core_wait(800);
+    for (int link = 0; link < 3; link++)
+      check_counters(link);
+  endtask
+
+  // TEST: LEDGER
+  // Marmolada-CAE design review, finding 4. Stations become due in sweep k, AIFSN 3 keeps slot k from arming
+  // and slot k + 1 arms with the list of sweep k. The set must leave while the ledger is open, and LEDGER_LAST
+  // must equal what it charged.
+  int trial_stations [3][4];
+
+  task automatic watch_closed_ledger(int link, real from_time, real to_time);
+    core_until(from_time);
+    while (now() < to_time) begin
+      if (desc_valid === 1'b1 && desc_data[123:122] == link[1:0])
+        fail($sformatf("link %0d shows a descriptor before its arm (ledger closed): %s", link, describe(desc_data)));
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic review4_trials(int link);
+    int txops [4];
+    int outcomes [4] = '{0, 1, 0, 2};
+    bit [1:0] response;
+    txops[0] = 2000;
+    txops[1] = 40 + 150 + 17;
+    txops[2] = 30;
+    txops[3] = 1500;
+    for (int index = 0; index < 4; index++)
+      trial_stations[link][index] = 256 * index + 16 * link + 3;
+    for (int trial = 0; trial < 8; trial++) begin
+      real slot_k;
+      set_txop(link, txops[trial % 4]);
+      tx_outcome[link] = outcomes[trial % 4];
+      for (int index = 0; index < 4; index++)
+        ind_context_write(link, trial_stations[link][index],
+                          context_word(1'b1, 1'b1, 2, rng.range(1, 4095), 32'b0, (index < 3) ? 1 : 1000),
+                          response);
+      phy_send(link, EV_IDLE);
+      next_slot[link] = now() + 120.0;
+      wait_for_slot(link);
+      send_slot(link);
+      slot_k = last_slot[link];
+      next_slot[link] = slot_k + 700.0;
+      if (slot_armed[link])
+        fail($sformatf("test set-up: the model arms link %0d at the slot of sweep k", link));
+      watch_closed_ledger(link, slot_k + 40.0, slot_k + 690.0);
+      slot_step(link, 700);
+      if (!slot_armed[link])
+        fail($sformatf("test set-up: the model does not arm link %0d at slot k + 1", link));
+      slot_step(link, 700);
+      check_link_registers(link);
+      for (int index = 0; index < 4; index++)
+        ind_context_write(link, trial_stations[link][index], context_word(1'b1, 1'b1, 0, 100, 32'b0, 1000),
+                          response);
+    end
+  endtask
+
+  // TEST: ARM RACE
+  // Marmolada-CAE design review, finding 1. A busy event at each clk_phyN offset from the slot event that
+  // armed, past the arrival of the arm. R < A keeps every list buffered, so the link arms again each third
+  // slot. Offset 0 is the control without a busy event.
+  task automatic review1_offsets(int link);
+    bit [1:0] response;
+    for (int index = 0; index < 3; index++)
+      ind_context_write(link, 256 * index + 40 + link, context_word(1'b1, 1'b1, 2, 500 + index, 32'b0, 0),
+                        response);
+    tx_outcome[link] = 2;
+    next_slot[link] = now() + 200.0;
+    for (int offset = 0; offset <= 16; offset++) begin
+      phy_send(link, EV_IDLE);
+      slot_step(link, 640);
+      wait_for_slot(link);
+      send_slot(link);
+      next_slot[link] = last_slot[link] + 640.0;
+      if (!slot_armed[link])
+        fail($sformatf("test set-up: the model does not arm link %0d for busy offset %0d", link, offset));
+      if (offset > 0) begin
+        phy_wait(link, offset - 1);
+        phy_send(link, EV_BUSY);
+        phy_wait(link, 1);
+        phy_send(link, EV_IDLE);
+      end
+      core_until(last_slot[link] + 610.0);
+      slot_step(link, 640);
+    end
+  endtask
+
+  task automatic test_ledger();
+    test_start("ledger");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 70;
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 3, 0, 2000, 3, 150, 40, 5);
+    fork
+      settle_ecw(0, 3);
+      settle_ecw(1, 3);
+      settle_ecw(2, 3);
+    join
+    test_start("review4_ledger_opens_at_arm");
+    fork
+      review4_trials(0);
+      review4_trials(1);
+      review4_trials(2);
+    join
+    core_wait(800);
+    for (int link = 0; link < 3; link++)
+      check_counters(link);
+  endtask
+
+  task automatic test_arm_race();
+    test_start("arm_race");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 70;
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 3, 0, 30, 3, 150, 40, 5);
+    fork
+      settle_ecw(0, 3);
+      settle_ecw(1, 3);
+      settle_ecw(2, 3);
+    join
+    test_start("review1_busy_overtakes_arm");
+    fork
+      review1_offsets(0);
+      review1_offsets(1);
+      review1_offsets(2);
+    join
+    core_wait(800);
+    for (int link = 0; link < 3; link++)
+      check_counters(link);
+  endtask
+
+  // TEST: BACKPRESSURE
+  // Marmolada-CAE design review, finding 10. desc_ready low for 2.5 slots on every link while lists keep
+  // coming.
+  task automatic stall_link(int link, int slots);
+    bit pending_end;
+    int pending_ac;
+    real slot_time;
+    pending_end = 1'b0;
+    pending_ac = 0;
+    next_slot[link] = now() + rng.range(100, 300);
+    for (int index = 0; index < slots; index++) begin
+      wait_for_slot(link);
+      send_slot(link);
+      slot_time = last_slot[link];
+      next_slot[link] = slot_time + rng.range(750, 850);
+      phy_wait(link, 3);
+      if (tx_seen_edge[link] > last_slot_edge[link]) begin
+        phy_wait(link, 2);
+        pending_ac = tx_seen_ac[link];
+        phy_send(link, EV_TX_STARTED, pending_ac);
+        pending_end = 1'b1;
+      end
+      while (now() < slot_time + 450.0) begin
+        core_wait(20);
+        if (pending_end && (model.links[link].set == null || model.links[link].set.orphan)) begin
+          phy_send(link, EV_TX_ENDED, pending_ac, 1'b1);
+          pending_end = 1'b0;
+        end
+      end
+      core_until(slot_time + 610.0);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    int sweep_largest;
+    bit swept [3];
+    real stall_from;
+    test_start("review10_descriptor_backpressure");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 80;
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 0, 0, 4000, 2, 100, 50, 6);
+    setup_pool(3 * depth + 8, 0, 10, 0);
+    for (int link = 0; link < 3; link++)
+      phy_send(link, EV_IDLE);
+    stall_from = now() + 2600.0;
+    fork
+      stall_link(0, 11);
+      stall_link(1, 11);
+      stall_link(2, 11);
+      begin
+        core_until(stall_from - 400.0);
+        for (int link = 0; link < 3; link++)
+          set_aifsn(link, 1);
+        core_until(stall_from);
+        ready_hold_low = 1'b1;
+        core_until(stall_from + 2000.0);
+        ready_hold_low = 1'b0;
+      end
+    join
+    core_wait(1000);
+    for (int link = 0; link < 3; link++) begin
+      check_counters(link);
+      swept[link] = 1'b1;
+    end
+    check_sweep_cycles(sweep_largest, swept);
+  endtask
+
+  // TEST: QUEUES
+  // Marmolada-CAE design review, finding 3. Full-rate updates into bank 0 of link 0 across sweep ends, with
+  // full trigger sets. Every update must land, and a reload must be in place before the next sweep, so a
+  // granted station is absent from the list of that sweep.
+  int slots_sent [3];
+  int grant_slot [3][1024];
+  real grant_time [3][1024];
+  bit reload_check = 1'b0;
+
+  initial
+    for (int link = 0; link < 3; link++) begin
+      slots_sent[link] = 0;
+      for (int station = 0; station < 1024; station++) begin
+        grant_slot[link][station] = -10;
+        grant_time[link][station] = -1.0e9;
+      end
+    end
+
+  real slot_time_log [3][4096];
+
+  function automatic void count_slot(int link);
+    if (slots_sent[link] < 4096)
+      slot_time_log[link][slots_sent[link]] = now();
+    slots_sent[link]++;
+  endfunction
+
+  // The list of a set comes from the sweep before the arming slot.
+  function automatic void check_reload(bit [127:0] word);
+    int link;
+    int station;
+    int source;
+    link = int'(word[123:122]);
+    station = int'(word[119:110]);
+    if (!reload_check || word[127:124] != 4'd2 || link > 2)
+      return;
+    source = slots_sent[link] - 2;
+    if (grant_slot[link][station] == source && last_slot_time_of(link, source) - grant_time[link][station] > 30.0)
+      fail($sformatf("link %0d station %0d granted at cycle %0d is again in the list of the next sweep; its reload came late",
+                     link, station, longint'(grant_time[link][station])));
+    grant_slot[link][station] = slots_sent[link];
+    grant_time[link][station] = now();
+  endfunction
+
+  function automatic real last_slot_time_of(int link, int index);
+    if (index < 0 || index >= slots_sent[link] || index >= 4096)
+      return 1.0e9;
+    return slot_time_log[link][index];
+  endfunction
+
+  task automatic test_queues();
+    int stations [$];
+    bit streaming;
+    bit [1:0] response;
+    test_start("review3_queue_overflow");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 100;
+    configure_fixed(0, 1, 0, 4000, 2, 100, 50, 4);
+    settle_ecw(0, 1);
+    for (int index = 0; index < 48; index++) begin
+      stations.push_back(5 * index + 1);
+      setup_station(5 * index + 1, 3'b001, 1'b1, 2, rng.range(1, 4095), 32'b0, rng.range(0, 2));
+    end
+    phy_send(0, EV_IDLE);
+    tx_outcome[0] = 0;
+    reload_check = 1'b1;
+    guards_on = 1'b0;
+    streaming = 1'b1;
+    next_slot[0] = now() + 300.0;
+    fork
+      begin
+        for (int round = 0; round < 8; round++)
+          slot_step(0, 700);
+        core_wait(200);
+        streaming = 1'b0;
+      end
+      begin
+        int index;
+        index = 0;
+        while (streaming) begin
+          qm_put(qm_word(0, 3'b001, rng.range(1, 4095), 2, stations[index % 48]));
+          index++;
+        end
+      end
+    join
+    reload_check = 1'b0;
+    core_wait(100);
+    foreach (stations[index])
+      check_context(0, stations[index]);
+  endtask
+
+  // TEST: MU TIMER
+  // Marmolada-CAE design review, finding 14. MU_TICK is shortened to 640 cycles and a timer loaded with 255
+  // must run out 255 ticks later, within one tick. Slot events come faster than ticks, so every tick is seen
+  // by one sweep.
+  task automatic test_mutimer();
+    real loaded;
+    real expired;
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [63:0] word;
+    int tick;
+    test_start("review14_mu_timer_expiry");
+    tick = 640;
+    clear_stations();
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 0, 0, 3000, 16);
+    axi_write(ADDR_MU_TICK, tick);
+    phy_send(2, EV_IDLE);
+    ind_context_write(2, 600, context_word(1'b1, 1'b0, 0, 0, 32'h0000_FF00, 1000), response);
+    loaded = now();
+    expired = -1.0;
+    next_slot[2] = now() + 100.0;
+    while (now() < loaded + 257.0 * tick + 3000.0 && expired < 0.0) begin
+      real slot_time;
+      wait_for_slot(2);
+      send_slot(2);
+      slot_time = last_slot[2];
+      next_slot[2] = slot_time + rng.range(585, 600);
+      core_until(slot_time + 560.0);
+      axi_read(link_address(2, OFFSET_ENGINE), data, response);
+      if (!data[17])
+        expired = slot_time;
+      if (rng.chance(3) || !data[17]) begin
+        real ticks;
+        ind_context_read(2, 600, word, response, 1'b0);
+        ticks = (now() - loaded) / tick;
+        if (real'(255 - int'(word[31:24])) < ticks - 2.0 || real'(255 - int'(word[31:24])) > ticks + 2.0)
+          fail($sformatf("MU-EDCA timer of AC 1 reads %0d after %0.1f ticks", word[31:24], ticks));
+      end
+    end
+    if (expired < 0.0)
+      fail("MU-EDCA timer of AC 1 loaded with 255 did not expire");
+    else begin
+      real ticks;
+      ticks = (expired - loaded) / tick;
+      $display("NOTE MU-EDCA timer loaded with 255 expired in the sweep at %0.1f ticks", ticks);
+      if (ticks < 253.0 || ticks > 256.0)
+        fail($sformatf("MU-EDCA timer loaded with 255 expired after %0.1f ticks, expected 254 to 256", ticks));
+    end
+    axi_check(link_address(2, OFFSET_SWEEP_SKIP), "SWEEP_SKIP link 2");
+  endtask
+
+  // TEST: POWER SAVE
+  task automatic ps_wait(int link, bit stopped, int limit = 4000);
+    bit [31:0] data;
+    bit [1:0] response;
+    real start;
+    start = now();
+    forever begin
+      axi_read(ADDR_PS_STATUS, data, response);
+      if (stopped && data[link])
+        return;
+      if (!stopped && !data[link] && !data[4 + link])
+        return;
+      if (now() - start > limit) begin
+        fail($sformatf("link %0d not %s %0d cycles after the PS_REQ write (PS_STATUS %03h)", link,
+                       stopped ? "stopped" : "running", limit, data));
+        return;
+      end
+      core_wait(12);
+    end
+  endtask
+
+  task automatic ps_request(int link);
+    axi_write(ADDR_PS_REQ, {29'b0, model.ps_req | (3'b001 << link)});
+    model.links[link].stop_request(real'(axi_write_edge));
+  endtask
+
+  task automatic ps_stop(int link);
+    ps_request(link);
+    ps_wait(link, 1'b1);
+    model.links[link].stop_reached(now());
+    tx_forbidden[link] = 1'b1;
+  endtask
+
+  task automatic ps_start(int link);
+    tx_forbidden[link] = 1'b0;
+    axi_write(ADDR_PS_REQ, {29'b0, model.ps_req & ~(3'b001 << link)});
+    model.restart(link, real'(axi_write_edge));
+    ps_wait(link, 1'b0);
+  endtask
+
+  // A link pauses once nothing is armed on it, or after a while whatever its state.
+  task automatic pause_link(int link);
+    real start;
+    start = now();
+    link_pause[link] = 1'b1;
+    while (!link_paused[link]) begin
+      if (now() - start > 3000.0 && !link_pause_forced[link]) begin
+        fail($sformatf("link %0d still armed or in TX 3000 cycles after the pause request", link));
+        link_pause_forced[link] = 1'b1;
+      end
+      @(posedge clk_core);
+    end
+    link_pause_forced[link] = 1'b0;
+  endtask
+
+  task automatic check_some_contexts(int link, int count);
+    for (int index = 0; index < count && index < active_stations[link].size(); index++)
+      check_context(link, active_stations[link][rng.range(0, active_stations[link].size() - 1)]);
+  endtask
+
+  task automatic powersave_entry_exit(int link);
+    bit [1:0] response;
+    bit [63:0] word;
+    test_start($sformatf("powersave_entry_exit_link%0d", link));
+    pause_link(link);
+    ps_stop(link);
+    for (int slot = 0; slot < 3; slot++) begin
+      core_wait(rng.range(500, 800));
+      phy_send(link, EV_SLOT);
+    end
+    phy_send(link, EV_BUSY);
+    phy_wait(link, 5);
+    phy_send(link, EV_IDLE);
+    ind_context_write(link, active_stations[link][0], 64'h8000_0000_0000_0001, response);
+    if (response != RESP_SLVERR)
+      fail($sformatf("indirect write to stopped link %0d answered %0d, expected SLVERR", link, response));
+    ind_context_read(link, active_stations[link][0], word, response, 1'b0);
+    if (response != RESP_SLVERR)
+      fail($sformatf("indirect read of stopped link %0d answered %0d, expected SLVERR", link, response));
+    ps_start(link);
+    check_some_contexts(link, 6);
+    link_pause[link] = 1'b0;
+  endtask
+
+  // Marmolada-CAE design review, finding 7: link 1 asleep under full-rate updates, with a TX outcome.
+  task automatic review7_link1_asleep();
+    int shared [$];
+    int alone [$];
+    bit streaming;
+    int slow;
+    test_start("review7_stopped_link_updates");
+    for (int station = 0; station < 1024; station++) begin
+      if (station_links[station] == 3'b011 || station_links[station] == 3'b111)
+        shared.push_back(station);
+      if (station_links[station] == 3'b010)
+        alone.push_back(station);
+    end
+    if (shared.size() == 0 || alone.size() == 0)
+      fail("test set-up: no stations shared by links 0 and 1, or none on link 1 alone");
+    pause_link(1);
+    ps_stop(1);
+    slow = 0;
+    streaming = 1'b1;
+    fork
+      begin
+        for (int slot = 0; slot < 3; slot++) begin
+          core_wait(800);
+          phy_send(1, EV_SLOT);
+          if (slot == 0) begin
+            phy_wait(1, 20);
+            phy_send(1, EV_TX_ENDED, 2, 1'b0);
+          end
+        end
+        core_wait(300);
+        streaming = 1'b0;
+      end
+      begin
+        int index;
+        index = 0;
+        // updates for link 1 alone first, then mixed with shared stations
+        while (streaming) begin
+          int station;
+          real start;
+          if (index < 300)
+            station = alone[index % alone.size()];
+          else
+            station = (index % 2 == 0) ? alone[(index / 2) % alone.size()] : shared[(index / 2) % shared.size()];
+          start = now();
+          qm_put(qm_word(0, station_links[station], rng.range(0, 4095), rng.range(0, 3), station));
+          if (index < 300 && now() - start > 3.0)
+            slow++;
+          if (index == 700)
+            link_pause[0] = 1'b1;
+          index++;
+        end
+      end
+    join
+    if (slow > 0)
+      fail($sformatf("%0d updates for link 1 alone waited more than 3 cycles while link 1 was stopped", slow));
+    core_wait(100);
+    ps_start(1);
+    foreach (shared[index]) begin
+      check_context(0, shared[index]);
+      check_context(1, shared[index]);
+    end
+    for (int index = 0; index < 8 && index < alone.size(); index++)
+      check_context(1, alone[index]);
+    axi_check(link_address(1, OFFSET_ENGINE), "ENGINE link 1");
+    axi_check(link_address(1, OFFSET_LEDGER_LAST), "LEDGER_LAST link 1");
+    link_pause[0] = 1'b0;
+    link_pause[1] = 1'b0;
+  endtask
+
+  // Marmolada-CAE design review, finding 8: the stop request moved around a software write, an update and a
+  // slot event of link 2. AIFSN 0 keeps the link from arming, so it can always stop.
+  task automatic review8_trial(int kind, int offset);
+    bit [1:0] response;
+    int station;
+    bit [31:0] status;
+    bit error;
+    real taken;
+    station = active_stations[2][(kind * 11 + offset + 5) % active_stations[2].size()];
+    status = model.status[station];
+    if (kind == 0) begin
+      bit [63:0] word;
+      word = context_word(1'b1, status[17], status[13:12], status[11:0], 32'b0, 700 + offset);
+      ind_acquire(station);
+      ind_setup(2, station, 1'b0, word);
+      if (offset < 0) begin
+        ps_request(2);
+        repeat (-offset)
+          cfg_wait();
+        ind_command(32'h2, response, taken);
+      end else begin
+        ind_command(32'h2, response, taken);
+        repeat (offset)
+          cfg_wait();
+        ps_request(2);
+      end
+      if (response == RESP_OKAY)
+        model.ind_context_write(2, station, word, taken);
+      ind_wait(error);
+      ind_done();
+      if (error != (response == RESP_SLVERR))
+        fail($sformatf("software write at offset %0d answered %0d with error bit %0d", offset, response, error));
+      $display("NOTE stop request offset %0d: software write answered %0d", offset, response);
+    end else if (kind == 1) begin
+      fork
+        ps_request(2);
+        begin
+          core_wait(8 + offset);
+          qm_put(qm_word(0, station_links[station], 900 + offset, 1, station));
+        end
+      join
+    end else begin
+      fork
+        ps_request(2);
+        begin
+          phy_wait(2, 5 + offset);
+          phy_send(2, EV_SLOT);
+        end
+      join
+    end
+    ps_wait(2, 1'b1);
+    model.links[2].stop_reached(now());
+    tx_forbidden[2] = 1'b1;
+    core_wait(50);
+    ps_start(2);
+    check_context(2, station);
+  endtask
+
+  task automatic review8_offsets();
+    test_start("review8_stop_request_timing");
+    pause_link(2);
+    set_aifsn(2, 0);
+    model.links[2].counters_exact = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = -5; offset <= 5; offset++)
+        review8_trial(kind, offset);
+    set_aifsn(2, 2);
+    check_some_contexts(2, 6);
+  endtask
+
+  // Marmolada-CAE design review, finding 9: links 0 and 1 stopped, a set of link 2 held by desc_ready, then
+  // link 2 stops. The common region must not stop while desc_valid is high.
+  bit common_seen_stopped = 1'b0;
+
+  always @(posedge clk_core)
+    if (checks_on && common_seen_stopped && desc_valid === 1'b1)
+      fail("desc_valid high while PS_STATUS shows the common region stopped");
+
+  task automatic poll_common(int cycles, output bit stopped);
+    bit [31:0] data;
+    bit [1:0] response;
+    real start;
+    start = now();
+    stopped = 1'b0;
+    while (now() - start < cycles) begin
+      axi_read(ADDR_PS_STATUS, data, response);
+      common_seen_stopped = data[8];
+      if (data[8] && desc_valid === 1'b1)
+        fail("PS_STATUS shows the common region stopped while desc_valid is high");
+      if (data[8])
+        stopped = 1'b1;
+      core_wait(4);
+    end
+  endtask
+
+  task automatic review9_common_stop();
+    bit stopped;
+    bit armed;
+    real wait_start;
+    test_start("review9_common_gate_descriptor");
+    pause_link(0);
+    pause_link(1);
+    pause_link(2);
+    ps_stop(0);
+    ps_stop(1);
+    set_aifsn(2, 1);
+    ready_hold_low = 1'b1;
+    phy_send(2, EV_IDLE);
+    next_slot[2] = now() + 100.0;
+    armed = 1'b0;
+    for (int round = 0; round < 6 && !armed; round++) begin
+      wait_for_slot(2);
+      send_slot(2);
+      next_slot[2] = last_slot[2] + 700.0;
+      armed = slot_armed[2];
+      core_until(last_slot[2] + 610.0);
+    end
+    if (!armed)
+      fail("test set-up: link 2 did not arm");
+    wait_start = now();
+    while (desc_valid !== 1'b1 && now() - wait_start < 200.0)
+      @(posedge clk_core);
+    if (desc_valid !== 1'b1)
+      fail("link 2 armed with a list but shows no trigger");
+    ps_request(2);
+    wait_for_slot(2);
+    send_slot(2);
+    phy_wait(2, 6);
+    if (tx_seen_edge[2] > last_slot_edge[2]) begin
+      phy_send(2, EV_TX_STARTED, tx_seen_ac[2]);
+      phy_wait(2, 40);
+      phy_send(2, EV_TX_ENDED, tx_seen_ac[2], 1'b1);
+    end
+    ps_wait(2, 1'b1);
+    model.links[2].stop_reached(now());
+    tx_forbidden[2] = 1'b1;
+    poll_common(60, stopped);
+    ready_hold_low = 1'b0;
+    ready_force_high = 1'b1;
+    poll_common(1500, stopped);
+    ready_force_high = 1'b0;
+    if (!stopped)
+      fail("common region did not stop after the held set left and all links stopped");
+    common_seen_stopped = 1'b0;
+    axi_write(ADDR_PS_REQ, 32'b0);
+    for (int link = 0; link < 3; link++) begin
+      tx_forbidden[link] = 1'b0;
+      model.restart(link, real'(axi_write_edge));
+    end
+    for (int link = 0; link < 3; link++)
+      ps_wait(link, 1'b0);
+  endtask
+
+  task automatic test_powersave();
+    real end_time;
+    test_start("powersave");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 70;
+    configure_fixed(0, 2, 1, 3000, 5);
+    configure_fixed(1, 2, 1, 3000, 5);
+    configure_fixed(2, 2, 0, 3000, 5);
+    setup_pool(24, 50, 10, 0);
+    for (int link = 0; link < 3; link++)
+      phy_send(link, EV_IDLE);
+    end_time = now() + 16000.0;
+    fork
+      link_traffic(0, 1000, 700, 900);
+      link_traffic(1, 1000, 700, 900);
+      link_traffic(2, 1000, 700, 900);
+      qm_traffic(end_time, 20, 80, 0);
+      begin
+        core_wait(1500);
+        for (int link = 0; link < 3; link++)
+          powersave_entry_exit(link);
+        core_until(end_time + 100.0);
+        review7_link1_asleep();
+        review8_offsets();
+        review9_common_stop();
+        stop_traffic = 1'b1;
+        for (int link = 0; link < 3; link++)
+          link_pause[link] = 1'b0;
+      end
+    join
+    core_wait(1000);
+    for (int link = 0; link < 3; link++)
+      check_counters(link);
+  endtask
+
+  // TEST: RESETS
+  // Marmolada-CAE design review, finding 6: the release of rst_core_n on two successive clk_core edges.
+  task automatic first_write_after_release(bit [15:0] address, bit [31:0] data, output int edges);
+    bit [1:0] response;
+    bit done;
+    axi_acquire();
+    axi_write_raw(address, data, 4'hF, response, done);
+    axi_release();
+    edges = axi_handshake_edges + 1;
+    if (done)
+      void'(model.register_write(address, data, 4'hF, now()));
+  endtask
+
+  task automatic review6_release_phase();
+    int accept_edges [2];
+    int ready_rise [2];
+    bit [23:0] pattern [2];
+    test_start("review6_cfg_phase");
+    for (int trial = 0; trial < 2; trial++) begin
+      #0.37;
+      core_reset_assert();
+      repeat (30 + trial)
+        @(posedge clk_core);
+      core_reset_release();
+      ready_rise[trial] = -1;
+      fork
+        first_write_after_release(link_address(0, OFFSET_TRIG_INTERVAL), 32'h0000_0005, accept_edges[trial]);
+        for (int index = 0; index < 24; index++) begin
+          @(posedge clk_core);
+          pattern[trial][index] = cfg_phase;
+          if (qm_ready === 1'b1 && ready_rise[trial] < 0)
+            ready_rise[trial] = index + 1;
+        end
+      join
+      $display("NOTE release %0d: cfg_phase after release %b, qm_ready after %0d cycles, AXI write taken at clk_cfg edge %0d",
+               trial, pattern[trial], ready_rise[trial], accept_edges[trial]);
+      if (ready_rise[trial] < 0 || ready_rise[trial] > 8)
+        fail($sformatf("qm_ready rose %0d clk_core cycles after the release, expected at most 8", ready_rise[trial]));
+      if (accept_edges[trial] > 8)
+        fail($sformatf("AXI write taken at clk_cfg edge %0d after the release, expected within 8", accept_edges[trial]));
+      axi_check(link_address(0, OFFSET_TRIG_INTERVAL), "TRIG_INTERVAL after the first write");
+      axi_check(ADDR_ID, "ID");
+      core_wait(20);
+    end
+    if (accept_edges[0] != accept_edges[1])
+      fail($sformatf("AXI port takes its first write at clk_cfg edge %0d or %0d depending on the release edge",
+                     accept_edges[0], accept_edges[1]));
+  endtask
+
+  task automatic check_reset_values();
+    axi_check(ADDR_ID, "ID");
+    axi_check(ADDR_MU_TICK, "MU_TICK");
+    axi_check(ADDR_PS_REQ, "PS_REQ");
+    for (int link = 0; link < 3; link++) begin
+      axi_check(link_address(link, OFFSET_EDCA + 8'(4 * link)), "EDCA");
+      axi_check(link_address(link, OFFSET_MU_EDCA + 8'(4 * (3 - link))), "MU_EDCA");
+      axi_check(link_address(link, OFFSET_GRANT), "GRANT");
+      axi_check(link_address(link, OFFSET_TRIG_INTERVAL), "TRIG_INTERVAL");
+      axi_check(link_address(link, OFFSET_RA), "RA");
+      axi_check(link_address(link, OFFSET_LFSR_SEED), "LFSR_SEED");
+    end
+  endtask
+
+  // The first access on every interface in the first cycle after a core reset.
+  task automatic core_reset_pulse(real length_ns, bit check_values);
+    int edges;
+    int rise;
+    core_reset_assert();
+    #(length_ns);
+    @(posedge clk_core);
+    core_reset_release();
+    rise = -1;
+    fork
+      first_write_after_release(link_address(1, OFFSET_RA), 32'h0000_0003, edges);
+      for (int index = 1; index <= 12 && rise < 0; index++) begin
+        @(posedge clk_core);
+        if (qm_ready === 1'b1)
+          rise = index;
+      end
+    join
+    if (rise < 0 || rise > 9)
+      fail($sformatf("qm_ready rose %0d cycles after the core reset, expected within 8", rise));
+    if (edges > 8)
+      fail($sformatf("first AXI write taken at clk_cfg edge %0d after the core reset", edges));
+    if (check_values)
+      check_reset_values();
+    axi_check(link_address(1, OFFSET_RA), "RA after the first write");
+  endtask
+
+  // A PHY reset leaves the counters alone, so SLOT_COUNT is read before and right after it,
+  // and again once the first slot event after it has had time to arrive.
+  task automatic check_slot_count(int link, bit [31:0] slots_before, bit [31:0] slots_between,
+                                  bit [31:0] slots_after, string what);
+    if (slots_between != slots_before)
+      fail($sformatf("SLOT_COUNT link %0d went from %0d to %0d over %s", link, slots_before, slots_between, what));
+    if (slots_after - slots_between < 1 || slots_after - slots_between > 2)
+      fail($sformatf("SLOT_COUNT link %0d rose by %0d after %s; expected the later slot event, and the first one at most",
+                     link, slots_after - slots_between, what));
+  endtask
+
+  // A PHY reset of one link; the core keeps working during it.
+  task automatic phy_reset_pulse(int link, real length_ns);
+    bit [31:0] slots_before;
+    bit [31:0] slots_between;
+    bit [31:0] slots_after;
+    bit [31:0] data;
+    bit [1:0] response;
+    pause_link(link);
+    axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_before, response);
+    phy_reset_assert(link);
+    fork
+      #(length_ns);
+      begin
+        repeat (3)
+          phy_send(link, EV_SLOT);
+      end
+    join
+    phy_tick(link);
+    phy_reset_release(link);
+    phy_send(link, EV_SLOT);
+    axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_between, response);
+    phy_wait(link, 700);
+    phy_send(link, EV_SLOT);
+    core_wait(60);
+    axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_after, response);
+    check_slot_count(link, slots_before, slots_between, slots_after, $sformatf("a %0.0f ns PHY reset", length_ns));
+    axi_read(ADDR_ID, data, response);
+    if (data != ID_VALUE)
+      fail($sformatf("ID reads %08h during traffic after a PHY reset", data));
+    link_pause[link] = 1'b0;
+  endtask
+
+  // Resets at each cycle offset of a transfer between clocks.
+  task automatic event_crossing_offsets(int link);
+    bit [31:0] slots_before;
+    bit [31:0] slots_between;
+    bit [31:0] slots_after;
+    bit [1:0] response;
+    pause_link(link);
+    for (int offset = 0; offset < 8; offset++) begin
+      phy_send(link, EV_SLOT);
+      axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_before, response);
+      core_wait(700);
+      phy_send(link, EV_SLOT);
+      phy_wait(link, offset);
+      phy_reset_assert(link);
+      #12.0;
+      phy_reset_release(link);
+      phy_wait(link, 20);
+      axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_between, response);
+      core_wait(700);
+      phy_send(link, EV_SLOT);
+      core_wait(60);
+      axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_after, response);
+      if (slots_after - slots_between != 1)
+        fail($sformatf("SLOT_COUNT link %0d reads %0d before, %0d after a PHY reset %0d cycles into a crossing and %0d after the next slot event",
+                       link, slots_before, slots_between, offset, slots_after));
+      core_wait(700);
+    end
+    link_pause[link] = 1'b0;
+  endtask
+
+  task automatic arm_crossing_offsets(int link);
+    int requests;
+    pause_link(link);
+    configure_fixed(link, 1, 0, 3000, 2);
+    for (int offset = 0; offset < 12; offset++) begin
+      phy_send(link, EV_IDLE);
+      core_wait(700);
+      phy_send(link, EV_SLOT);
+      phy_wait(link, offset);
+      phy_reset_assert(link);
+      #12.0;
+      phy_tick(link);
+      phy_reset_release(link);
+      core_wait(700);
+      requests = tx_requests[link];
+      phy_send(link, EV_SLOT);
+      phy_wait(link, 8);
+      if (tx_requests[link] != requests)
+        fail($sformatf("link %0d raised a TX request at the first slot after a PHY reset %0d cycles after the arming slot",
+                       link, offset));
+      if (tx_seen_edge[link] > last_slot_edge[link])
+        phy_send(link, EV_TX_NOT_STARTED, tx_seen_ac[link]);
+      core_wait(700);
+      phy_send(link, EV_SLOT);
+      phy_wait(link, 8);
+      if (tx_seen_edge[link] > last_slot_edge[link])
+        phy_send(link, EV_TX_NOT_STARTED, tx_seen_ac[link]);
+    end
+    link_pause[link] = 1'b0;
+  endtask
+
+  task automatic indirect_crossing_offsets();
+    bit [1:0] response;
+    bit [63:0] word;
+    bit [63:0] old_word;
+    bit [63:0] new_word;
+    bit [31:0] data;
+    real taken;
+    bit error;
+    test_start("resets_indirect_crossing");
+    for (int offset = 0; offset < 8; offset++) begin
+      old_word = context_word(1'b0, 1'b1, 1, 100 + offset, 32'b0, 7);
+      new_word = context_word(1'b0, 1'b1, 2, 200 + offset, 32'b0, 9);
+      ind_context_write(0, 900, old_word, response);
+      ind_acquire(900);
+      ind_setup(0, 900, 1'b0, new_word);
+      ind_command(32'h2, response, taken);
+      core_wait(offset);
+      ind_done();
+      core_reset_pulse(24.0, 1'b0);
+      axi_read(ADDR_IND_CMD, data, response);
+      if (data[31])
+        fail($sformatf("IND_CMD busy after a core reset %0d cycles into a context write", offset));
+      ind_context_read(0, 900, word, response, 1'b0);
+      if (word != old_word && word != new_word)
+        fail($sformatf("context write cut by a core reset %0d cycles in left %016h, neither the old %016h nor the new %016h",
+                       offset, word, old_word, new_word));
+    end
+  endtask
+
+  task automatic test_resets();
+    real end_time;
+    test_start("resets");
+    permissive = 1'b1;
+    review6_release_phase();
+    for (int link = 0; link < 3; link++)
+      model.links[link].edca_exact = 0;
+    for (int station = 0; station < 96; station++) begin
+      bit [2:0] member;
+      member = 3'b001 << (station % 3);
+      station_links[10 * station] = member;
+      active_stations[station % 3] = {active_stations[station % 3], 10 * station};
+      qm_put(qm_word(1, member, 0, 0, 10 * station));
+      qm_put(qm_word(0, member, rng.range(1, 4095), rng.range(0, 3), 10 * station));
+    end
+    ready_percent = 70;
+    end_time = now() + 150000.0;
+    fork
+      link_traffic(0, 1000, 600, 900);
+      link_traffic(1, 1000, 600, 900);
+      link_traffic(2, 1000, 600, 900);
+      qm_traffic(end_time, 10, 60, 5);
+      begin
+        core_wait(2000);
+        test_start("resets_core_mid_traffic");
+        core_reset_pulse(100.0, 1'b1);
+        core_wait(1500);
+        for (int link = 0; link < 3; link++) begin
+          test_start($sformatf("resets_phy%0d_mid_traffic", link));
+          phy_reset_pulse(link, 50.0);
+          core_wait(rng.range(300, 900));
+        end
+        test_start("resets_minimum_length_core");
+        core_reset_pulse(24.0, 1'b1);
+        core_wait(rng.range(500, 1500));
+        for (int link = 0; link < 3; link++) begin
+          test_start($sformatf("resets_minimum_length_phy%0d", link));
+          phy_reset_pulse(link, 12.0);
+          core_wait(rng.range(300, 900));
+        end
+        test_start("resets_minimum_length_all");
+        #(rng.range(0, 999) / 1000.0);
+        for (int link = 0; link < 3; link++)
+          phy_reset_assert(link);
+        core_reset_assert();
+        #12.0;
+        for (int link = 0; link < 3; link++)
+          phy_reset_release(link);
+        #12.0;
+        core_reset_release();
+        core_wait(40);
+        check_reset_values();
+        test_start("resets_event_crossing");
+        fork
+          event_crossing_offsets(0);
+          event_crossing_offsets(1);
+          event_crossing_offsets(2);
+        join
+        test_start("resets_arm_crossing");
+        fork
+          arm_crossing_offsets(0);
+          arm_crossing_offsets(1);
+          arm_crossing_offsets(2);
+        join
+        indirect_crossing_offsets();
+        stop_traffic = 1'b1;
+      end
+    join
+  endtask
+
+  // WATCHDOG
+  real watchdog_us = 200.0;
+
+  initial begin : watchdog
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    case (name)
+      "workload": watchdog_us = 120.0;
+      "mutimer": watchdog_us = 320.0;
+      default: watchdog_us = 250.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("ERROR watchdog: the run did not finish in %0.1f us", watchdog_us);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+  // MAIN
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("depth=%d", depth))
+      depth = 8;
+    rng = new(seed);
+    ready_rng = new(seed + 7777);
+    model = new(depth);
+    trace = $test$plusargs("trace");
+    for (int link = 0; link < 3; link++)
+      model.links[link].trace_lists = $test$plusargs("trace_lists");
+    void'($value$plusargs("trace_station=%d", model.trace_station));
+    for (int link = 0; link < 3; link++)
+      for (int lane = 0; lane < 4; lane++)
+        lane_pushes[link][lane] = 0;
+    $display("RUN test %s seed %0d depth %0d period %0.4f ns", test_name, seed, depth, period_ns);
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "resets": test_resets();
+      "powersave": test_powersave();
+      "collisions": test_collisions();
+      "ledger": test_ledger();
+      "arm_race": test_arm_race();
+      "backpressure": test_backpressure();
+      "queues": test_queues();
+      "mutimer": test_mutimer();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
