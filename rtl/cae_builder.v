@@ -132,6 +132,22 @@ module cae_builder #(
 
   // DESCRIPTOR HANDSHAKE
   wire        accept      = desc_loaded & desc_ready;
+
+  // DESCRIPTOR COUNT
+  // desc_ready arrives late in the cycle, so the counters count a registered accept.
+  reg         count_pending;
+  reg  [1:0]  count_link;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      count_pending <= 1'b0;
+    else
+      count_pending <= accept;
+  end
+
+  always @(posedge clk) begin
+    count_link <= desc_link;
+  end
   wire        desc_free   = ~desc_loaded | desc_ready;
   wire        reload_push = accept & desc_user;
   wire [11:0] reload_head = reload_read_slot ? reload_slot1 : reload_slot0;
@@ -410,7 +426,7 @@ module cae_builder #(
           if (load_trigger && this_set)
             set_number[8*link +: 8] <= set_number[8*link +: 8] + 8'd1;
 
-          if (accept && desc_link == LINK)
+          if (count_pending && count_link == LINK)
             descriptors <= descriptors + 32'd1;
 
           if (drop_list)
