@@ -23,30 +23,89 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_phy0", "period_ns": 2.08334, "target_ns": 2.08334},
-    {"port": "clk_phy1", "period_ns": 2.08334, "target_ns": 2.08334},
-    {"port": "clk_phy2", "period_ns": 2.08334, "target_ns": 2.08334}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_phy0",
+      "period_ns": 2.08334,
+      "target_ns": 2.08334
+    },
+    {
+      "port": "clk_phy1",
+      "period_ns": 2.08334,
+      "target_ns": 2.08334
+    },
+    {
+      "port": "clk_phy2",
+      "period_ns": 2.08334,
+      "target_ns": 2.08334
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_phy0_n", "active": "low", "sync": false},
-    {"port": "rst_phy1_n", "active": "low", "sync": false},
-    {"port": "rst_phy2_n", "active": "low", "sync": false}
+    {
+      "port": "rst_phy0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_phy1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_phy2_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cae_tb",
-    "files": ["model/cae_model.sv", "tb/cae_tb.sv"],
+    "files": [
+      "model/cae_model.sv",
+      "tb/cae_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=powersave",
+      "+test=collisions",
+      "+test=ledger",
+      "+test=arm_race",
+      "+test=backpressure",
+      "+test=queues",
+      "+test=mutimer"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cae_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/cae_func.sdc"]},
-  "goal": {"figure": "bench_max_sweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cae_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

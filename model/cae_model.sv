@@ -538,14 +538,8 @@ package cae_model_pkg;
         if (stop)
           continue;
         buffer_exact = list.exact;
-        if (set != null && set.accepted > 0) begin
+        if (set != null && (set.accepted > 0 || set.presented)) begin
           list_drop++;
-          continue;
-        end
-        // Whether a list whose trigger is shown but not yet taken counts as sent is not
-        // stated, so LIST_DROP is left unchecked.
-        if (set != null && set.presented) begin
-          list_drop_exact = 0;
           continue;
         end
         if (set != null) begin
@@ -671,7 +665,7 @@ package cae_model_pkg;
     endfunction
 
     function bit backlog_valid();
-      return buffer != null && (set == null || set.accepted == 0);
+      return buffer != null && (set == null || (set.accepted == 0 && !set.presented));
     endfunction
 
     function bit contends(int ac);
@@ -679,15 +673,24 @@ package cae_model_pkg;
         return 0;
       if (aifsn(ac) == 0)
         return 0;
-      return buffer.entries[0].ac == ac;
+      foreach (buffer.entries[index])
+        if (buffer.entries[index].ac == ac)
+          return 1;
+      return 0;
     endfunction
 
     function void refund(real now);
+      if (ledger_open)
+        ledger_last = {ledger_ac[1:0], 16'b0};
       ledger_open = 0;
-      ledger_last_known = 0;
+      close_set();
+    endfunction
+
+    // A set whose trigger has been shown is finished after the ledger closes.
+    function void close_set();
       if (set != null) begin
         set.orphan = 1;
-        if (set.accepted == 0)
+        if (set.accepted == 0 && !set.presented)
           set = null;
       end
     endfunction
@@ -789,12 +792,9 @@ package cae_model_pkg;
       end
       slot_count++;
 
-      // A stale arm is dropped at this boundary, which therefore does not count.
-      if (arm_outstanding && !arm_fired && arm_stale && now - arm_time >= ARM_LANDED) begin
+      // The discard of a stale arm is reported ahead of this boundary, which then counts.
+      if (arm_outstanding && !arm_fired && arm_stale && now - arm_time >= ARM_LANDED)
         discard(now);
-        sweep_or_skip(now, tick);
-        return;
-      end
       if (arm_outstanding && !arm_fired && now - arm_time >= ARM_LANDED) begin
         tx = 1;
         tx_ac = arm_ac;
@@ -824,6 +824,8 @@ package cae_model_pkg;
             draw(ac);
           end
         if (winner >= 0) begin
+          if (trace_lists)
+            $display("TRACE cycle %0d link %0d arms ac %0d", longint'(now), link, winner);
           arm(winner, now);
           armed = 1;
           armed_ac = winner;
@@ -871,33 +873,36 @@ package cae_model_pkg;
             aifs[index] = aifsn(index);
         end
         EV_TX_STARTED: begin
+          if (!arm_outstanding)
+            return;
           arm_outstanding = 0;
           arm_fired = 0;
+          arm_stale = 0;
           tx_in_progress = 1;
         end
         EV_TX_ENDED: begin
+          if (!tx_in_progress)
+            return;
           tx_in_progress = 0;
           if (success)
-            ecw[ac] = ecw_min(ac);
+            ecw[arm_ac] = ecw_min(arm_ac);
           else
-            ecw[ac] = (ecw[ac] + 1 < ecw_max(ac)) ? ecw[ac] + 1 : ecw_max(ac);
-          draw(ac);
+            ecw[arm_ac] = (ecw[arm_ac] + 1 < ecw_max(arm_ac)) ? ecw[arm_ac] + 1 : ecw_max(arm_ac);
+          draw(arm_ac);
           if (ledger_open) begin
             ledger_open = 0;
             ledger_last = {ledger_ac[1:0], ledger_charged[15:0]};
             ledger_last_known = 1;
-            if (set != null) begin
-              set.orphan = 1;
-              if (set.accepted == 0)
-                set = null;
-            end
+            close_set();
           end
         end
         EV_TX_NOT_STARTED: begin
+          if (!arm_outstanding)
+            return;
           arm_outstanding = 0;
           arm_fired = 0;
-          tx_in_progress = 0;
-          draw(ac);
+          arm_stale = 0;
+          draw(arm_ac);
           refund(now);
         end
         default: ;
@@ -905,10 +910,13 @@ package cae_model_pkg;
     endfunction
 
     // PHY RESET
-    // The core side sees phy_abort, which acts as TX not started on an arm or TX in flight.
     function void phy_reset(real now);
       deliver(now);
       medium_busy = 0;
+      slot_count = 0;
+      slot_count_exact = 1;
+      tx_count = 0;
+      arm_drop = 0;
       if (arm_outstanding || tx_in_progress) begin
         arm_outstanding = 0;
         arm_fired = 0;

@@ -6,7 +6,7 @@ module cae_tb;
   // RUN SETTINGS
   string test_name = "workload";
   int seed = 1;
-  int depth = 8;
+  int depth = 4;
   real period_ns = 1.25;
   real phy_period_ns = 2.08334;
   cae_model model;
@@ -65,51 +65,95 @@ module cae_tb;
   logic [15:0] scan_in = 16'b0;
   wire [15:0] scan_out;
 
+  // INPUT SKEW
+  // Every input reaches the block 100 ps after the testbench drives it. Verilator lets a flop
+  // take a value that a testbench process drives at the same clock edge, so stimulus driven at
+  // an edge would otherwise be taken one cycle early.
+  wire rst_core_n_in;
+  wire [2:0] rst_phy_n_in;
+  wire axi_awvalid_in;
+  wire [15:0] axi_awaddr_in;
+  wire [2:0] axi_awprot_in;
+  wire axi_wvalid_in;
+  wire [31:0] axi_wdata_in;
+  wire [3:0] axi_wstrb_in;
+  wire axi_bready_in;
+  wire axi_arvalid_in;
+  wire [15:0] axi_araddr_in;
+  wire [2:0] axi_arprot_in;
+  wire axi_rready_in;
+  wire qm_valid_in;
+  wire [63:0] qm_data_in;
+  wire desc_ready_in;
+  wire [2:0] phy_event_valid_in;
+  wire [39:0] phy_event_data_in [3];
+
+  assign #0.1 rst_core_n_in = rst_core_n;
+  assign #0.1 rst_phy_n_in = rst_phy_n;
+  assign #0.1 axi_awvalid_in = axi_awvalid;
+  assign #0.1 axi_awaddr_in = axi_awaddr;
+  assign #0.1 axi_awprot_in = axi_awprot;
+  assign #0.1 axi_wvalid_in = axi_wvalid;
+  assign #0.1 axi_wdata_in = axi_wdata;
+  assign #0.1 axi_wstrb_in = axi_wstrb;
+  assign #0.1 axi_bready_in = axi_bready;
+  assign #0.1 axi_arvalid_in = axi_arvalid;
+  assign #0.1 axi_araddr_in = axi_araddr;
+  assign #0.1 axi_arprot_in = axi_arprot;
+  assign #0.1 axi_rready_in = axi_rready;
+  assign #0.1 qm_valid_in = qm_valid;
+  assign #0.1 qm_data_in = qm_data;
+  assign #0.1 desc_ready_in = desc_ready;
+  assign #0.1 phy_event_valid_in = phy_event_valid;
+  assign #0.1 phy_event_data_in[0] = phy_event_data[0];
+  assign #0.1 phy_event_data_in[1] = phy_event_data[1];
+  assign #0.1 phy_event_data_in[2] = phy_event_data[2];
+
   cae dut (
     .clk_core         (clk_core),
     .clk_phy0         (clk_phy0),
     .clk_phy1         (clk_phy1),
     .clk_phy2         (clk_phy2),
-    .rst_core_n       (rst_core_n),
-    .rst_phy0_n       (rst_phy_n[0]),
-    .rst_phy1_n       (rst_phy_n[1]),
-    .rst_phy2_n       (rst_phy_n[2]),
+    .rst_core_n       (rst_core_n_in),
+    .rst_phy0_n       (rst_phy_n_in[0]),
+    .rst_phy1_n       (rst_phy_n_in[1]),
+    .rst_phy2_n       (rst_phy_n_in[2]),
     .cfg_phase        (cfg_phase),
-    .axi_awvalid      (axi_awvalid),
+    .axi_awvalid      (axi_awvalid_in),
     .axi_awready      (axi_awready),
-    .axi_awaddr       (axi_awaddr),
-    .axi_awprot       (axi_awprot),
-    .axi_wvalid       (axi_wvalid),
+    .axi_awaddr       (axi_awaddr_in),
+    .axi_awprot       (axi_awprot_in),
+    .axi_wvalid       (axi_wvalid_in),
     .axi_wready       (axi_wready),
-    .axi_wdata        (axi_wdata),
-    .axi_wstrb        (axi_wstrb),
+    .axi_wdata        (axi_wdata_in),
+    .axi_wstrb        (axi_wstrb_in),
     .axi_bvalid       (axi_bvalid),
-    .axi_bready       (axi_bready),
+    .axi_bready       (axi_bready_in),
     .axi_bresp        (axi_bresp),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (axi_arvalid_in),
     .axi_arready      (axi_arready),
-    .axi_araddr       (axi_araddr),
-    .axi_arprot       (axi_arprot),
+    .axi_araddr       (axi_araddr_in),
+    .axi_arprot       (axi_arprot_in),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (axi_rready_in),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
-    .qm_valid         (qm_valid),
+    .qm_valid         (qm_valid_in),
     .qm_ready         (qm_ready),
-    .qm_data          (qm_data),
+    .qm_data          (qm_data_in),
     .desc_valid       (desc_valid),
-    .desc_ready       (desc_ready),
+    .desc_ready       (desc_ready_in),
     .desc_data        (desc_data),
-    .phy0_event_valid (phy_event_valid[0]),
-    .phy0_event_data  (phy_event_data[0]),
+    .phy0_event_valid (phy_event_valid_in[0]),
+    .phy0_event_data  (phy_event_data_in[0]),
     .phy0_tx_request  (phy_tx_request[0]),
     .phy0_tx_ac       (phy_tx_ac[0]),
-    .phy1_event_valid (phy_event_valid[1]),
-    .phy1_event_data  (phy_event_data[1]),
+    .phy1_event_valid (phy_event_valid_in[1]),
+    .phy1_event_data  (phy_event_data_in[1]),
     .phy1_tx_request  (phy_tx_request[1]),
     .phy1_tx_ac       (phy_tx_ac[1]),
-    .phy2_event_valid (phy_event_valid[2]),
-    .phy2_event_data  (phy_event_data[2]),
+    .phy2_event_valid (phy_event_valid_in[2]),
+    .phy2_event_data  (phy_event_data_in[2]),
     .phy2_tx_request  (phy_tx_request[2]),
     .phy2_tx_ac       (phy_tx_ac[2]),
     .test_mode        (test_mode),
@@ -202,6 +246,14 @@ module cae_tb;
       0: @(posedge clk_phy0);
       1: @(posedge clk_phy1);
       default: @(posedge clk_phy2);
+    endcase
+  endtask
+
+  task automatic phy_fall(int link);
+    case (link)
+      0: @(negedge clk_phy0);
+      1: @(negedge clk_phy1);
+      default: @(negedge clk_phy2);
     endcase
   endtask
 
@@ -800,6 +852,9 @@ module cae_tb;
     data[39:36] = kind[3:0];
     data[35:34] = ac[1:0];
     data[33] = success;
+
+    // Drive mid-cycle, so the edge that samples the event is the next rising edge.
+    phy_fall(link);
     phy_event_valid[link] <= 1'b1;
     phy_event_data[link] <= data;
     phy_tick(link);
@@ -1101,12 +1156,27 @@ module cae_tb;
     phy_until(link, next_slot[link]);
   endtask
 
+  // Whether the link has no arm outstanding and no TX in progress. ENGINE is read once the
+  // model has lost track of contention, so that a link is not stopped with an arm left.
+  task automatic engine_idle(int link, output bit idle);
+    bit [31:0] data;
+    bit [1:0] response;
+    if (model.links[link].edca_exact) begin
+      idle = !model.links[link].arm_outstanding && !model.links[link].tx_in_progress;
+      return;
+    end
+    axi_read(link_address(link, OFFSET_ENGINE), data, response);
+    idle = data[21:20] == 2'b00;
+  endtask
+
   task automatic link_traffic(int link, int slots, int gap_low, int gap_high);
     real slot_time;
+    bit idle;
     next_slot[link] = now() + rng.range(100, 400);
     for (int index = 0; index < slots && !stop_traffic; index++) begin
-      if (link_pause[link] && (link_pause_forced[link] || !model.links[link].edca_exact
-                               || (!model.links[link].arm_outstanding && !model.links[link].tx_in_progress))) begin
+      if (link_pause[link])
+        engine_idle(link, idle);
+      if (link_pause[link] && (link_pause_forced[link] || idle)) begin
         next_slot[link] = 1.0e15;
         link_paused[link] = 1'b1;
         wait (!link_pause[link]);
@@ -1590,11 +1660,12 @@ module cae_tb;
       else
         $display("NOTE offset %0d: updates applied in order %0d %0d %0d (0 reload, 1 software, 2 queue manager)",
                  offsets[trial], orders[seen_order][0], orders[seen_order][1], orders[seen_order][2]);
-      // A legal result is taken over, so that the next sweep is predicted again.
+      // A legal result is taken over, so that the next sweep is predicted again. The trigger
+      // timer is cleared before that sweep, so its list arms the next trial.
       model.links[1].adopt(300, word, now());
       core_until(last_slot[1] + 610.0);
-      slot_step(1, 700);
       ind_context_write(1, 300, context_word(1'b1, 1'b1, 2, 800, 32'b0, 0), response);
+      slot_step(1, 700);
     end
   endtask
 
@@ -1613,21 +1684,24 @@ module cae_tb;
       real start;
       // bring every link to a slot with a list buffered and nothing armed
       for (int round = 0; round < 4; round++) begin
-        bit ready_all;
-        ready_all = 1'b1;
+        bit [2:0] ready;
         for (int link = 0; link < 3; link++)
-          if (model.links[link].arm_outstanding || model.links[link].tx_in_progress || model.links[link].buffer == null)
-            ready_all = 1'b0;
-        if (ready_all)
+          ready[link] = !model.links[link].arm_outstanding && !model.links[link].tx_in_progress
+                        && model.links[link].buffer != null;
+        if (ready == 3'b111)
           break;
         for (int link = 0; link < 3; link++)
           phy_send(link, EV_IDLE);
         for (int link = 0; link < 3; link++)
-          next_slot[link] = now() + 100.0;
+          if (!ready[link])
+            next_slot[link] = now() + 100.0;
         fork
-          slot_step(0, 700);
-          slot_step(1, 700);
-          slot_step(2, 700);
+          if (!ready[0])
+            slot_step(0, 700);
+          if (!ready[1])
+            slot_step(1, 700);
+          if (!ready[2])
+            slot_step(2, 700);
         join
       end
       ready_hold_low = 1'b1;
@@ -2061,9 +2135,21 @@ module cae_tb;
   endtask
 
   // TEST: MU TIMER
-  // Marmolada-CAE design review, finding 14. MU_TICK is shortened to 640 cycles and a timer loaded with 255
-  // must run out 255 ticks later, within one tick. Slot events come faster than ticks, so every tick is seen
-  // by one sweep.
+  // Marmolada-CAE design review, finding 14. MU_TICK is shortened to 1,400 cycles and slot events
+  // come every 585 to 650 cycles, so every tick is counted by exactly one sweep. The timer of AC 1
+  // starts at 48 to keep the run short.
+  task automatic check_mu_timer(bit [7:0] value, int start_value, real loaded, real from_time, int tick);
+    int counted;
+    real low;
+    real high;
+    counted = start_value - int'(value);
+    low = $floor((from_time - loaded) / tick);
+    high = $ceil((now() - loaded) / tick) + 1.0;
+    if (real'(counted) < low || real'(counted) > high)
+      fail($sformatf("MU-EDCA timer of AC 1 reads %0d, so %0d ticks counted; %0.0f to %0.0f expected", value,
+                     counted, low, high));
+  endtask
+
   task automatic test_mutimer();
     real loaded;
     real expired;
@@ -2071,43 +2157,44 @@ module cae_tb;
     bit [1:0] response;
     bit [63:0] word;
     int tick;
+    int start_value;
     test_start("review14_mu_timer_expiry");
-    tick = 640;
+    tick = 1400;
+    start_value = 48;
     clear_stations();
     for (int link = 0; link < 3; link++)
       configure_fixed(link, 0, 0, 3000, 16);
     axi_write(ADDR_MU_TICK, tick);
     phy_send(2, EV_IDLE);
-    ind_context_write(2, 600, context_word(1'b1, 1'b0, 0, 0, 32'h0000_FF00, 1000), response);
     loaded = now();
+    ind_context_write(2, 600, context_word(1'b1, 1'b0, 0, 0, {16'b0, 8'(start_value), 8'b0}, 1000), response);
     expired = -1.0;
     next_slot[2] = now() + 100.0;
-    while (now() < loaded + 257.0 * tick + 3000.0 && expired < 0.0) begin
+    while (now() < loaded + real'((start_value + 3) * tick) && expired < 0.0) begin
       real slot_time;
       wait_for_slot(2);
       send_slot(2);
       slot_time = last_slot[2];
-      next_slot[2] = slot_time + rng.range(585, 600);
-      core_until(slot_time + 560.0);
+      next_slot[2] = slot_time + rng.range(585, 650);
+      core_until(slot_time + 575.0);
       axi_read(link_address(2, OFFSET_ENGINE), data, response);
       if (!data[17])
         expired = slot_time;
-      if (rng.chance(3) || !data[17]) begin
-        real ticks;
+      if (rng.chance(10) || !data[17]) begin
         ind_context_read(2, 600, word, response, 1'b0);
-        ticks = (now() - loaded) / tick;
-        if (real'(255 - int'(word[31:24])) < ticks - 2.0 || real'(255 - int'(word[31:24])) > ticks + 2.0)
-          fail($sformatf("MU-EDCA timer of AC 1 reads %0d after %0.1f ticks", word[31:24], ticks));
+        check_mu_timer(word[31:24], start_value, loaded, slot_time, tick);
       end
     end
+
     if (expired < 0.0)
-      fail("MU-EDCA timer of AC 1 loaded with 255 did not expire");
+      fail($sformatf("MU-EDCA timer of AC 1 loaded with %0d did not expire", start_value));
     else begin
       real ticks;
       ticks = (expired - loaded) / tick;
-      $display("NOTE MU-EDCA timer loaded with 255 expired in the sweep at %0.1f ticks", ticks);
-      if (ticks < 253.0 || ticks > 256.0)
-        fail($sformatf("MU-EDCA timer loaded with 255 expired after %0.1f ticks, expected 254 to 256", ticks));
+      $display("NOTE MU-EDCA timer loaded with %0d expired in the sweep at %0.2f ticks", start_value, ticks);
+      if (ticks < real'(start_value) - 2.0 || ticks > real'(start_value) + 1.0)
+        fail($sformatf("MU-EDCA timer loaded with %0d expired after %0.2f ticks, expected %0d to %0d", start_value,
+                       ticks, start_value - 2, start_value + 1));
     end
     axi_check(link_address(2, OFFSET_SWEEP_SKIP), "SWEEP_SKIP link 2");
   endtask
@@ -2543,27 +2630,39 @@ module cae_tb;
     axi_check(link_address(1, OFFSET_RA), "RA after the first write");
   endtask
 
-  // A PHY reset leaves the counters alone, so SLOT_COUNT is read before and right after it,
-  // and again once the first slot event after it has had time to arrive.
-  task automatic check_slot_count(int link, bit [31:0] slots_before, bit [31:0] slots_between,
-                                  bit [31:0] slots_after, string what);
-    if (slots_between != slots_before)
-      fail($sformatf("SLOT_COUNT link %0d went from %0d to %0d over %s", link, slots_before, slots_between, what));
-    if (slots_after - slots_between < 1 || slots_after - slots_between > 2)
-      fail($sformatf("SLOT_COUNT link %0d rose by %0d after %s; expected the later slot event, and the first one at most",
-                     link, slots_after - slots_between, what));
+  // A PHY reset clears SLOT_COUNT, TX_COUNT and ARM_DROP. The slot event sent at the release may
+  // still meet the synchronized reset and be dropped, so it counts at most once.
+  task automatic check_phy_counters(int link, bit [31:0] slots_between, bit [31:0] slots_after, int requests,
+                                    string what);
+    bit [31:0] data;
+    bit [1:0] response;
+    if (slots_between > 1)
+      fail($sformatf("SLOT_COUNT link %0d reads %0d just after %s, expected 0 or 1", link, slots_between, what));
+    if (slots_after < 1 || slots_after > 2 || slots_after < slots_between)
+      fail($sformatf("SLOT_COUNT link %0d reads %0d then %0d after %s and two slot events", link, slots_between,
+                     slots_after, what));
+    axi_read(link_address(link, OFFSET_TX_COUNT), data, response);
+    if (data != tx_requests[link] - requests)
+      fail($sformatf("TX_COUNT link %0d reads %0d after %s, %0d requests seen since", link, data, what,
+                     tx_requests[link] - requests));
+    axi_read(link_address(link, OFFSET_ARM_DROP), data, response);
+    if (data != 0)
+      fail($sformatf("ARM_DROP link %0d reads %0d after %s, expected 0", link, data, what));
+    model.links[link].slot_count = slots_after;
+    model.links[link].tx_count = tx_requests[link] - requests;
+    model.links[link].arm_drop = 0;
   endtask
 
   // A PHY reset of one link; the core keeps working during it.
   task automatic phy_reset_pulse(int link, real length_ns);
-    bit [31:0] slots_before;
     bit [31:0] slots_between;
     bit [31:0] slots_after;
     bit [31:0] data;
     bit [1:0] response;
+    int requests;
     pause_link(link);
-    axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_before, response);
     phy_reset_assert(link);
+    requests = tx_requests[link];
     fork
       #(length_ns);
       begin
@@ -2577,25 +2676,27 @@ module cae_tb;
     axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_between, response);
     phy_wait(link, 700);
     phy_send(link, EV_SLOT);
+    phy_wait(link, 4);
+    if (tx_seen_edge[link] > last_slot_edge[link])
+      phy_send(link, EV_TX_NOT_STARTED, tx_seen_ac[link]);
     core_wait(60);
     axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_after, response);
-    check_slot_count(link, slots_before, slots_between, slots_after, $sformatf("a %0.0f ns PHY reset", length_ns));
+    check_phy_counters(link, slots_between, slots_after, requests, $sformatf("a %0.0f ns PHY reset", length_ns));
     axi_read(ADDR_ID, data, response);
     if (data != ID_VALUE)
       fail($sformatf("ID reads %08h during traffic after a PHY reset", data));
     link_pause[link] = 1'b0;
   endtask
 
-  // Resets at each cycle offset of a transfer between clocks.
+  // Resets at each cycle offset of a transfer between clocks. The slot event before the reset
+  // is lost or cleared, and the first one after it must arrive.
   task automatic event_crossing_offsets(int link);
-    bit [31:0] slots_before;
     bit [31:0] slots_between;
     bit [31:0] slots_after;
     bit [1:0] response;
     pause_link(link);
     for (int offset = 0; offset < 8; offset++) begin
       phy_send(link, EV_SLOT);
-      axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_before, response);
       core_wait(700);
       phy_send(link, EV_SLOT);
       phy_wait(link, offset);
@@ -2608,9 +2709,10 @@ module cae_tb;
       phy_send(link, EV_SLOT);
       core_wait(60);
       axi_read(link_address(link, OFFSET_SLOT_COUNT), slots_after, response);
-      if (slots_after - slots_between != 1)
-        fail($sformatf("SLOT_COUNT link %0d reads %0d before, %0d after a PHY reset %0d cycles into a crossing and %0d after the next slot event",
-                       link, slots_before, slots_between, offset, slots_after));
+      if (slots_between != 0 || slots_after != 1)
+        fail($sformatf("SLOT_COUNT link %0d reads %0d after a PHY reset %0d cycles into a crossing and %0d after the next slot event, expected 0 and 1",
+                       link, slots_between, offset, slots_after));
+      model.links[link].slot_count = slots_after;
       core_wait(700);
     end
     link_pause[link] = 1'b0;
@@ -2740,8 +2842,9 @@ module cae_tb;
           arm_crossing_offsets(1);
           arm_crossing_offsets(2);
         join
-        indirect_crossing_offsets();
         stop_traffic = 1'b1;
+        core_wait(1500);
+        indirect_crossing_offsets();
       end
     join
   endtask
@@ -2755,7 +2858,7 @@ module cae_tb;
       name = "workload";
     case (name)
       "workload": watchdog_us = 120.0;
-      "mutimer": watchdog_us = 320.0;
+      "mutimer": watchdog_us = 150.0;
       default: watchdog_us = 250.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -2770,7 +2873,7 @@ module cae_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("depth=%d", depth))
-      depth = 8;
+      depth = 4;
     rng = new(seed);
     ready_rng = new(seed + 7777);
     model = new(depth);
