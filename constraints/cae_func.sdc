@@ -77,12 +77,12 @@ foreach link {0 1 2} {
 
 # TEST
 
-# Scan ports are timed against clk_core here too, with the whole cycle inside, so that the
-# scan_en tree and the shift paths get repaired in the functional flow.
+# Scan ports are timed against clk_core here too, with the core interfaces' 500 ps budget,
+# so that the scan_en tree and the shift paths get repaired in the functional flow.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en settles several test clock cycles before a capture edge, so its tree to every SE

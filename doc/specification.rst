@@ -87,7 +87,7 @@ A push port for each producer has its own ready; pushes of one cycle are ordered
      - disassociation: inactive
      - unused
    * - 3
-     - refill after power save: queue size, AC and known from the status word, then every timer less the time spent stopped
+     - refill after power save of a station with this link's bit set in its status word: active, queue size, AC and known from the status word, then every timer less the time spent stopped (a station without the bit is refilled as kind 2)
      - as kind 0
 
 A refill subtracts ``ps_ticks`` from each MU-EDCA timer and ``ps_slots`` from the trigger timer, stopping at 0.

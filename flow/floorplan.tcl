@@ -107,10 +107,17 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # arm west of link2, and u_clocks at the notch corner.
 set depth [expr {round($box * $::env(LINK_DEPTH_FRACTION) / $row) * $row}]
 set strip $::env(WEST_STRIP)
+
+# The status banks sit in a row between the notch corner and link2, which gives way to them
+# on a small box.
+set status [$db findMaster fakeram7_256x32]
+set status_width [expr {[$status getWidth] / double($dbu)}]
+set status_span [expr {4 * $status_width + 2 * $::env(STATUS_CHANNEL)}]
+set link2_x [expr {max($box - $depth, ceil(($arm + $status_span + 4 * $::env(MACRO_HALO)) / $row) * $row)}]
 set regions [dict create \
   link0 [list $strip [expr {$box - $depth}] $arm $box] \
   link1 [list $strip 0 $arm $depth] \
-  link2 [list [expr {$box - $depth}] 0 $box $arm] \
+  link2 [list $link2_x 0 $box $arm] \
   common [list $strip $depth $arm [expr {$box - $depth}]]]
 foreach name [dict keys $regions] {
   set region [odb::dbRegion_create $block $name]
@@ -173,10 +180,7 @@ foreach inst [$block getInsts] {
 }
 
 # Status banks sit in two facing pairs at the south edge of the common band, by u_status.
-set status [$db findMaster fakeram7_256x32]
-set status_width [expr {[$status getWidth] / double($dbu)}]
-set status_span [expr {4 * $status_width + 2 * $::env(STATUS_CHANNEL)}]
-set status_x [expr {$arm + ($box - $depth - $arm - $status_span) / 2}]
+set status_x [expr {$arm + ($link2_x - $arm - $status_span) / 2}]
 if {$status_x < $arm + $::env(MACRO_HALO)} {
   utl::error FLW 13 "the status banks do not fit between the notch corner and link2"
 }

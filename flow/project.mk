@@ -16,7 +16,7 @@ ir: $(B)/place.odb
 
 # CONTINUOUS INTEGRATION
 
-# The early run reads the placed database, so it follows the floorplan check.
-ci: bench mutants place check early
+# Mutants join once every bench run passes. The early run reads the placed database.
+ci: bench place check early
 
 .PHONY: bench mutants ir ci

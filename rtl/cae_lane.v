@@ -152,8 +152,8 @@ module cae_lane #(
   always @(posedge clk) begin
     if (start_pair) begin
       op_addr <= head_entry[22:15];
-      op_set_active <= (head_kind == KIND_ASSOC) | (head_kind == KIND_DISASSOC);
-      op_active <= (head_kind == KIND_ASSOC);
+      op_set_active <= (head_kind == KIND_ASSOC) | (head_kind == KIND_DISASSOC) | (head_kind == KIND_REFILL);
+      op_active <= (head_kind == KIND_ASSOC) | (head_kind == KIND_REFILL);
       op_set_status <= (head_kind == KIND_STATUS) | (head_kind == KIND_ASSOC) | (head_kind == KIND_REFILL);
       op_status <= (head_kind == KIND_ASSOC) ? 15'd0 : head_data;
       op_set_trig <= (head_kind == KIND_ASSOC) | (head_kind == KIND_RELOAD);

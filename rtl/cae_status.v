@@ -187,6 +187,7 @@ module cae_status #(
   reg  [11:0] credit_return;
   reg  [35:0] credit;
   wire [11:0] credit_take;
+  wire [11:0] credit_refund;
   wire [35:0] credit_next;
   wire [11:0] credit_available;
 
@@ -200,7 +201,8 @@ module cae_status #(
   genvar lane;
   generate
     for (lane = 0; lane < 12; lane = lane + 1) begin : g_credit
-      assign credit_next[3*lane +: 3] = credit[3*lane +: 3] - {2'd0, credit_take[lane]} + {2'd0, credit_return[lane]};
+      assign credit_next[3*lane +: 3] = credit[3*lane +: 3] - {2'd0, credit_take[lane]} + {2'd0, credit_return[lane]}
+                                        + {2'd0, credit_refund[lane]};
       assign credit_available[lane]   = credit[3*lane +: 3] != 3'd0;
 
       always @(posedge clk) begin
@@ -322,17 +324,21 @@ module cae_status #(
         reg [7:0]  push_addr;
         reg [14:0] push_data;
 
+        // Drop an update granted just before link_stop rose and give its credit back, because the link
+        // can stop before the push reaches upd_valid. The refill restores it from the status word.
+        wire push_drop = stage_push[link] & link_stop[link];
+
         always @(posedge clk) begin
           if (!rst_n)
             push_valid <= 1'b0;
           else
-            push_valid <= stage_push[link];
+            push_valid <= stage_push[link] & ~link_stop[link];
         end
 
         always @(posedge clk) begin
           push_addr <= stage_addr;
           if (stage_refill) begin
-            push_kind <= KIND_REFILL;
+            push_kind <= ram_rdata[14 + link] ? KIND_REFILL : KIND_DISASSOCIATE;
             push_data <= refill_data;
           end else begin
             push_kind <= !stage_associate ? KIND_REPORT :
@@ -341,7 +347,8 @@ module cae_status #(
           end
         end
 
-        assign credit_take[LANE] = (refill_grant[bank] & (refill_link == link)) | (qm_hit & head_targets[link]);
+        assign credit_take[LANE]   = (refill_grant[bank] & (refill_link == link)) | (qm_hit & head_targets[link]);
+        assign credit_refund[LANE] = push_drop;
 
         assign upd_valid[LANE]          = push_valid;
         assign upd_kind[2*LANE +: 2]    = push_kind;

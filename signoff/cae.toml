@@ -28,8 +28,8 @@ sdc = ["constraints/cae_shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "cfg_phase"
