@@ -93,3 +93,35 @@ Findings of the first review
      - medium
      - The outline is recomputed from synthesis at 53%.
      - run: the floorplan check's utilization over the L, taps counted, on the placed database
+
+Cases of the second review
+--------------------------
+
+These cases were worked through the plan without a run.
+Each row says how the design stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - no.
+     - case
+     - state
+   * - 1
+     - A station sent from list k-1 early in sweep k is still due in sweep k, because its reload waits for the sweep, and is triggered again from list k.
+     - Holds. The builder sends at most one set per arm, so it is never triggered twice in one TXOP, but list k can still name it at the next arm. Still open: the builder must filter stations whose reload was pending during the sweep. No test yet.
+   * - 2
+     - An arm discarded after its set was accepted leaves the stations reloaded and their descriptors in the TX builder.
+     - Holds. Still open: reloads should wait for TX started, and a cancel descriptor is needed. No test yet.
+   * - 3
+     - A stop request during a transmission never completes, because the TX outcome is withheld.
+     - Handled: the stop only blocks new arms, events keep reaching the link until it is stopped, and the builder discards a stopping link's list. Covered by ``+test=powersave``.
+   * - 4
+     - A PHY reset during a transmission leaves the engine and ledger waiting.
+     - Handled: the PHY reset synchronized into ``clk_core`` closes the arm, TX and TXOP as a TX not started. Covered by ``+test=resets``.
+   * - 5
+     - A queue-manager update during a power-save refill is overwritten by the older refill copy.
+     - Handled: updates keep reaching a refilling link through the same ordered path as the refill. No directed test at the refill's own cycles yet.
+   * - 6
+     - MU-EDCA and trigger timers stand still while a link is stopped.
+     - Handled: the 8 TU ticks and slot events seen while stopped are subtracted at the refill. The slots seen during the stop sequence itself are missed (listed in tb/pending).

@@ -29,12 +29,12 @@ Hierarchy
    * - ``u_status``
      - ``cae_status``
      - ``clk_core``, ungated
-     - queue-manager skid buffer, four status banks ``u_bank0`` to ``u_bank3``, fan-out to the lanes, credits, refill
-   * - ``g_link[L].u_phy``
+     - queue-manager skid buffer, four status banks ``g_bank[0].u_bank`` to ``g_bank[3].u_bank``, fan-out to the lanes, credits, refill
+   * - ``u_phy0`` to ``u_phy2``
      - ``cae_phy``
      - ``clk_phyL`` and ungated ``clk_core``
      - input registers, TX request logic, event FIFO, arm crossing
-   * - ``g_link[L].u_link``
+   * - ``u_link0`` to ``u_link2``
      - ``cae_link``
      - gated ``clk_core`` of link L
      - sweep control ``u_sweep``, lanes ``u_lane0`` to ``u_lane3``, context banks ``u_bank0`` to ``u_bank3``, EDCA engine ``u_edca``
@@ -247,3 +247,58 @@ Clock domain crossings
 
 ``clk_cfg`` and ``clk_core`` are related: every ``clk_cfg`` edge falls on a ``clk_core`` edge, so their paths are timed normally and need no exception.
 Arms are at most one per slot and events at most one per ``clk_phyN`` cycle, so the FIFO never fills: the core side drains one event per 1.25 ns cycle against one written per 2.08 ns.
+
+Sizing
+------
+
+``CANDIDATE_DEPTH`` sets the length of each sorted list and the reload reserve of each lane queue.
+It was planned at 8, with 4 to 16 accepted, and set from the first synthesis of the full RTL (runs, Synthesis and list depth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - cells
+     - cell area um2
+   * - 4
+     - 81,073
+     - 9,457
+   * - 8
+     - 92,108
+     - 10,785
+   * - 16
+     - 124,180
+     - 14,576
+
+Every depth lies above the planned 48,000 cells, so the depth is 4, the nearest.
+The design is about 70% above the plan at that depth, mostly in the twelve lane queues and the register read multiplexer.
+A later synthesis at depth 4, after the fixes of the first placement runs, gave 84,307 cells.
+
+Floorplan
+---------
+
+The outline is a square bounding box with the TX builder's notch cut from its north-east corner, sized so that standard cells with their scan flops, taps and macros fill 53% of the L.
+From the depth-8 netlist (11,240 um2 of cells, 923 um2 of scan growth, 9,831 um2 of macros, about 245 um2 of taps) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 244.89 x 244.89 um (907 rows)
+   * - notch
+     - 134.19 x 134.19 um (497 rows, 30.0%)
+   * - arms
+     - 110.70 um wide
+   * - L area
+     - 41,964 um2
+   * - starting utilization
+     - 53.0%
+
+The flow recomputes these figures from each synthesis (``flow/floorplan.tcl``), and they become fixed at RTL freeze.
+The die is the bounding box, with a hard placement blockage and routing obstructions over the notch.
+Link0's banks stand at the north edge and link1's at the south edge as facing pairs (one MY with pins east, one R0 with pins west) with a lane channel between them, link2's pairs are stacked against the east edge, and the status banks sit at the south edge between link1 and link2.
+The common region is the west band between link0 and link1, because the placer takes a region as its bounding box; ``u_status``, ``u_registers``, ``u_phyN`` and ``u_clocks`` stay outside every region.
+PHY ports are on the west edge, the AXI4-Lite, queue-manager, reset and test ports on the south edge from x = 99 um, and the descriptor ports on the notch's inner edges.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps joining M6 to M8, and an M8 and M9 mesh with the supply pins on M9.

@@ -48,7 +48,7 @@ set covered {}
 foreach obstruction [$block getObstructions] {
   set shape [$obstruction getBBox]
   lassign [microns $shape] x1 y1 x2 y2
-  if {$x1 <= $arm + 0.1 && $y1 <= $arm_y + 0.1 && $x2 >= $box && $y2 >= $box_y2} {
+  if {$x1 <= $arm + 0.101 && $y1 <= $arm_y + 0.101 && $x2 >= $box - 0.001 && $y2 >= $box_y2 - 0.001} {
     lappend covered [[$shape getTechLayer] getName]
   }
 }

@@ -70,3 +70,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - not run
      - 13,606
      - ``place_timing.rst``
+   * - place-5
+     - detailed placement with setup repair, depth 4
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,672 (design area with macros)
+     - ``place_timing.rst``

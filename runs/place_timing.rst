@@ -23,3 +23,31 @@ place-4 then read -383 ps, all from one register to the banks:
 
 Synthesis had merged the four lanes' identical ``sweep_pass`` registers into one, and ABC buffered its fanout as a chain of BUFx2.
 The next run keeps each lane as its own module, so that the lanes keep their registers, removes ABC's buffers at the floorplan, and adds setup repair after legalization.
+
+place-5 (depth 4, 84,307 cells at synthesis) applied all three and met timing at placement:
+
+::
+
+   wns max 0.00
+   tns max 0.00
+   utilization 54.5% over the L (20672.1 of 37927.0 um2)
+   scan chains: 688 to 689 flops
+   floorplan check: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS ps
+     - TNS ps
+   * - place-3
+     - -707
+     - -1,207,362
+   * - place-4
+     - -383
+     - -126,428
+   * - place-5
+     - 0
+     - 0
+
+Not yet checked: 799 lines of slew, capacitance and fanout violations remain in the placed report (mostly the register block's read multiplexer and the ``test_mode`` net, which repair skips under case analysis), hold was not analysed, and the clocks are ideal.
