@@ -8,7 +8,7 @@ B := $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
-.PHONY: all synth floorplan scan global_place place check early clean FORCE
+.PHONY: all synth floorplan scan global_place place cts global_route route final gds check early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -18,6 +18,11 @@ floorplan: $(B)/floorplan.odb
 scan: $(B)/scan.odb
 global_place: $(B)/global_place.odb
 place: $(B)/place.odb
+cts: $(B)/cts.odb
+global_route: $(B)/global_route.odb
+route: $(B)/route.odb
+final: $(B)/final.odb
+gds: $(B)/cae.gds
 
 # STAMPS
 
@@ -79,6 +84,48 @@ $(B)/place.stamp: $(B)/global_place.odb FORCE
 
 $(B)/place.odb: $(B)/place.stamp
 	$(OPENROAD) -log $(B)/logs/place.log flow/detail_place.tcl
+
+# CLOCK TREE, HOLD AND SETUP REPAIR
+
+$(B)/cts.stamp: $(B)/place.odb FORCE
+	$(call stamp,$(B)/place.odb flow/cts.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+
+$(B)/cts.odb: $(B)/cts.stamp
+	$(OPENROAD) -log $(B)/logs/cts.log flow/cts.tcl
+
+# ROUTING
+
+$(B)/global_route.stamp: $(B)/cts.odb FORCE
+	$(call stamp,$(B)/cts.odb flow/global_route.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+
+$(B)/global_route.odb: $(B)/global_route.stamp
+	$(OPENROAD) -log $(B)/logs/global_route.log flow/global_route.tcl
+
+$(B)/route.stamp: $(B)/global_route.odb FORCE
+	$(call stamp,$(B)/global_route.odb flow/detail_route.tcl flow/common.tcl flow/config.mk)
+
+$(B)/route.odb: $(B)/route.stamp
+	$(OPENROAD) -log $(B)/logs/route.log flow/detail_route.tcl
+
+# FINAL VIEWS AND GDS
+
+$(B)/final.stamp: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb flow/finish.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+
+$(B)/final.odb: $(B)/final.stamp
+	$(OPENROAD) -log $(B)/logs/finish.log flow/finish.tcl
+
+$(B)/final.def $(B)/final.v: $(B)/final.odb
+
+# The technology file's LEF paths count from the DEF's folder.
+$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_UTIL)/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)
+
+$(B)/cae.gds: $(B)/final.def $(B)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cae -rd in_def=$(B)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_UTIL)/def2stream.py 2>&1 | tee $(B)/logs/gds.log
 
 # CHECKS
 

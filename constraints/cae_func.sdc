@@ -85,10 +85,12 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# scan_en settles several test clock cycles before a capture edge, so its tree to every SE
-# pin gets four clk_core cycles for setup, with hold kept at the launch edge.
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold -from [get_ports scan_en]
+# scan_en is 0 throughout functional operation and changes only with the test clock stopped or
+# several test cycles ahead of a capture edge, so its tree of 11,000 loads is bounded by four
+# clk_core periods in place of one. It stays free here, not under case analysis, so that
+# repair still buffers the tree for slew.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+
 
 # RESETS
 

@@ -7,8 +7,23 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LVT_LIBS) $::env(RVT_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# From the clock tree on, the fast corner joins for hold.
+if {[info exists ::with_fast_corner] && $::with_fast_corner} {
+  define_corners slow fast
+  foreach lib [concat $::env(LVT_LIBS) $::env(RVT_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} elseif {[info exists ::fast_corner_only] && $::fast_corner_only} {
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+} else {
+  foreach lib [concat $::env(LVT_LIBS) $::env(RVT_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # Repair and sizing stay in LVT. The swap to scan flops is scripted, so SDFH may be resized.

@@ -13,37 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(MESH_PITCH) -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(MESH_PITCH) -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(MESH_PITCH) -offset 3.0
-
-# Bank rows draw the most current, so each gets an M8 pair between every two regular ones.
-set dbu [$block getDbUnitsPerMicron]
-set mesh $::env(MESH_PITCH)
-set bands {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set bbox [$inst getBBox]
-    lappend bands [list [expr {[$bbox yMin] / double($dbu)}] [expr {[$bbox yMax] / double($dbu)}]]
-  }
-}
-set merged {}
-foreach band [lsort -real -index 0 $bands] {
-  if {[llength $merged] && [lindex $band 0] <= [lindex $merged end 1]} {
-    lset merged end 1 [expr {max([lindex $merged end 1], [lindex $band 1])}]
-  } else {
-    lappend merged $band
-  }
-}
-set offset [expr {3.0 + 0.5 * $mesh}]
-foreach band $merged {
-  lassign $band bottom top
-  set first [expr {int(ceil(($bottom - $offset) / $mesh))}]
-  set last [expr {int(floor(($top - 4.8 - $offset) / $mesh))}]
-  if {$last >= $first} {
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh \
-      -offset [expr {$offset + $first * $mesh}] -number_of_straps [expr {$last - $first + 1}]
-  }
-}
+# M8 and M9 carry no signals, so the mesh is dense: most of the drop lay in M9 between the
+# bumps and the first M8 crossings.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.1 -pitch $::env(TOP_MESH_PITCH) -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.1 -pitch $::env(TOP_MESH_PITCH) -offset 3.0
 
 # Via spacing: M6 to M7 and M8 to M9 cuts need a wider pitch than pdngen's default.
 add_pdn_connect -grid core -layers {M1 M2}

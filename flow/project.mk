@@ -19,4 +19,16 @@ ir: $(B)/place.odb
 # Mutants join once every bench run passes. The early run reads the placed database.
 ci: bench place check early
 
-.PHONY: bench mutants ir ci
+# FULL SIGN-OFF
+
+# The command and the project's own checks both run, and either one failing fails the target.
+-include flow/checks.mk
+
+signoff: $(B)/cae.gds $(B)/final.odb $(B)/final.v
+	signoff run signoff/cae.toml --out build/signoff/cae -j $(SIGNOFF_JOBS); \
+	  command_status=$$?; \
+	  $(MAKE) own-checks; \
+	  checks_status=$$?; \
+	  test $$command_status -eq 0 -a $$checks_status -eq 0
+
+.PHONY: bench mutants ir ci signoff

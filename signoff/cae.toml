@@ -1,9 +1,13 @@
 include = "signoff/cae.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/place.odb"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/cae.gds"
 
 # MACROS
 

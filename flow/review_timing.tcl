@@ -1,0 +1,44 @@
+set fast_corner_only [expr {$::env(REVIEW_CORNER) eq "fast"}]
+source flow/common.tcl
+
+read_db $::env(REVIEW_DB)
+set_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/cae_func.sdc
+if {[info exists ::env(REVIEW_SPEF)] && $::env(REVIEW_SPEF) ne ""} {
+  read_spef $::env(REVIEW_SPEF)
+} else {
+  estimate_parasitics -global_routing
+}
+set corner $::env(REVIEW_CORNER)
+set out $::env(REVIEW_OUT)
+
+# CLOCK GATES
+
+# Setup and hold of the enable at each of the five gates
+set gates [get_pins {u_clocks/u_gate_*.u_icg/ENA}]
+report_checks -path_delay max -to $gates -group_path_count 5 -endpoint_path_count 1 -format end > $out/gating_setup_$corner.txt
+report_checks -path_delay min -to $gates -group_path_count 5 -endpoint_path_count 1 -format end > $out/gating_hold_$corner.txt
+
+# READ-MODIFY-WRITE
+
+# Context bank read data to the write data of the same bank
+set banks [get_cells -hierarchical u_ram -filter "ref_name == fakeram_256x64"]
+set write_pins {}
+set read_pins {}
+foreach bank $banks {
+  lappend write_pins {*}[get_pins [get_full_name $bank]/wd_in*]
+  lappend read_pins {*}[get_pins [get_full_name $bank]/rd_out*]
+}
+report_checks -path_delay max -from $read_pins -to $write_pins -format full -fields {slew cap fanout} -digits 1 > $out/rmw_setup_$corner.txt
+report_checks -path_delay min -to $write_pins -format full -fields {slew cap fanout} -digits 1 > $out/rmw_hold_$corner.txt
+report_checks -path_delay min -to $write_pins -group_path_count 12 -endpoint_path_count 1 -format end > $out/rmw_hold_ends_$corner.txt
+
+# LATENCY
+
+report_clock_latency -include_internal_latency > $out/latency_$corner.txt
+foreach report [glob $out/*_$corner.txt] {
+  puts "== [file tail $report]"
+  puts [string trim [read [set file [open $report]]]]
+  close $file
+}
