@@ -63,6 +63,9 @@ During a sweep the four lanes of a link run in step from one address counter in 
 Context k is read on even cycle 2k and written on cycle 2k + 1, so 256 contexts take 512 cycles.
 Each written-back context that is due with a known buffer status yields a candidate (queue size as key, station, AC), registered at the lane, on the cycle after its write-back.
 ``sweep_start`` pulses one cycle before the first read, and ``sweep_done`` pulses once the last candidate of the sweep has left the lanes.
+Only a slot event marked by ``ev_sweep`` starts a sweep.
+A sweep that is running or waiting to start when the stop request comes runs to its end.
+An 8 TU tick that arrives while ``link_stop`` is 1 is held apart and applied by the first sweep after the restart.
 ``sweep_unknown`` gives the count of due stations with unknown buffer status over the whole link, valid with ``sweep_done``.
 The sweep also ORs, per AC, whether any active context had a nonzero MU-EDCA timer after its update. The EDCA engine takes these four bits at ``sweep_done``.
 
@@ -115,8 +118,11 @@ At the next slot event the PHY side raises ``tx_request`` for one ``clk_phyN`` c
 A busy event also discards a waiting arm with a type 7 event.
 The request is registered from the port register of the slot event, so it leaves two ``clk_phyN`` edges after the event is sampled.
 
-While ``link_stopped`` is 1, the core side delivers no event.
-It keeps the medium state (busy or idle) and counts slot events in ``stopped_slots`` (reset at the stop, saturating).
+Each delivered event carries ``ev_sweep``, which is 1 when the core side took it from the FIFO while ``link_stop`` was 0.
+Every slot event taken while ``link_stop`` is 1 is counted in ``stopped_slots`` instead, which is cleared at the rise of ``link_stop`` and saturates at 0xFFFF.
+Either way each slot event is accounted once, by a sweep or by the refill.
+
+While ``link_stopped`` is 1, the core side delivers no event and keeps the medium state (busy or idle).
 On restart it delivers one medium-idle event (type 3) if the medium is idle.
 
 Candidate sorter
@@ -132,11 +138,31 @@ Ledger and builder
 ~~~~~~~~~~~~~~~~~~
 
 ``u_ledger`` keeps one open flag, AC and remaining time per link.
-It opens on ``arm_valid``, is charged by the builder on each accepted descriptor, closes on TX ended, and closes with a refund on TX not started, arm discarded (type 7) or ``phy_abort``.
+It opens on ``arm_valid``, is charged by the builder on each accepted trigger and user descriptor, closes on TX ended, and closes with a refund on TX not started, arm discarded (type 7) or ``phy_abort``.
+It also follows each arm to its outcome as the EDCA engine does.
+``tx_start`` pulses when TX started is taken for an outstanding arm, ``tx_live`` is 1 while that TX is in progress, and ``arm_fail`` pulses when the arm ends with type 6, type 7 or ``phy_abort``.
+
 ``u_builder`` holds one list buffer per link with its RA count, reads the status word of each user through ``bs_rd_*`` (result on ``bs_rd_data_valid`` a fixed number of cycles later), and sends sets as the interface note describes.
 ``backlog_valid`` and ``backlog_ac`` give, per link, whether an unsent list is buffered and, as a mask of four bits, the ACs of its candidates.
-On an accepted user descriptor it pushes a reload (``rl_valid``, ``rl_station``) to the station's link.
 A list of a link whose ``link_stop`` is 1 is discarded.
+
+For each link the builder keeps a record of the users of its last set, at most ``CANDIDATE_DEPTH``, filled as their descriptors are accepted:
+
+- Once ``tx_start`` comes for the set's arm, the reloads of the users accepted so far are pushed to the link (``rl_valid``, ``rl_station``), in set order. Users accepted later, and every user of a set started while ``tx_live`` is 1, are reloaded at acceptance.
+- If ``arm_fail`` comes first and the set's trigger is already on ``desc_``, no reload is pushed and a cancel is owed for the link. The trigger cannot be taken back, so a trigger that is presented but not yet accepted counts as sent.
+- An owed cancel is loaded once no set is in its user phase and ahead of any trigger, lowest link first. It carries the set number of the failed set, is not charged and does not advance the set number.
+- A link's next set waits until the last one has left the descriptor register and its reloads are out, because it takes over the record.
+- Reloads are held while the link's ``link_stop`` is 1, because a gated link cannot take them, and are pushed after the restart. Their order with the refill of the same station is not fixed.
+
+A recorded station is pending from its acceptance until the cycle after its reload leaves, when the lane takes it, or until the cancel of its set is accepted.
+Each entry also has a mark that is set while it is pending and cleared to its pending state at the link's ``sweep_start``.
+When a list arrives, every candidate is compared with the entries that are pending or marked, and the result is registered.
+In the next cycle the kept candidates are closed up in list order and replace the buffer, or are dropped as before.
+The sorter still holds the list in that cycle because of the six settle cycles of ``u_sweep``.
+The RA count stays that of the sweep, and a list left without candidates empties the buffer.
+
+``link_hold`` is 1 for a link from the failed arm until its cancel is accepted.
+The power-save sequencer treats it as work of the link.
 
 Queue-manager interface
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,7 +191,10 @@ Each PHY domain's reset (``phy_rst_n``) is the AND of ``rst_phyN_n`` and ``rst_c
 In ``test_mode`` every gate is open and each ``clk_phyN`` is replaced by ``clk_core``.
 
 The power-save sequencer runs per link: running, stopping (``link_stop`` 1), stopped (gate closed), refilling (``link_refill``), then running.
-Stopping ends when ``link_idle`` is 1 for the link (sweep and queues idle, no indirect access pending, no arm and no TX in progress).
+Stopping ends when ``link_idle`` is 1 and ``link_hold`` is 0 for the link (sweep and queues idle, no indirect access pending, no arm and no TX in progress, no cancel owed).
+A slot event with ``ev_sweep`` set that reaches the link counts as work for ``link_idle``.
+The ``link_idle`` seen in the first stopping cycle was registered before the stop request, while such an event could still be leaving the FIFO, so the sequencer ignores it.
+Once the sequencer leaves stopping, no slot event that can start a sweep is left.
 Refilling ends when ``refill_done`` and ``link_idle`` are both 1.
 ``ps_ticks`` counts 8 TU ticks while the link is stopped, saturating at 255, and is cleared at the next stop.
 The common gate closes when all three links are stopped and ``common_idle`` is 1.
@@ -273,6 +302,7 @@ It was planned at 8, with 4 to 16 accepted, and set from the first synthesis of 
 Every depth lies above the planned 48,000 cells, so the depth is 4, the nearest.
 The design is about 70% above the plan at that depth, mostly in the twelve lane queues and the register read multiplexer.
 A later synthesis at depth 4, after the fixes of the first placement runs, gave 84,307 cells.
+The pending-station filter, the per-link reload record and the cancel descriptor then added 2,649 cells, for 86,956 at depth 4, mostly in the compare of each list with the records.
 
 Floorplan
 ---------

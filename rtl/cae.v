@@ -120,6 +120,7 @@ module cae #(
   wire [2:0]   rl_valid;
   wire [29:0]  rl_station;
   wire [2:0]   rl_ready;
+  wire [2:0]   link_hold;
 
   // CANDIDATES
   wire [11:0]  cand_valid;
@@ -136,6 +137,7 @@ module cae #(
   wire [5:0]   ev_ac;
   wire [2:0]   ev_success;
   wire [11:0]  ev_count;
+  wire [2:0]   ev_sweep;
   wire [2:0]   arm_valid;
   wire [5:0]   arm_ac;
   wire [11:0]  arm_count;
@@ -186,7 +188,7 @@ module cae #(
     .mu_tick_cycles (mu_tick_cycles),
     .mu_tick        (mu_tick),
     .ps_req         (ps_req),
-    .link_idle      (link_idle & ~rl_valid),
+    .link_idle      (link_idle & ~link_hold),
     .common_idle    (common_idle),
     .refill_done    (refill_done),
     .link_stop      (link_stop),
@@ -300,6 +302,8 @@ module cae #(
     .ev_ac         (ev_ac[1:0]),
     .ev_success    (ev_success[0]),
     .ev_count      (ev_count[3:0]),
+    .ev_sweep      (ev_sweep[0]),
+    .link_stop     (link_stop[0]),
     .link_stopped  (link_stopped[0]),
     .stopped_slots (stopped_slots[15:0]),
     .slot_count    (slot_count[31:0]),
@@ -347,6 +351,7 @@ module cae #(
     .ev_ac          (ev_ac[1:0]),
     .ev_success     (ev_success[0]),
     .ev_count       (ev_count[3:0]),
+    .ev_sweep       (ev_sweep[0]),
     .phy_abort      (~phy_core_rst_n[0]),
     .arm_valid      (arm_valid[0]),
     .arm_ac         (arm_ac[1:0]),
@@ -379,6 +384,8 @@ module cae #(
     .ev_ac         (ev_ac[3:2]),
     .ev_success    (ev_success[1]),
     .ev_count      (ev_count[7:4]),
+    .ev_sweep      (ev_sweep[1]),
+    .link_stop     (link_stop[1]),
     .link_stopped  (link_stopped[1]),
     .stopped_slots (stopped_slots[31:16]),
     .slot_count    (slot_count[63:32]),
@@ -426,6 +433,7 @@ module cae #(
     .ev_ac          (ev_ac[3:2]),
     .ev_success     (ev_success[1]),
     .ev_count       (ev_count[7:4]),
+    .ev_sweep       (ev_sweep[1]),
     .phy_abort      (~phy_core_rst_n[1]),
     .arm_valid      (arm_valid[1]),
     .arm_ac         (arm_ac[3:2]),
@@ -458,6 +466,8 @@ module cae #(
     .ev_ac         (ev_ac[5:4]),
     .ev_success    (ev_success[2]),
     .ev_count      (ev_count[11:8]),
+    .ev_sweep      (ev_sweep[2]),
+    .link_stop     (link_stop[2]),
     .link_stopped  (link_stopped[2]),
     .stopped_slots (stopped_slots[47:32]),
     .slot_count    (slot_count[95:64]),
@@ -505,6 +515,7 @@ module cae #(
     .ev_ac          (ev_ac[5:4]),
     .ev_success     (ev_success[2]),
     .ev_count       (ev_count[11:8]),
+    .ev_sweep       (ev_sweep[2]),
     .phy_abort      (~phy_core_rst_n[2]),
     .arm_valid      (arm_valid[2]),
     .arm_ac         (arm_ac[5:4]),
@@ -544,6 +555,7 @@ module cae #(
     .rl_valid         (rl_valid),
     .rl_station       (rl_station),
     .rl_ready         (rl_ready),
+    .link_hold        (link_hold),
     .bs_rd_valid      (bs_rd_valid),
     .bs_rd_station    (bs_rd_station),
     .bs_rd_data_valid (bs_rd_data_valid),

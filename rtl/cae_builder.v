@@ -9,6 +9,7 @@ module cae_builder #(
   input  [2:0]                      list_valid,
   input  [3*CANDIDATE_DEPTH*24-1:0] list_entries,
   input  [14:0]                     list_count,
+  input  [2:0]                      sweep_start,
   input  [2:0]                      sweep_done,
   input  [32:0]                     sweep_unknown,
 
@@ -17,6 +18,9 @@ module cae_builder #(
   input  [2:0]                      ledger_open,
   input  [5:0]                      ledger_ac,
   input  [47:0]                     ledger_remaining,
+  input  [2:0]                      tx_start,
+  input  [2:0]                      tx_live,
+  input  [2:0]                      arm_fail,
   output                            charge_valid,
   output [1:0]                      charge_link,
   output [15:0]                     charge_us,
@@ -32,6 +36,7 @@ module cae_builder #(
   output [2:0]                      rl_valid,
   output [29:0]                     rl_station,
   input  [2:0]                      rl_ready,
+  output [2:0]                      link_hold,
 
   // STATUS READS
   output                            bs_rd_valid,
@@ -80,6 +85,7 @@ module cae_builder #(
 
   reg         desc_loaded;
   reg         desc_user;
+  reg         desc_cancel;
   reg  [1:0]  desc_link;
   reg  [1:0]  desc_ac;
   reg  [48:0] desc_body;        // desc_data[119:71]
@@ -91,11 +97,7 @@ module cae_builder #(
   reg  [4:0]  return_index;
   reg  [14*DEPTH-1:0] user_status;
 
-  reg  [1:0]  reload_count;
-  reg         reload_write_slot;
-  reg         reload_read_slot;
-  reg  [11:0] reload_slot0;
-  reg  [11:0] reload_slot1;
+  reg  [2:0]  filter_valid;
 
   // SELECTED LINK
   wire [4:0]  selected_count     = buffer_count[5*set_link +: 5];
@@ -109,12 +111,16 @@ module cae_builder #(
   wire [13:0] selected_status    = user_status[14*set_index +: 14];
 
   // A set not yet on desc_ is given up when its list is replaced or its ledger or link goes away.
-  wire set_abort = list_valid[set_link] | link_stop[set_link] | ~ledger_open[set_link];
+  wire set_abort = list_valid[set_link] | filter_valid[set_link] | link_stop[set_link] | ~ledger_open[set_link];
 
   // LINK CHOICE
+  // A link's next set waits until the last one is off the descriptor register and its reloads
+  // are out, because the new set takes over the link's record.
   wire [2:0] buffered;
   wire [2:0] locked;
-  wire [2:0] eligible = ledger_open & ~arm_used & ~link_stop & ~list_valid & buffered;
+  wire [2:0] record_busy;
+  wire [2:0] eligible = ledger_open & ~arm_used & ~link_stop & ~list_valid & ~filter_valid & buffered &
+                        ~record_busy;
 
   wire [1:0] first_choice  = (last_served == 2'd2) ? 2'd0 : last_served + 2'd1;
   wire [1:0] second_choice = (first_choice == 2'd2) ? 2'd0 : first_choice + 2'd1;
@@ -132,6 +138,7 @@ module cae_builder #(
 
   // DESCRIPTOR HANDSHAKE
   wire        accept      = desc_loaded & desc_ready;
+  wire        desc_free   = ~desc_loaded | desc_ready;
 
   // DESCRIPTOR COUNT
   // desc_ready arrives late in the cycle, so the counters count a registered accept.
@@ -148,15 +155,18 @@ module cae_builder #(
   always @(posedge clk) begin
     count_link <= desc_link;
   end
-  wire        desc_free   = ~desc_loaded | desc_ready;
-  wire        reload_push = accept & desc_user;
-  wire [11:0] reload_head = reload_read_slot ? reload_slot1 : reload_slot0;
-  wire        reload_pop  = (reload_count != 2'd0) & rl_ready[reload_head[11:10]];
-  wire [1:0]  reload_count_next = reload_count + {1'b0, reload_push} - {1'b0, reload_pop};
 
-  // A user descriptor goes out only when the reload it will cause has a free slot.
-  wire load_trigger = (state == STATE_TRIGGER) & ~set_abort & desc_free;
-  wire load_user    = (state == STATE_USERS) & desc_free & (return_index > set_index) & (reload_count_next != 2'd2);
+  // CANCELS
+  // A cancel waits for a set already on desc_ to finish and goes ahead of every set
+  // that has not started.
+  wire [2:0] cancel_waiting;
+  wire       cancel_any    = |cancel_waiting;
+  wire [1:0] cancel_link   = cancel_waiting[0] ? 2'd0 : cancel_waiting[1] ? 2'd1 : 2'd2;
+  wire [7:0] cancel_number = set_number[8*cancel_link +: 8] - 8'd1;
+  wire       load_cancel   = cancel_any & desc_free & (state != STATE_USERS);
+
+  wire load_trigger = (state == STATE_TRIGGER) & ~set_abort & desc_free & ~cancel_any;
+  wire load_user    = (state == STATE_USERS) & desc_free & (return_index > set_index);
   wire last_user    = set_index == set_users - 5'd1;
   wire [3:0] trigger_ra = (selected_ra < selected_ra_max) ? selected_ra : selected_ra_max;
 
@@ -288,7 +298,7 @@ module cae_builder #(
       desc_loaded   <= 1'b0;
       charge_enable <= 1'b0;
     end else begin
-      if (load_trigger || load_user)
+      if (load_trigger || load_user || load_cancel)
         desc_loaded <= 1'b1;
       else if (desc_ready)
         desc_loaded <= 1'b0;
@@ -302,20 +312,27 @@ module cae_builder #(
   end
 
   always @(posedge clk) begin
-    if (load_trigger) begin
-      desc_user <= 1'b0;
-      desc_link <= set_link;
-      desc_ac   <= ledger_ac[2*set_link +: 2];
-      desc_body <= {set_users, trigger_ra, set_ap_us, set_txop, set_number[8*set_link +: 8]};
+    if (load_cancel) begin
+      desc_user   <= 1'b0;
+      desc_cancel <= 1'b1;
+      desc_link   <= cancel_link;
+      desc_ac     <= 2'd0;
+      desc_body   <= {41'd0, cancel_number};
+    end else if (load_trigger) begin
+      desc_user   <= 1'b0;
+      desc_cancel <= 1'b0;
+      desc_link   <= set_link;
+      desc_ac     <= ledger_ac[2*set_link +: 2];
+      desc_body   <= {set_users, trigger_ra, set_ap_us, set_txop, set_number[8*set_link +: 8]};
     end else if (load_user) begin
-      desc_user <= 1'b1;
-      desc_body <= {selected_station, selected_status[11:0], selected_status[13:12], user_grant,
-                    set_index[3:0], last_user, 4'd0};
+      desc_user   <= 1'b1;
+      desc_body   <= {selected_station, selected_status[11:0], selected_status[13:12], user_grant,
+                      set_index[3:0], last_user, 4'd0};
     end
   end
 
   assign desc_valid = desc_loaded;
-  assign desc_data  = {2'b00, desc_user, ~desc_user, desc_link, desc_ac, desc_body, 71'd0};
+  assign desc_data  = {2'b00, desc_user | desc_cancel, ~desc_user, desc_link, desc_ac, desc_body, 71'd0};
 
   // CHARGES
   reg        charge_pending;
@@ -326,7 +343,7 @@ module cae_builder #(
     if (!rst_n)
       charge_pending <= 1'b0;
     else
-      charge_pending <= accept & charge_enable;
+      charge_pending <= accept & charge_enable & ~desc_cancel;
   end
 
   always @(posedge clk) begin
@@ -338,29 +355,10 @@ module cae_builder #(
   assign charge_link  = charge_pending_link;
   assign charge_us    = charge_pending_us;
 
-  // RELOADS
-  always @(posedge clk) begin
-    if (reload_push && !reload_write_slot)
-      reload_slot0 <= {desc_link, desc_body[48:39]};
-    if (reload_push && reload_write_slot)
-      reload_slot1 <= {desc_link, desc_body[48:39]};
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reload_count      <= 2'd0;
-      reload_write_slot <= 1'b0;
-      reload_read_slot  <= 1'b0;
-    end else begin
-      reload_count      <= reload_count_next;
-      reload_write_slot <= reload_write_slot ^ reload_push;
-      reload_read_slot  <= reload_read_slot ^ reload_pop;
-    end
-  end
-
-  // PER-LINK LISTS AND COUNTERS
+  // PER-LINK LISTS, RECORDS AND COUNTERS
   genvar link;
   genvar entry;
+  genvar held;
   generate
     for (link = 0; link < 3; link = link + 1) begin : g_link
       localparam [1:0] LINK = link;
@@ -368,8 +366,9 @@ module cae_builder #(
       wire [10:0] unknown     = sweep_unknown[11*link +: 11];
       wire [3:0]  ra_now      = (unknown > 11'd29) ? 4'd15 : unknown[4:1] + {3'd0, unknown[0]};
       wire        this_set    = set_link == LINK;
-      wire        take_list   = list_valid[link] & ~link_stop[link] & ~locked[link];
-      wire        drop_list   = list_valid[link] & ~link_stop[link] & locked[link];
+      wire        desc_here   = desc_link == LINK;
+      wire        take_list   = filter_valid[link] & ~link_stop[link] & ~locked[link];
+      wire        drop_list   = filter_valid[link] & ~link_stop[link] & locked[link];
       wire        clear_list  = (link_stop[link] & ~locked[link]) | (load_user & last_user & this_set);
 
       reg  [31:0] descriptors;
@@ -378,34 +377,175 @@ module cae_builder #(
       assign buffered[link] = buffer_count[5*link +: 5] != 5'd0;
       assign locked[link]   = (state == STATE_USERS) & this_set;
 
-      // ACs present in the incoming list
-      wire [4*DEPTH-1:0] entry_ac_mask;
+      // SENT SET RECORD
+      // The users of the link's last set, kept until their reloads are out. An entry is
+      // pending from its acceptance until the cycle after its reload leaves, when the lane
+      // takes it, or until the cancel of its set is accepted.
+      reg  [10*DEPTH-1:0] record_station;
+      reg  [DEPTH-1:0]    pending;
+      reg  [DEPTH-1:0]    seen;           // pending since this link's sweep_start
+      reg  [DEPTH-1:0]    pushed_slot;
+      reg  [4:0]          record_count;
+      reg  [4:0]          record_pushed;
+      reg                 reload_open;    // TX of the set's arm has started
+      reg                 set_waiting;    // set sent, arm outcome not yet known
+      reg                 cancel_wait;
+      reg  [9:0]          push_station;
 
-      for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
-        wire [1:0] entry_ac = list_entries[24*(DEPTH*link + entry) + 22 +: 2];
-        wire       entry_in = entry < list_count[5*link +: 5];
+      wire new_set        = load_trigger & this_set;
+      wire user_accept    = accept & desc_user & desc_here;
+      wire cancel_accept  = accept & desc_cancel & desc_here;
+      wire tx_on          = tx_start[link] | tx_live[link];
+      wire set_starts     = set_waiting & tx_start[link];
+      wire set_fails      = set_waiting & arm_fail[link];
+      wire set_lost       = set_fails | (new_set & ~tx_on & arm_fail[link]);
+      wire reload_give    = rl_valid[link] & rl_ready[link];
+      wire reload_left    = reload_open & (record_pushed != record_count);
 
-        assign entry_ac_mask[4*entry +: 4] = {4{entry_in}} & (4'b0001 << entry_ac);
+      wire [DEPTH-1:0] accept_slot;
+      wire [DEPTH-1:0] push_slot;
+
+      for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_record
+        localparam [4:0] SLOT = entry;
+
+        assign accept_slot[entry] = user_accept & (record_count == SLOT);
+        assign push_slot[entry]   = record_pushed == SLOT;
 
         always @(posedge clk) begin
-          if (take_list)
-            list_station[10*(DEPTH*link + entry) +: 10] <= list_entries[24*(DEPTH*link + entry) + 12 +: 10];
+          if (accept_slot[entry])
+            record_station[10*entry +: 10] <= desc_body[48:39];
         end
       end
 
-      reg [3:0] list_ac_mask;
-      integer   index;
+      integer index;
 
       always @(*) begin
-        list_ac_mask = 4'b0000;
+        push_station = 10'd0;
         for (index = 0; index < DEPTH; index = index + 1)
-          list_ac_mask = list_ac_mask | entry_ac_mask[4*index +: 4];
+          if (push_slot[index])
+            push_station = record_station[10*index +: 10];
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          record_count  <= 5'd0;
+          record_pushed <= 5'd0;
+          reload_open   <= 1'b0;
+          set_waiting   <= 1'b0;
+        end else if (new_set) begin
+          record_count  <= 5'd0;
+          record_pushed <= 5'd0;
+          reload_open   <= tx_on;
+          set_waiting   <= ~tx_on & ~arm_fail[link];
+        end else begin
+          if (user_accept)
+            record_count <= record_count + 5'd1;
+          if (reload_give)
+            record_pushed <= record_pushed + 5'd1;
+          if (set_starts) begin
+            reload_open <= 1'b1;
+            set_waiting <= 1'b0;
+          end
+          if (set_fails)
+            set_waiting <= 1'b0;
+        end
+      end
+
+      // A trigger on desc_ cannot be taken back, so once it is loaded a failed arm
+      // always owes a cancel.
+      always @(posedge clk) begin
+        if (!rst_n)
+          cancel_wait <= 1'b0;
+        else if (set_lost)
+          cancel_wait <= 1'b1;
+        else if (load_cancel & (cancel_link == LINK))
+          cancel_wait <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          pending     <= {DEPTH{1'b0}};
+          seen        <= {DEPTH{1'b0}};
+          pushed_slot <= {DEPTH{1'b0}};
+        end else begin
+          pushed_slot <= {DEPTH{reload_give}} & push_slot;
+          if (new_set | cancel_accept)
+            pending <= {DEPTH{1'b0}};
+          else
+            pending <= (pending | accept_slot) & ~pushed_slot;
+          if (sweep_start[link])
+            seen <= pending;
+          else
+            seen <= (seen & ~accept_slot) | pending;
+        end
+      end
+
+      // Reloads wait while the link stops, because a gated link cannot take them. They
+      // go after the restart, in an order with the refill that is not fixed.
+      assign rl_valid[link]            = reload_left & ~link_stop[link];
+      assign rl_station[10*link +: 10] = push_station;
+      assign record_busy[link]         = reload_left | (desc_loaded & desc_here);
+      assign cancel_waiting[link]      = cancel_wait;
+      assign link_hold[link]           = cancel_wait | (desc_loaded & desc_cancel & desc_here);
+
+      // LIST FILTER
+      // Candidates seen pending since the sweep started are marked in the cycle the list
+      // arrives and removed in the next, while the sorter still holds the list.
+      wire [DEPTH-1:0] list_keep;
+      reg  [DEPTH-1:0] filter_keep;
+
+      for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_filter
+        localparam [4:0] SLOT = entry;
+
+        wire [9:0]       station = list_entries[24*(DEPTH*link + entry) + 12 +: 10];
+        wire [DEPTH-1:0] hit;
+
+        for (held = 0; held < DEPTH; held = held + 1) begin : g_held
+          assign hit[held] = (seen[held] | pending[held]) & (record_station[10*held +: 10] == station);
+        end
+
+        assign list_keep[entry] = (SLOT < list_count[5*link +: 5]) & ~|hit;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          filter_valid[link] <= 1'b0;
+        else
+          filter_valid[link] <= list_valid[link];
+      end
+
+      always @(posedge clk) begin
+        if (list_valid[link])
+          filter_keep <= list_keep;
+      end
+
+      // Kept candidates close up in list order.
+      reg [10*DEPTH-1:0] kept_station;
+      reg [3:0]          kept_ac;
+      reg [4:0]          kept_count;
+      integer            source;
+      integer            target;
+
+      always @(*) begin
+        kept_station = {10*DEPTH{1'b0}};
+        kept_ac      = 4'b0000;
+        kept_count   = 5'd0;
+        for (source = 0; source < DEPTH; source = source + 1) begin
+          for (target = 0; target < DEPTH; target = target + 1)
+            if (filter_keep[source] && (kept_count == target[4:0]))
+              kept_station[10*target +: 10] = list_entries[24*(DEPTH*link + source) + 12 +: 10];
+          if (filter_keep[source]) begin
+            kept_ac    = kept_ac | (4'b0001 << list_entries[24*(DEPTH*link + source) + 22 +: 2]);
+            kept_count = kept_count + 5'd1;
+          end
+        end
       end
 
       always @(posedge clk) begin
         if (take_list) begin
-          buffer_ac[4*link +: 4] <= list_ac_mask;
-          buffer_ra[4*link +: 4] <= sweep_done[link] ? ra_now : ra_pending[4*link +: 4];
+          list_station[10*DEPTH*link +: 10*DEPTH] <= kept_station;
+          buffer_ac[4*link +: 4] <= kept_ac;
+          buffer_ra[4*link +: 4] <= ra_pending[4*link +: 4];
         end
         if (sweep_done[link])
           ra_pending[4*link +: 4] <= ra_now;
@@ -419,11 +559,11 @@ module cae_builder #(
           drops                     <= 32'd0;
         end else begin
           if (take_list)
-            buffer_count[5*link +: 5] <= list_count[5*link +: 5];
+            buffer_count[5*link +: 5] <= kept_count;
           else if (clear_list)
             buffer_count[5*link +: 5] <= 5'd0;
 
-          if (load_trigger && this_set)
+          if (new_set)
             set_number[8*link +: 8] <= set_number[8*link +: 8] + 8'd1;
 
           if (count_pending && count_link == LINK)
@@ -436,14 +576,12 @@ module cae_builder #(
 
       assign backlog_valid[link]       = buffered[link] & ~locked[link];
       assign backlog_ac[4*link +: 4]   = buffer_ac[4*link +: 4];
-      assign rl_valid[link]            = (reload_count != 2'd0) & (reload_head[11:10] == LINK);
-      assign rl_station[10*link +: 10] = reload_head[9:0];
       assign desc_count[32*link +: 32] = descriptors;
       assign list_drop[32*link +: 32]  = drops;
     end
   endgenerate
 
-  assign idle = (state == STATE_IDLE) & ~desc_loaded & (buffer_count == 15'd0) & (reload_count == 2'd0) &
-                (reads_outstanding == 3'd0) & ~charge_pending;
+  assign idle = (state == STATE_IDLE) & ~desc_loaded & (buffer_count == 15'd0) & ~|rl_valid & ~cancel_any &
+                ~|filter_valid & (reads_outstanding == 3'd0) & ~charge_pending;
 
 endmodule

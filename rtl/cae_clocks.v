@@ -172,8 +172,21 @@ module cae_clocks (
       reg [1:0] state;
       reg       gate_enable;
       reg [7:0] ticks;
+      reg       stop_settled;
+
+      // The link_idle seen in the first stopping cycle was registered before the stop request,
+      // while a slot event that may start a sweep could still be on its way from the PHY
+      // FIFO. That sample is ignored.
+      wire stop_complete = (state == STOPPING) && stop_settled && link_idle[link];
 
       assign link_wake[link] = (state == STOPPED) && !ps_request[link];
+
+      always @(posedge clk_core) begin
+        if (!core_rst_n)
+          stop_settled <= 1'b0;
+        else
+          stop_settled <= (state == STOPPING);
+      end
 
       always @(posedge clk_core) begin
         if (!core_rst_n) begin
@@ -187,7 +200,7 @@ module cae_clocks (
               end
             end
             STOPPING: begin
-              if (link_idle[link]) begin
+              if (stop_complete) begin
                 state       <= STOPPED;
                 gate_enable <= 1'b0;
               end
@@ -210,7 +223,7 @@ module cae_clocks (
       always @(posedge clk_core) begin
         if (!core_rst_n) begin
           ticks <= 8'd0;
-        end else if ((state == STOPPING) && link_idle[link]) begin
+        end else if (stop_complete) begin
           ticks <= 8'd0;
         end else if ((state == STOPPED) && mu_tick_reg && (ticks != 8'hFF)) begin
           ticks <= ticks + 8'd1;

@@ -28,6 +28,7 @@ module cae_common #(
   output [2:0]   rl_valid,
   output [29:0]  rl_station,
   input  [2:0]   rl_ready,
+  output [2:0]   link_hold,
 
   // STATUS READS
   output         bs_rd_valid,
@@ -57,6 +58,9 @@ module cae_common #(
 
   wire [5:0]  ledger_ac;
   wire [47:0] ledger_remaining;
+  wire [2:0]  tx_start;
+  wire [2:0]  tx_live;
+  wire [2:0]  arm_fail;
   wire        charge_valid;
   wire [1:0]  charge_link;
   wire [15:0] charge_us;
@@ -91,6 +95,9 @@ module cae_common #(
     .charge_link      (charge_link),
     .charge_us        (charge_us),
     .ledger_open      (ledger_open),
+    .tx_start         (tx_start),
+    .tx_live          (tx_live),
+    .arm_fail         (arm_fail),
     .ledger_ac        (ledger_ac),
     .ledger_remaining (ledger_remaining),
     .ledger_last      (ledger_last)
@@ -104,12 +111,16 @@ module cae_common #(
     .list_valid       (list_valid),
     .list_entries     (list_entries),
     .list_count       (list_count),
+    .sweep_start      (sweep_start),
     .sweep_done       (sweep_done),
     .sweep_unknown    (sweep_unknown),
     .arm_valid        (arm_valid),
     .ledger_open      (ledger_open),
     .ledger_ac        (ledger_ac),
     .ledger_remaining (ledger_remaining),
+    .tx_start         (tx_start),
+    .tx_live          (tx_live),
+    .arm_fail         (arm_fail),
     .charge_valid     (charge_valid),
     .charge_link      (charge_link),
     .charge_us        (charge_us),
@@ -121,6 +132,7 @@ module cae_common #(
     .rl_valid         (rl_valid),
     .rl_station       (rl_station),
     .rl_ready         (rl_ready),
+    .link_hold        (link_hold),
     .bs_rd_valid      (bs_rd_valid),
     .bs_rd_station    (bs_rd_station),
     .bs_rd_data_valid (bs_rd_data_valid),

@@ -18,11 +18,15 @@ module cae_ledger (
 
   // STATE
   output [2:0]  ledger_open,
+  output [2:0]  tx_start,       // TX started taken for the outstanding arm
+  output [2:0]  tx_live,
+  output [2:0]  arm_fail,       // arm ended without a TX start
   output [5:0]  ledger_ac,
   output [47:0] ledger_remaining,
   output [53:0] ledger_last
 );
 
+  localparam [3:0] EVENT_TX_STARTED     = 4'd4;
   localparam [3:0] EVENT_TX_ENDED       = 4'd5;
   localparam [3:0] EVENT_TX_NOT_STARTED = 4'd6;
   localparam [3:0] EVENT_ARM_DISCARDED  = 4'd7;
@@ -37,6 +41,8 @@ module cae_ledger (
       reg [15:0] remaining;
       reg [15:0] charged;
       reg [17:0] last;
+      reg        armed;
+      reg        started;
 
       wire [3:0]  event_type = ev_type[4*link +: 4];
       wire        charge     = open & charge_valid & (charge_link == LINK);
@@ -46,6 +52,33 @@ module cae_ledger (
                                        (ev_valid[link] & ((event_type == EVENT_TX_NOT_STARTED) |
                                                           (event_type == EVENT_ARM_DISCARDED))));
 
+      // ARM OUTCOME
+      // Tracked as the EDCA engine does, so a TX started or not started counts only for an
+      // outstanding arm.
+      wire event_live = ev_valid[link] & ~phy_abort[link];
+      wire start_now  = armed & event_live & (event_type == EVENT_TX_STARTED);
+      wire fail_now   = armed & (phy_abort[link] |
+                                 (event_live & ((event_type == EVENT_TX_NOT_STARTED) |
+                                                (event_type == EVENT_ARM_DISCARDED))));
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          armed   <= 1'b0;
+          started <= 1'b0;
+        end else begin
+          if (arm_valid[link])
+            armed <= 1'b1;
+          else if (start_now | fail_now)
+            armed <= 1'b0;
+
+          if (start_now)
+            started <= 1'b1;
+          else if (phy_abort[link] | (event_live & (event_type == EVENT_TX_ENDED)))
+            started <= 1'b0;
+        end
+      end
+
+      // TXOP
       always @(posedge clk) begin
         if (!rst_n) begin
           open <= 1'b0;
@@ -73,6 +106,9 @@ module cae_ledger (
       end
 
       assign ledger_open[link]              = open;
+      assign tx_start[link]                 = start_now;
+      assign tx_live[link]                  = started;
+      assign arm_fail[link]                 = fail_now;
       assign ledger_ac[2*link +: 2]         = ac;
       assign ledger_remaining[16*link +: 16] = remaining;
       assign ledger_last[18*link +: 18]     = last;

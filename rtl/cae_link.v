@@ -47,6 +47,7 @@ module cae_link #(
   input  [1:0]   ev_ac,
   input          ev_success,
   input  [3:0]   ev_count,
+  input          ev_sweep,
   input          phy_abort,
   output         arm_valid,
   output [1:0]   arm_ac,
@@ -165,6 +166,7 @@ module cae_link #(
     .rst_n         (rst_n),
     .ev_valid      (ev_valid),
     .ev_type       (ev_type),
+    .ev_sweep      (ev_sweep),
     .mu_tick       (mu_tick),
     .link_stop     (link_stop),
     .lane_busy     (lane_busy),
@@ -424,8 +426,10 @@ module cae_link #(
 
   // IDLE FOR POWER SAVE
   // Requests still on the input pins count as work, so an update that
-  // arrives in the last cycle is not left behind a closed gate.
-  wire         requests = |upd_valid | |status_valid | rl_valid | reload_valid | ind_valid | soft_busy;
+  // arrives in the last cycle is not left behind a closed gate. A slot event
+  // taken before the stop request is one too, because its sweep still runs.
+  wire         sweep_request = ev_valid & ev_sweep & (ev_type == 4'd1);
+  wire         requests = |upd_valid | |status_valid | rl_valid | reload_valid | ind_valid | soft_busy | sweep_request;
   wire         lanes_idle = &lane_empty & ~|lane_busy & ~|upd_credit;
 
   always @(posedge clk) begin

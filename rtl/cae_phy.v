@@ -23,6 +23,8 @@ module cae_phy #(
   output [1:0]  ev_ac,
   output        ev_success,
   output [3:0]  ev_count,
+  output        ev_sweep,
+  input         link_stop,
   input         link_stopped,
   output [15:0] stopped_slots,
   output [31:0] slot_count,
@@ -174,7 +176,6 @@ module cae_phy #(
   reg medium_busy;
   reg discard_sent;
 
-  wire stop_begin   = link_stopped && !stopped_prev;
   wire inject_idle  = stopped_prev && !link_stopped && !medium_busy;
   wire discard_turn = fifo_valid && head_discard && !discard_sent && !inject_idle;
   wire deliver      = !link_stopped && (inject_idle || fifo_valid);
@@ -207,6 +208,7 @@ module cae_phy #(
   reg [1:0] ev_ac_reg;
   reg       ev_success_reg;
   reg [3:0] ev_count_reg;
+  reg       ev_sweep_reg;
 
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -227,6 +229,7 @@ module cae_phy #(
     ev_ac_reg      <= fifo_word[6:5];
     ev_success_reg <= fifo_word[4];
     ev_count_reg   <= fifo_word[3:0];
+    ev_sweep_reg   <= !link_stop;
   end
 
   assign ev_valid   = ev_valid_reg;
@@ -234,22 +237,27 @@ module cae_phy #(
   assign ev_ac      = ev_ac_reg;
   assign ev_success = ev_success_reg;
   assign ev_count   = ev_count_reg;
+  assign ev_sweep   = ev_sweep_reg;
 
   // STOPPED SLOTS
-  // The link gate closes on the edge that raises link_stopped, so the event
-  // presented in that first stopped cycle is never clocked into the link. It is
-  // counted here as a stopped slot instead.
+  // Every slot event taken from the FIFO after the stop request is counted here and
+  // delivered unmarked, so it starts no sweep and the refill subtracts it instead.
+  reg        stop_prev;
   reg [15:0] stopped_slots_reg;
 
-  wire missed_slot = ev_valid_reg && (ev_type_reg == 4'd1);
+  wire stop_request = link_stop && !stop_prev;
 
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
+      stop_prev         <= 1'b0;
       stopped_slots_reg <= 16'd0;
-    end else if (stop_begin) begin
-      stopped_slots_reg <= {15'd0, missed_slot} + {15'd0, slot_pop};
-    end else if (link_stopped && slot_pop && (stopped_slots_reg != 16'hFFFF)) begin
-      stopped_slots_reg <= stopped_slots_reg + 16'd1;
+    end else begin
+      stop_prev <= link_stop;
+      if (stop_request) begin
+        stopped_slots_reg <= {15'd0, slot_pop};
+      end else if (link_stop && slot_pop && (stopped_slots_reg != 16'hFFFF)) begin
+        stopped_slots_reg <= stopped_slots_reg + 16'd1;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module cae_sweep (
   input             rst_n,
   input             ev_valid,
   input      [3:0]  ev_type,
+  input             ev_sweep,          // slot event taken before the stop request
   input             mu_tick,
   input             link_stop,
 
@@ -32,13 +33,15 @@ module cae_sweep (
   localparam [2:0] STATE_RUN   = 3'd3;
   localparam [2:0] STATE_DRAIN = 3'd4;
 
-  // The sorter hands its list over three cycles after sweep_done. Six idle
-  // cycles keep the next sweep_start, which clears that list, well behind it.
+  // The sorter hands its list over three cycles after sweep_done, and the builder
+  // reads it once more in the next cycle. Six idle cycles keep the next
+  // sweep_start, which clears that list, behind both.
   localparam [2:0] SETTLE_CYCLES = 3'd6;
 
   reg  [2:0]  state;
   reg  [2:0]  settle;
   reg         tick_seen;
+  reg         tick_late;
   reg  [9:0]  run_cycles;
   reg  [9:0]  last_cycles;
   reg  [9:0]  most_cycles;
@@ -70,14 +73,12 @@ module cae_sweep (
 
       case (state)
         STATE_IDLE: begin
-          if (slot_event & ~link_stop)
+          if (slot_event & ev_sweep)
             state <= STATE_WAIT;
         end
 
         STATE_WAIT: begin
-          if (link_stop) begin
-            state <= STATE_IDLE;
-          end else if (lanes_quiet & (settle == 3'd0)) begin
+          if (lanes_quiet & (settle == 3'd0)) begin
             state <= STATE_START;
             sweep_start <= 1'b1;
           end
@@ -117,15 +118,23 @@ module cae_sweep (
   end
 
   // MU-EDCA TICK
+  // A tick during the stop sequence is held apart, so a sweep still running then
+  // leaves it to the first sweep after the restart.
+  wire tick_now = (mu_tick | tick_late) & ~link_stop;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       tick_seen <= 1'b0;
+      tick_late <= 1'b0;
       sweep_tick <= 1'b0;
-    end else if (state == STATE_START) begin
-      tick_seen <= 1'b0;
-      sweep_tick <= tick_seen | mu_tick;
-    end else if (mu_tick) begin
-      tick_seen <= 1'b1;
+    end else begin
+      tick_late <= link_stop & (tick_late | mu_tick);
+      if (state == STATE_START) begin
+        tick_seen <= 1'b0;
+        sweep_tick <= tick_seen | tick_now;
+      end else if (tick_now) begin
+        tick_seen <= 1'b1;
+      end
     end
   end
 
