@@ -84,7 +84,8 @@
       "+test=arm_race",
       "+test=backpressure",
       "+test=queues",
-      "+test=mutimer"
+      "+test=mutimer",
+      "+test=reloads"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,30 +98,37 @@ Cases of the second review
 --------------------------
 
 These cases were worked through the plan without a run.
-Each row says how the design stands.
+Each row says how the design stands and names the bench test that covers the case, with its result on the design as it stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 40 56
+   :widths: 4 32 40 24
 
    * - no.
      - case
      - state
+     - covered by
    * - 1
      - A station sent from list k-1 early in sweep k is still due in sweep k, because its reload waits for the sweep, and is triggered again from list k.
-     - Holds. The builder sends at most one set per arm, so it is never triggered twice in one TXOP, but list k can still name it at the next arm. Still open: the builder must filter stations whose reload was pending during the sweep. No test yet.
+     - Fixed. A station is pending from its user descriptor until its reload or its set's cancel, and the builder removes every station that was pending during a sweep from that sweep's list. The test covers the list of the sweep during which the set was accepted (used after a discarded arm) and the list of the sweep during which its TX started.
+     - bench ``+test=reloads``, case ``second1_pending_station``: passes. On the design before the fix, the set built from list k held the stations of list k-1.
    * - 2
      - An arm discarded after its set was accepted leaves the stations reloaded and their descriptors in the TX builder.
-     - Holds. Still open: reloads should wait for TX started, and a cancel descriptor is needed. No test yet.
+     - Fixed. Reloads wait for TX started, and an arm that ends without a TX after its set's trigger was sent gives a cancel descriptor with the set's number, after the set and ahead of any new set. The test covers a discarded arm, TX not started, and a discard while the users of the set wait for ``desc_ready`` with another link's set queued, once after the trigger was accepted and once with the trigger still shown.
+     - bench ``+test=reloads``, case ``second2_cancel_descriptor``: passes. On the design before the fix, no cancel was sent and the stations were reloaded.
    * - 3
      - A stop request during a transmission never completes, because the TX outcome is withheld.
-     - Handled: the stop only blocks new arms, events keep reaching the link until it is stopped, and the builder discards a stopping link's list. Covered by ``+test=powersave``.
+     - Handled: the stop only blocks new arms, events keep reaching the link until it is stopped, and the builder discards a stopping link's list.
+     - bench ``+test=powersave``
    * - 4
      - A PHY reset during a transmission leaves the engine and ledger waiting.
-     - Handled: the PHY reset synchronized into ``clk_core`` closes the arm, TX and TXOP as a TX not started. Covered by ``+test=resets``.
+     - Handled: the PHY reset synchronized into ``clk_core`` closes the arm, TX and TXOP as a TX not started.
+     - bench ``+test=resets``
    * - 5
      - A queue-manager update during a power-save refill is overwritten by the older refill copy.
-     - Handled: updates keep reaching a refilling link through the same ordered path as the refill. No directed test at the refill's own cycles yet.
+     - Handled: updates keep reaching a refilling link through the same ordered path as the refill. The test sends reports, an association and a disassociation for stations that the refill has passed, while ``PS_STATUS`` still shows the link restarting.
+     - bench ``+test=powersave``, case ``second5_refill_update``: passes.
    * - 6
      - MU-EDCA and trigger timers stand still while a link is stopped.
-     - Handled: the 8 TU ticks and slot events seen while stopped are subtracted at the refill. The slots seen during the stop sequence itself are missed (listed in tb/pending).
+     - Handled: the 8 TU ticks and slot events seen from the stop request on are subtracted at the refill, and a tick that comes while the link is stopping waits for the first sweep after the restart. The slot events are tested with two while stopping and three while stopped; ticks during a stop are not tested.
+     - bench ``+test=powersave``, cases ``powersave_entry_exit_link0`` to ``powersave_entry_exit_link2``: passes.

@@ -131,6 +131,7 @@ A buffer status report writes the station's word in the status memory and is for
 The context takes the queue size and access category, and its "known" flag is set.
 An association with a bit set makes the station active on that link, with a trigger timer of 0 and an unknown buffer status.
 An association with a bit clear makes it inactive on that link.
+An association also writes the station's status word, with its links, the buffer status unknown, and a queue size and access category of 0.
 
 ``qm_ready`` is 0 while a context update queue that the update must reach has no credit left.
 A link that is stopped or stopping for power save is skipped: its contexts are refreshed from the status memory when it restarts, so no update is lost and ``qm_ready`` never waits for a stopped link.
@@ -207,6 +208,24 @@ The descriptors of one set are never interleaved with another set's.
    * - 74:0
      - 0
 
+.. list-table:: Cancel descriptor (type 3)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:124
+     - type, 3
+   * - 123:122
+     - link
+   * - 121:79
+     - 0
+   * - 78:71
+     - set number of the cancelled set
+   * - 70:0
+     - 0
+
+A cancel descriptor tells the TX builder to drop a set whose arm ended without a transmission, as described under Building a set.
+
 Power-save control and the link's stop sequence are described under Power save.
 
 Building a set
@@ -223,10 +242,32 @@ Let R be the TXOP remaining in the ledger, A the link's ``GRANT.ap_us`` and S it
 - If R < A, no set is sent for this arm and the list stays buffered.
 - Otherwise the trigger descriptor charges A, and the users are granted in list order, each min(S, R') where R' is what remains. Users that would get 0 are refused: they are not sent and stay due.
 - The trigger descriptor's user count is the number of users sent. The random-access RU count is min(``RA.max``, ceil(U/2)), where U is the count of due stations with unknown buffer status in the sweep that made the list.
-- When a user descriptor is accepted, the station's trigger timer is reloaded with the link's ``TRIG_INTERVAL``.
 
 A set with no users (an empty list) is not sent.
 The three links are served in round-robin order of sets, starting after the link last served, and only a link whose ledger is open and whose list is buffered takes part.
+
+Reloads and cancels
+~~~~~~~~~~~~~~~~~~~
+
+The trigger timers of a set's users are reloaded with the link's ``TRIG_INTERVAL`` when the link's TX started (type 4) is taken for the arm that the set was sent for.
+A user descriptor accepted after that TX has started is reloaded at its acceptance.
+A set whose TX started is never cancelled.
+
+The arm can instead end with TX not started (type 6), a discarded arm or a PHY reset of the link.
+If the set's trigger descriptor has been accepted by then, or is waiting on ``desc_``, no user of the set is reloaded and its stations stay due.
+The builder finishes the set and then sends a cancel descriptor for the link, ahead of any new set of any link.
+The cancel is not charged to the ledger, does not advance the set number, and is counted in ``DESC_COUNT``.
+While it waits, the link is not idle for power save and the common region does not stop.
+An arm for which no set was sent (an empty list, or R < A) gives no cancel.
+
+Pending stations
+~~~~~~~~~~~~~~~~
+
+A station is pending on its link from the acceptance of its user descriptor until its reload is pushed to its lane, or, if its set is cancelled, until the cancel descriptor is accepted.
+When a sweep's list reaches the builder, every candidate that was pending at any time from that sweep's start to the list's arrival is removed from it, and the other candidates keep their order.
+Stations below the list's ``CANDIDATE_DEPTH`` entries do not move up, and the random-access RU count stays as the sweep found it.
+A list left without candidates is handled as an empty list.
+This keeps a station out of the next set while its reload waits behind a sweep.
 
 EDCA and the PHY event ports
 ----------------------------
@@ -571,13 +612,29 @@ Power save
 ----------
 
 Writing 1 to ``PS_REQ`` bit N stops link N.
+The stop request takes effect in the cycle in which the link's stopping bit rises.
 The engine stops issuing to the link first: the link's indirect accesses answer SLVERR, queue-manager updates skip it and the builder sends no new set for it.
-Once every issued request has been applied, the link's sweep and queues are idle, no arm is outstanding and no TX is in progress, its clock stops and ``PS_STATUS`` bit N becomes 1.
+Once every issued request has been applied, the link's sweep and queues are idle, no arm is outstanding, no TX is in progress and no cancel of the link waits, its clock stops and ``PS_STATUS`` bit N becomes 1.
 While it is stopped its PHY port keeps the medium state and the last TX outcome, and raises no TX request.
 
 Writing 0 restarts the link.
-Its clock starts, every context takes the queue size and access category from the status memory, and then the producers resume and the stopping bit clears.
-The common region stops when all three links are stopped, the builder holds no list, ``desc_valid`` is 0 and no TXOP is open.
+Its clock starts and every context is refilled from the status memory.
+A station whose status word has the link's bit set becomes active with the word's queue size, access category and known flag, and its timers lose the time spent stopped (below).
+A station without the bit becomes inactive on the link.
+Then the producers resume and the stopping bit clears.
+Queue-manager updates keep reaching a refilling link in order with the refill, so an update that follows a station's refill copy stays in its context.
+The refill reads each status bank ahead of queue-manager updates and software accesses, so while it runs an update or an indirect status access can wait, and ``qm_ready`` can fall for updates of every link.
+The common region stops when all three links are stopped, the builder holds no list, ``desc_valid`` is 0, no TXOP is open and no cancel waits.
+
+Slot events and ticks during a stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot event that reached the link before the stop request is swept as usual.
+A sweep that is waiting to start at the stop request still runs, and the link does not stop before it is done.
+From the stop request until the link has restarted, slot events start no sweep.
+Each one is counted, up to 65,535, and the refill subtracts the count from every trigger timer, stopping at 0.
+An 8 TU tick that comes while the link is stopping is applied by the first sweep after the restart.
+The ticks while it is stopped are counted, up to 255, and the refill subtracts them from every MU-EDCA timer.
 
 Outcomes of requests that meet
 ------------------------------
@@ -593,6 +650,8 @@ Outcomes of requests that meet
      - applied in the order reload, software, queue manager
    * - queue-manager write and builder read of one status word in one cycle
      - the builder reads first and sees the old word; the write follows
+   * - refill read and queue-manager update or software access of one status bank in one cycle
+     - the refill read goes first; the update or access waits
    * - two links with sets ready for the descriptor stream
      - round-robin by set, starting after the link served last
    * - AXI4-Lite read and write of one register in one cycle
@@ -601,3 +660,7 @@ Outcomes of requests that meet
      - SLVERR, nothing is applied
    * - a new list while the buffered list of that link is being sent
      - the new list is dropped and counted in ``LIST_DROP``
+   * - a list that reaches the builder with candidates that were pending during its sweep
+     - those candidates are removed; the others keep their order, and the RA count is unchanged
+   * - an arm discarded, or ending in TX not started or a PHY reset, after its set's trigger was accepted
+     - no user of the set is reloaded; the set is finished, and a cancel descriptor follows it ahead of any new set

@@ -12,6 +12,19 @@ package cae_model_pkg;
   localparam real GUARD_AFTER = 24.0;       // updates this close after the slot event may still make it
   localparam real OP_FLIGHT = 600.0;        // updates this recent may be lost in a core reset
 
+  // Windows for the pending filter and the cancel order, in clk_core cycles from the
+  // cycle that the PHY port samples an event. The spread covers the event crossing.
+  localparam real START_LAG_MIN = 5.0;      // slot event to sweep_start
+  localparam real START_LAG_MAX = 12.0;
+  localparam real LIST_EARLY = 512.0;       // slot event to the list at the builder
+  localparam real LIST_LATE = 560.0;
+  localparam real RELOAD_LAG_MIN = 5.0;     // TX started to its reloads pushed
+  localparam real RELOAD_LAG_MAX = 48.0;
+  localparam real RELOAD_GUARD = 8.0;       // a reload this soon after a slot event may precede its sweep
+  localparam real CANCEL_LAG = 24.0;        // arm end to the cancel being owed at the builder
+  localparam real STOP_MARGIN = 16.0;       // slot events this close to a stop request may go either way
+  localparam real RELAXED_SPAN = 3000.0;    // longest a station stays pending when contention is not predicted
+
   // REGISTER ADDRESSES
   localparam bit [15:0] ADDR_ID = 16'h0000;
   localparam bit [15:0] ADDR_MU_TICK = 16'h0004;
@@ -47,6 +60,11 @@ package cae_model_pkg;
   localparam int EV_TX_STARTED = 4;
   localparam int EV_TX_ENDED = 5;
   localparam int EV_TX_NOT_STARTED = 6;
+
+  // DESCRIPTOR TYPES
+  localparam bit [3:0] DESC_TRIGGER = 4'd1;
+  localparam bit [3:0] DESC_USER = 4'd2;
+  localparam bit [3:0] DESC_CANCEL = 4'd3;
 
   // CONTEXT BITS
   localparam bit [63:0] ALL_BITS = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -115,6 +133,9 @@ package cae_model_pkg;
   endfunction
 
   function automatic string describe(bit [127:0] word);
+    if (word[127:124] == DESC_CANCEL)
+      return $sformatf("cancel(link %0d set %0d rest %0h)", word[123:122], word[78:71],
+                       {word[121:79], word[70:0]});
     if (word[127:124] == 4'd1)
       return $sformatf("trigger(link %0d ac %0d users %0d ra %0d ap %0d txop %0d set %0d rest %0h)",
                        word[123:122], word[121:120], word[119:115], word[114:111], word[110:95],
@@ -138,7 +159,12 @@ package cae_model_pkg;
       text = {text, $sformatf(" link %0d/%0d", expected[123:122], seen[123:122])};
     if (differ[121:120] != 0)
       text = {text, $sformatf(" ac %0d/%0d", expected[121:120], seen[121:120])};
-    if (seen[127:124] == 4'd1) begin
+    if (seen[127:124] == DESC_CANCEL) begin
+      if (differ[78:71] != 0)
+        text = {text, $sformatf(" set %0d/%0d", expected[78:71], seen[78:71])};
+      if ({differ[121:79], differ[70:0]} != 0)
+        text = {text, " reserved bits"};
+    end else if (seen[127:124] == 4'd1) begin
       if (differ[119:115] != 0)
         text = {text, $sformatf(" users %0d/%0d", expected[119:115], seen[119:115])};
       if (differ[114:111] != 0)
@@ -215,6 +241,14 @@ package cae_model_pkg;
     bit mu_exact;
   endclass
 
+  // A station is pending from its user descriptor to its reload or its set's cancel.
+  class cae_span;
+    int station;
+    real from;
+    real to_min;
+    real to_max;
+  endclass
+
   class cae_set;
     int link;
     int ac;
@@ -228,6 +262,14 @@ package cae_model_pkg;
     bit presented;              // its trigger has been shown on desc_
     bit exact;
     bit orphan;                 // its ledger closed before it was complete
+    int number;
+    bit started;                // its arm's TX started
+    bit cancelled;              // its arm ended without a TX
+    real cancel_time;
+    bit complete;
+    real finish_time;
+    bit passed;                 // a later trigger went ahead of its cancel
+    cae_span spans[$];          // users accepted and not yet reloaded
   endclass
 
   // STATUS HISTORY
@@ -304,10 +346,21 @@ package cae_model_pkg;
     bit ledger_last_known;
     int orphan_descriptors;
 
+    // pending stations and cancels
+    cae_span spans[$];
+    cae_set arm_set;            // the set shown for the current arm
+    cae_set given_up;           // dropped at the arm's end, but possibly shown already
+    real given_up_time;
+    cae_set owed[$];            // sets whose cancel has not been accepted
+    int last_cancelled;
+    cae_span held[$];           // reloads that wait for the restart
+
     // power save
     bit stop;
     bit stopped;
+    real stop_time;
     int stopped_slots;
+    bit stopped_slots_exact;
 
     // counters
     longint slot_count;
@@ -433,9 +486,18 @@ package cae_model_pkg;
       ledger_last = 18'b0;
       ledger_last_known = 1;
       orphan_descriptors = 0;
+      spans.delete();
+      arm_set = null;
+      given_up = null;
+      given_up_time = -1.0e9;
+      owed.delete();
+      last_cancelled = -1;
+      held.delete();
       stop = 0;
       stopped = 0;
+      stop_time = -1.0e9;
       stopped_slots = 0;
+      stopped_slots_exact = 1;
       slot_count = 0;
       stopped_slot_count = 0;
       tx_count = 0;
@@ -452,13 +514,13 @@ package cae_model_pkg;
     // Every change is timed against the sweeps. One that lands just after a sweep start
     // may have been seen by it, and one close to a change from another source may have
     // overtaken it, so the bits concerned become unknown.
-    function void change(int station, bit [63:0] bits, int source, real now);
+    function void change(int station, bit [63:0] bits, int source, real now, real guard = GUARD_AFTER);
       bit [63:0] lost;
       lost = 64'b0;
       if (recent_source[station] >= 0 && recent_source[station] != source && now - recent_time[station] < 24.0
           && !recent_settled[station])
         lost = bits | recent_bits[station];
-      if (now >= sweep_start && now - sweep_start < GUARD_AFTER) begin
+      if (now >= sweep_start && now - sweep_start < guard) begin
         lost |= bits;
         if (bits & (ACTIVE_BIT | TRIGGER_BITS))
           lost |= TRIGGER_BITS;
@@ -516,12 +578,135 @@ package cae_model_pkg;
         change(station, ACTIVE_BIT, SOURCE_QUEUE, now);
     endfunction
 
-    function void reload(int station, real now);
+    function void reload(int station, real now, real guard = GUARD_AFTER);
       contexts[station][15:0] = trig_interval[15:0];
-      change(station, TRIGGER_BITS, SOURCE_RELOAD, now);
+      change(station, TRIGGER_BITS, SOURCE_RELOAD, now, guard);
       // A reload for a stopped link meets the refill in an order that is not stated.
       if (stop)
         known[station] &= ~TRIGGER_BITS;
+    endfunction
+
+    // PENDING STATIONS
+    function cae_span open_span(int station, real now);
+      cae_span span;
+      span = new();
+      span.station = station;
+      span.from = now;
+      span.to_min = 1.0e15;
+      span.to_max = 1.0e15;
+      spans.push_back(span);
+      return span;
+    endfunction
+
+    function void close_spans(cae_set owner, real to_min, real to_max);
+      foreach (owner.spans[index]) begin
+        owner.spans[index].to_min = to_min;
+        owner.spans[index].to_max = to_max;
+      end
+      owner.spans.delete();
+    endfunction
+
+    // A user descriptor was accepted. Its reload waits for the TX of its arm, and a user of a
+    // cancelled set stays pending until the cancel is accepted.
+    function void user_accepted(cae_set owner, int station, real now);
+      cae_span span;
+      span = open_span(station, now);
+      if (!edca_exact) begin
+        // The TX that decides the reload is not predicted.
+        span.to_min = now;
+        span.to_max = now + RELAXED_SPAN;
+        contexts[station][15:0] = trig_interval[15:0];
+        known[station] &= ~TRIGGER_BITS;
+        return;
+      end
+      owner.spans.push_back(span);
+      if (owner.started) begin
+        reload(station, now);
+        hold_spans(owner);
+        close_spans(owner, now, stop ? 1.0e15 : now + 8.0);
+      end
+    endfunction
+
+    // A stopping link takes no reload, so its stations stay pending until the restart.
+    function void hold_spans(cae_set owner);
+      if (!stop)
+        return;
+      foreach (owner.spans[index])
+        held.push_back(owner.spans[index]);
+    endfunction
+
+    function void start_set(cae_set owner, real now);
+      if (owner == null || owner.started || owner.cancelled)
+        return;
+      owner.started = 1;
+      foreach (owner.spans[index])
+        reload(owner.spans[index].station, now, RELOAD_GUARD);
+      hold_spans(owner);
+      close_spans(owner, now + RELOAD_LAG_MIN, stop ? 1.0e15 : now + RELOAD_LAG_MAX);
+    endfunction
+
+    // The arm ends without a TX. A set already shown is finished and then cancelled,
+    // and one not yet shown is given up.
+    function void arm_lost(real now);
+      cae_set lost;
+      lost = arm_set;
+      if (lost == null && set != null && (set.presented || set.accepted > 0))
+        lost = set;
+      if (lost != null && !lost.started && !lost.cancelled) begin
+        lost.cancelled = 1;
+        lost.cancel_time = now;
+        if (edca_exact)
+          owed.push_back(lost);
+      end
+      if (set != null && !set.presented && set.accepted == 0) begin
+        given_up = set;
+        given_up_time = now;
+      end
+    endfunction
+
+    // Whether a station was pending at some time from the sweep's start to the list's
+    // arrival: 0 no, 1 yes, 2 either.
+    function int pending_during(int station, real slot_time);
+      real start_low;
+      real start_high;
+      real arrival_low;
+      real arrival_high;
+      int verdict;
+      start_low = slot_time + START_LAG_MIN;
+      start_high = slot_time + START_LAG_MAX;
+      arrival_low = slot_time + LIST_EARLY;
+      arrival_high = slot_time + LIST_LATE;
+      verdict = 0;
+      foreach (spans[index]) begin
+        if (spans[index].station != station)
+          continue;
+        if (spans[index].from < arrival_low && spans[index].to_min > start_high)
+          return 1;
+        if (spans[index].to_max >= start_low && spans[index].from <= arrival_high)
+          verdict = 2;
+      end
+      return verdict;
+    endfunction
+
+    function void filter(cae_list list, real now);
+      for (int index = list.entries.size() - 1; index >= 0; index--) begin
+        int verdict;
+        verdict = pending_during(list.entries[index].station, list.start_time);
+        if (verdict == 1) begin
+          if (trace_lists)
+            $display("TRACE cycle %0d link %0d list %0d drops pending station %0d", longint'(now), link, list.number,
+                     list.entries[index].station);
+          list.entries.delete(index);
+        end else if (verdict == 2) begin
+          if (list.exact)
+            note(now, $sformatf("station %0d pending at the edge of sweep %0d, list no longer predicted",
+                                list.entries[index].station, list.number));
+          list.exact = 0;
+        end
+      end
+      for (int index = spans.size() - 1; index >= 0; index--)
+        if (spans[index].to_max < now - 2000.0)
+          spans.delete(index);
     endfunction
 
     // LIST HAND-OVER
@@ -537,6 +722,7 @@ package cae_model_pkg;
         end
         if (stop)
           continue;
+        filter(list, now);
         buffer_exact = list.exact;
         if (set != null && (set.accepted > 0 || set.presented)) begin
           list_drop++;
@@ -544,11 +730,17 @@ package cae_model_pkg;
         end
         if (set != null) begin
           // The committed set has not started, so it is built again from the new list.
+          cae_set old;
+          old = set;
           buffer = (list.entries.size() > 0) ? list : null;
           if (buffer == null)
             set = null;
           else
             build_set(set.arm_time);
+          if (set != null) begin
+            set.started = old.started;
+            set.orphan = old.orphan;
+          end
           continue;
         end
         buffer = (list.entries.size() > 0) ? list : null;
@@ -655,6 +847,13 @@ package cae_model_pkg;
       if (edca_exact)
         note(now, $sformatf("contention no longer predicted: %s", reason));
       edca_exact = 0;
+      // Stations waiting for a TX are reloaded or not as the TX goes.
+      foreach (spans[index])
+        if (spans[index].to_max > now + RELAXED_SPAN) begin
+          spans[index].to_min = spans[index].from;
+          spans[index].to_max = now + RELAXED_SPAN;
+          known[spans[index].station] &= ~TRIGGER_BITS;
+        end
     endfunction
 
     function bit mu_differs();
@@ -701,6 +900,7 @@ package cae_model_pkg;
       arm_fired = 0;
       arm_stale = 0;
       draw(arm_ac);
+      arm_lost(now);
       refund(now);
     endfunction
 
@@ -767,7 +967,16 @@ package cae_model_pkg;
       ledger_ac = ac;
       ledger_txop = txop_limit(ac);
       ledger_charged = 0;
+      if (arm_set != null && arm_set.spans.size() > 0) begin
+        note(now, $sformatf("stations of set %0d still pending at a new arm (presented %0d accepted %0d orphan %0d)",
+                            arm_set.number, arm_set.presented, arm_set.accepted, arm_set.orphan));
+        foreach (arm_set.spans[index])
+          known[arm_set.spans[index].station] &= ~TRIGGER_BITS;
+        close_spans(arm_set, -1.0e15, now + RELAXED_SPAN);
+      end
       set = null;
+      arm_set = null;
+      given_up = null;
       if (buffer != null && ledger_txop >= grant_ap)
         build_set(now);
     endfunction
@@ -786,8 +995,7 @@ package cae_model_pkg;
       if (stopped) begin
         stopped_slot_count++;
         slot_count_exact = 0;
-        if (stopped_slots < 65535)
-          stopped_slots++;
+        count_stopped_slot();
         return;
       end
       slot_count++;
@@ -832,7 +1040,34 @@ package cae_model_pkg;
         end
       end
 
+      // From the stop request on, slot events start no sweep and count as stopped slots.
+      if (stop) begin
+        real since;
+        count_stopped_slot();
+        if (now - stop_time < STOP_MARGIN)
+          maybe_swept(now);
+        since = now - sweep_start;
+        if (since < SWEEP_BUSY_MIN)
+          sweep_skip++;
+        else if (since < SWEEP_BUSY_MAX)
+          counters_exact = 0;
+        return;
+      end
       sweep_or_skip(now, tick);
+    endfunction
+
+    function void count_stopped_slot();
+      if (stopped_slots < 65535)
+        stopped_slots++;
+    endfunction
+
+    // A slot event this close to the stop request may have swept or counted as stopped.
+    function void maybe_swept(real now);
+      note(now, "slot event at the stop request, trigger timers no longer predicted");
+      for (int station = 0; station < STATIONS; station++)
+        known[station] &= ~TRIGGER_BITS;
+      stopped_slots_exact = 0;
+      counters_exact = 0;
     endfunction
 
     function void sweep_or_skip(real now, bit tick);
@@ -879,6 +1114,8 @@ package cae_model_pkg;
           arm_fired = 0;
           arm_stale = 0;
           tx_in_progress = 1;
+          start_set(arm_set, now);
+          start_set(set, now);
         end
         EV_TX_ENDED: begin
           if (!tx_in_progress)
@@ -903,6 +1140,7 @@ package cae_model_pkg;
           arm_fired = 0;
           arm_stale = 0;
           draw(arm_ac);
+          arm_lost(now);
           refund(now);
         end
         default: ;
@@ -918,6 +1156,8 @@ package cae_model_pkg;
       tx_count = 0;
       arm_drop = 0;
       if (arm_outstanding || tx_in_progress) begin
+        if (!tx_in_progress)
+          arm_lost(now);
         arm_outstanding = 0;
         arm_fired = 0;
         arm_stale = 0;
@@ -931,38 +1171,62 @@ package cae_model_pkg;
     function void stop_request(real now);
       deliver(now);
       stop = 1;
+      stop_time = now;
+      stopped_slots = 0;
+      stopped_slots_exact = 1;
       buffer = null;
       buffer_exact = 1;
+      if (sweep_start > now - STOP_MARGIN)
+        maybe_swept(now);
     endfunction
 
     function void stop_reached(real now);
       deliver(now);
       stopped = 1;
-      stopped_slots = 0;
     endfunction
 
-    function void restart(bit [31:0] status [STATIONS], bit status_exact [STATIONS], real now);
+    // The refill makes a station with this link's bit in its status word active with the
+    // word's buffer status and its timers less the time stopped, and every other one inactive.
+    function void restart(bit [31:0] status [STATIONS], bit status_exact [STATIONS], bit tick, real now);
+      bit [63:0] refilled;
       deliver(now);
       // Lists of sweeps that ended while the link was stopping are discarded.
       pending.delete();
       buffer = null;
       buffer_exact = 1;
+      foreach (held[index])
+        held[index].to_max = now + RELOAD_LAG_MAX;
+      held.delete();
+      refilled = ACTIVE_BIT | FIELD_BITS;
+      if (stopped_slots != 0 || !stopped_slots_exact)
+        refilled |= TRIGGER_BITS;
+      if (tick)
+        refilled |= MU_BITS;
       for (int station = 0; station < STATIONS; station++) begin
         bit [31:0] word;
         int trigger;
         word = status[station];
-        contexts[station][62] = word[17];
-        contexts[station][61:60] = word[13:12];
-        contexts[station][59:48] = word[11:0];
-        trigger = int'(contexts[station][15:0]) - stopped_slots;
-        if (trigger < 0)
-          trigger = 0;
-        contexts[station][15:0] = trigger[15:0];
-        if (status_exact[station])
-          known[station] |= FIELD_BITS;
-        else
-          known[station] &= ~FIELD_BITS;
-        recent_bits[station] = FIELD_BITS | TRIGGER_BITS;
+        if (word[14 + link]) begin
+          contexts[station][63] = 1'b1;
+          contexts[station][62] = word[17];
+          contexts[station][61:60] = word[13:12];
+          contexts[station][59:48] = word[11:0];
+          trigger = int'(contexts[station][15:0]) - stopped_slots;
+          if (trigger < 0)
+            trigger = 0;
+          contexts[station][15:0] = trigger[15:0];
+          known[station] |= ACTIVE_BIT | FIELD_BITS;
+          if (!stopped_slots_exact)
+            known[station] &= ~TRIGGER_BITS;
+          if (tick)
+            known[station] &= ~MU_BITS;
+        end else begin
+          contexts[station][63] = 1'b0;
+          known[station] |= ACTIVE_BIT;
+        end
+        if (!status_exact[station])
+          known[station] &= ~refilled;
+        recent_bits[station] = refilled;
         recent_time[station] = now;
         recent_source[station] = SOURCE_REFILL;
         recent_settled[station] = 0;
@@ -1126,8 +1390,7 @@ package cae_model_pkg;
           if (member[link] && !links[link].stop)
             links[link].report(station, ac, queue_size, now);
       end else if (opcode == 1) begin
-        // Whether an association clears the known bit of the status word is not stated.
-        set_status(station, status_word(1'b0, member, ac, queue_size), 1'b0, SOURCE_QUEUE, now);
+        set_status(station, status_word(1'b0, member, 0, 0), 1'b1, SOURCE_QUEUE, now);
         for (int link = 0; link < LINKS; link++)
           if (!links[link].stop)
             links[link].associate(station, member[link], now);
@@ -1332,18 +1595,46 @@ package cae_model_pkg;
 
     // POWER SAVE
     function void restart(int link, real now);
-      links[link].restart(status, status_exact, now);
+      links[link].restart(status, status_exact, tick_possible(now), now);
     endfunction
 
     // DESCRIPTOR SHOWN
-    function void present(bit [127:0] word, real now);
+    // A trigger shown for the first time must not pass a cancel that the builder owes.
+    function void present(bit [127:0] word, bit first, real now);
       int link;
+      cae_link_model owner;
       link = int'(word[123:122]);
-      if (word[127:124] != 4'd1 || link >= LINKS)
+      if (word[127:124] != DESC_TRIGGER || link >= LINKS)
         return;
-      links[link].deliver(now);
-      if (links[link].set != null)
-        links[link].set.presented = 1;
+      if (first)
+        foreach (links[other])
+          foreach (links[other].owed[index]) begin
+            cae_set lost;
+            lost = links[other].owed[index];
+            if (links[other].edca_exact && lost.complete && lost.finish_time < now - 0.5
+                && lost.cancel_time + CANCEL_LAG < now && !lost.passed) begin
+              lost.passed = 1;
+              links[other].fail(now, $sformatf("trigger of link %0d shown ahead of the cancel of set %0d",
+                                               link, lost.number));
+            end
+          end
+      owner = links[link];
+      owner.deliver(now);
+      // The arm's end and the trigger met, so the set is sent and then cancelled.
+      if (owner.set == null && owner.given_up != null && now - owner.given_up_time < CANCEL_LAG) begin
+        owner.note(now, "trigger shown as its arm ended, a cancel follows the set");
+        owner.set = owner.given_up;
+        owner.set.orphan = 1;
+        owner.set.cancelled = 1;
+        owner.set.cancel_time = owner.given_up_time;
+        if (owner.edca_exact)
+          owner.owed.push_back(owner.set);
+        owner.given_up = null;
+      end
+      if (owner.set != null) begin
+        owner.set.presented = 1;
+        owner.arm_set = owner.set;
+      end
     endfunction
 
     // DESCRIPTOR ACCEPTED
@@ -1354,13 +1645,18 @@ package cae_model_pkg;
       kind = int'(word[127:124]);
       link = int'(word[123:122]);
       descriptors++;
-      if (link >= LINKS || (kind != 1 && kind != 2)) begin
+      if (link >= LINKS || kind < 1 || kind > 3) begin
         fail(now, $sformatf("descriptor with bad type or link: %s", describe(word)));
         return;
       end
       owner = links[link];
       owner.deliver(now);
       owner.desc_count++;
+
+      if (kind == 3) begin
+        accept_cancel(owner, word, now);
+        return;
+      end
 
       if (kind == 1) begin
         if (stream_left != 0)
@@ -1402,10 +1698,20 @@ package cae_model_pkg;
                                     word[121:120], word[94:79], owner.ledger_ac, owner.ledger_txop));
         check_trigger_shape(owner, word, now);
         expected = relaxed_set(owner, word, now);
+        if (owner.set != null) begin
+          expected.started = owner.set.started;
+          expected.cancelled = owner.set.cancelled;
+          expected.cancel_time = owner.set.cancel_time;
+          foreach (owner.owed[index])
+            if (owner.owed[index] == owner.set)
+              owner.owed[index] = expected;
+        end
         owner.set = expected;
         relaxed_sets++;
       end
       expected.accepted = 1;
+      expected.number = owner.sets_sent % 256;
+      owner.arm_set = expected;
       owner.sets_sent++;
       owner.ledger_charged += int'(word[110:95]);
       stream_link = owner.link;
@@ -1413,7 +1719,7 @@ package cae_model_pkg;
       stream_set = expected;
       if (stream_left == 0) begin
         owner.fail(now, "trigger with no users");
-        finish_set(owner);
+        finish_set(owner, now);
       end
     endfunction
 
@@ -1497,15 +1803,57 @@ package cae_model_pkg;
       end
       owner.ledger_charged += int'(word[95:80]);
       if (station == trace_station)
-        $display("TRACE cycle %0d link %0d reload", longint'(now), owner.link);
-      owner.reload(station, now);
+        $display("TRACE cycle %0d link %0d user accepted, set started %0d cancelled %0d", longint'(now), owner.link,
+                 expected.started, expected.cancelled);
+      owner.user_accepted(expected, station, now);
       expected.accepted++;
       stream_left--;
       if (stream_left == 0)
-        finish_set(owner);
+        finish_set(owner, now);
     endfunction
 
-    function void finish_set(cae_link_model owner);
+    // A cancel names the last set of its link, follows that set and is not charged.
+    function void accept_cancel(cae_link_model owner, bit [127:0] word, real now);
+      bit [127:0] reference;
+      int number;
+      if (stream_left != 0)
+        fail(now, $sformatf("cancel of link %0d enters the set of link %0d with %0d users left", owner.link,
+                            stream_link, stream_left));
+      reference = 128'b0;
+      reference[127:124] = DESC_CANCEL;
+      reference[123:122] = owner.link[1:0];
+      if (owner.owed.size() > 0) begin
+        cae_set lost;
+        lost = owner.owed.pop_front();
+        reference[78:71] = lost.number[7:0];
+        if (word != reference)
+          owner.fail(now, $sformatf("cancel differs (expected/seen):%s; seen %s",
+                                    differences(reference, word, {128{1'b1}}), describe(word)));
+        owner.close_spans(lost, now - 1.0, now + 4.0);
+        owner.last_cancelled = lost.number;
+        return;
+      end
+      number = (owner.sets_sent + 255) % 256;
+      reference[78:71] = number[7:0];
+      if (owner.edca_exact)
+        owner.fail(now, $sformatf("cancel not expected: %s", describe(word)));
+      else if (word != reference || owner.sets_sent == 0 || owner.last_cancelled == number)
+        owner.fail(now, $sformatf("cancel does not name the last set %0d once: %s", number, describe(word)));
+      owner.last_cancelled = number;
+    endfunction
+
+    // Cancels still owed at the end of a run.
+    function void check_owed(real now);
+      foreach (links[link])
+        foreach (links[link].owed[index])
+          links[link].fail(now, $sformatf("cancel of set %0d owed since cycle %0d never sent",
+                                          links[link].owed[index].number,
+                                          longint'(links[link].owed[index].cancel_time)));
+    endfunction
+
+    function void finish_set(cae_link_model owner, real now);
+      stream_set.complete = 1;
+      stream_set.finish_time = now;
       sets_checked++;
       if (owner.set == stream_set) begin
         owner.set = null;

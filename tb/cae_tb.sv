@@ -278,6 +278,7 @@ module cae_tb;
 
   task automatic finish_run();
     int total;
+    model.check_owed(now());
     total = bench_errors + model.error_count();
     $display("SUMMARY descriptors %0d sets %0d (%0d checked by shape only) tx_requests %0d/%0d/%0d after_close %0d",
              model.descriptors, model.sets_checked, model.relaxed_sets, tx_requests[0], tx_requests[1],
@@ -776,12 +777,32 @@ module cae_tb;
   longint desc_accepted = 0;
   int trigger_order [$];
 
+  // Accepted descriptors: type, link, set number or station, and time
+  typedef struct {
+    int kind;
+    int link;
+    int value;
+    real at;
+  } seen_t;
+  seen_t desc_seen [$];
+
+  // Descriptors stay off the cycles where a sweep's list may reach the builder, so that
+  // whether a station was pending for that list is known.
+  function automatic bit near_list(real time_cycles);
+    if (!guards_on)
+      return 1'b0;
+    for (int link = 0; link < 3; link++)
+      if (time_cycles > last_slot[link] + LIST_EARLY - 8.0 && time_cycles < last_slot[link] + LIST_LATE + 8.0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit ready_next();
     real next_edge;
     next_edge = now() + 1.0;
     if (ready_hold_low)
       return 1'b0;
-    if (in_guard(3'b111, next_edge))
+    if (in_guard(3'b111, next_edge) || near_list(next_edge))
       return 1'b0;
     if (ready_force_high)
       return 1'b1;
@@ -802,11 +823,13 @@ module cae_tb;
       if (desc_valid !== 1'b0 && desc_valid !== 1'b1)
         fail("desc_valid unknown");
       if (desc_valid === 1'b1)
-        model.present(desc_data, now());
+        model.present(desc_data, !desc_pending, now());
       if (desc_valid === 1'b1 && desc_ready === 1'b1) begin
         desc_accepted++;
         if (desc_data[127:124] == 4'd1)
           trigger_order.push_back(int'(desc_data[123:122]));
+        desc_seen.push_back('{int'(desc_data[127:124]), int'(desc_data[123:122]),
+                              (desc_data[127:124] == 4'd2) ? int'(desc_data[119:110]) : int'(desc_data[78:71]), now()});
         check_reload(desc_data);
         model.accept(desc_data, now());
       end
@@ -1202,6 +1225,10 @@ module cae_tb;
   endtask
 
   // QUEUE-MANAGER TRAFFIC
+  // Random updates pause while a link refills, because the refill takes the status banks first and an
+  // update then lands at a time that the model does not know.
+  bit [2:0] link_refilling = 3'b000;
+
   task automatic qm_traffic(real end_time, int gap_low, int gap_high, int assoc_percent);
     while (now() < end_time && !stop_traffic) begin
       int station;
@@ -1219,7 +1246,7 @@ module cae_tb;
       word[59:30] = rng.next();
       word[12:10] = rng.next();
       if (in_guard(qm_targets(word), now()) || in_guard(qm_targets(word), now() + 16.0) || !qm_fits(word)
-          || station == ind_station)
+          || station == ind_station || link_refilling != 3'b000)
         continue;
       qm_put(word);
     end
@@ -1576,8 +1603,9 @@ module cae_tb;
   endtask
 
   // Reload, software write and queue-manager update of one context close together,
-  // queued behind a sweep. Same-cycle arrival cannot be forced from the ports, so the
-  // result must be one of the orders of the three.
+  // queued behind a sweep. The reload follows TX started in the slot after the arm.
+  // Same-cycle arrival cannot be forced from the ports, so the result must be one of
+  // the orders of the three.
   function automatic bit [63:0] apply_update(bit [63:0] word, int kind, bit [63:0] written, int trigger,
                                              bit [63:0] report);
     if (kind == 0)
@@ -1602,14 +1630,12 @@ module cae_tb;
     axi_write(link_address(1, OFFSET_TRIG_INTERVAL), 9);
     setup_station(300, 3'b010, 1'b1, 2, 800, 32'b0, 0);
     phy_send(1, EV_IDLE);
-    tx_outcome[1] = 2;
+    tx_outcome[1] = 0;
     next_slot[1] = now() + 200.0;
     slot_step(1, 700);
     foreach (offsets[trial]) begin
       bit matched;
       int seen_order;
-      ready_hold_low = 1'b1;
-      base = model.links[1].contexts[300];
       written = context_word(1'b1, 1'b1, 2, 333 + trial, 32'b0, 5);
       report = context_word(1'b0, 1'b1, 2, 1200 + trial, 32'b0, 0);
       wait_for_slot(1);
@@ -1617,13 +1643,20 @@ module cae_tb;
       next_slot[1] = last_slot[1] + 700.0;
       if (!slot_armed[1])
         fail("collision trial: link 1 did not arm as predicted");
+      core_until(last_slot[1] + 610.0);
       ind_acquire(300);
       ind_setup(1, 300, 1'b0, written);
-      core_until(last_slot[1] + 120.0);
+      wait_for_slot(1);
+      send_slot(1);
+      next_slot[1] = last_slot[1] + 700.0;
+      base = model.links[1].contexts[300];
+      core_until(last_slot[1] + 30.0);
+      if (tx_seen_edge[1] <= last_slot_edge[1])
+        fail("collision trial: no TX request on link 1");
       fork
         begin
-          ready_hold_low = 1'b0;
-          ready_force_high = 1'b1;
+          core_wait(8);
+          phy_send(1, EV_TX_STARTED, tx_seen_ac[1]);
         end
         begin
           real taken;
@@ -1637,9 +1670,10 @@ module cae_tb;
           qm_put(qm_word(0, 3'b010, 1200 + trial, 2, 300));
         end
       join
-      ready_force_high = 1'b0;
       ind_wait(error);
       ind_done();
+      phy_wait(1, 20);
+      phy_send(1, EV_TX_ENDED, tx_seen_ac[1], 1'b1);
       core_until(last_slot[1] + 540.0);
       ind_context_read(1, 300, word, response, 1'b0);
       matched = 1'b0;
@@ -2134,6 +2168,303 @@ module cae_tb;
       check_context(0, stations[index]);
   endtask
 
+  // TEST: RELOADS
+  // Marmolada-CAE design review, second review, cases 1 and 2. Each link has AIFSN 1 and ECW 0, so
+  // it arms at every slot event where a list is buffered and nothing is armed.
+
+  // The set of a link whose trigger was accepted first at or after a time. Returns its set number,
+  // or -1 if there is none.
+  function automatic int set_after(int link, real from, ref int stations [$]);
+    int number;
+    number = -1;
+    stations.delete();
+    foreach (desc_seen[index]) begin
+      if (desc_seen[index].link != link || desc_seen[index].at < from)
+        continue;
+      if (number < 0) begin
+        if (desc_seen[index].kind == 1)
+          number = desc_seen[index].value;
+      end else if (desc_seen[index].kind == 2)
+        stations.push_back(desc_seen[index].value);
+      else
+        break;
+    end
+    return number;
+  endfunction
+
+  function automatic int cancel_after(int link, real from);
+    foreach (desc_seen[index])
+      if (desc_seen[index].link == link && desc_seen[index].at >= from && desc_seen[index].kind == 3)
+        return desc_seen[index].value;
+    return -1;
+  endfunction
+
+  function automatic string station_list(int stations [$]);
+    string text;
+    text = "";
+    foreach (stations[index])
+      text = {text, $sformatf(" %0d", stations[index])};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  function automatic void expect_set(int link, real from, int expected [$], string what);
+    int seen [$];
+    int number;
+    number = set_after(link, from, seen);
+    if (number < 0)
+      fail($sformatf("%s: no set on link %0d after cycle %0d", what, link, longint'(from)));
+    else if (seen != expected)
+      fail($sformatf("%s: set %0d of link %0d has stations%s, expected%s", what, number, link, station_list(seen),
+                     station_list(expected)));
+  endfunction
+
+  task automatic expect_due(int link, int station, string what);
+    bit [63:0] word;
+    bit [1:0] response;
+    ind_context_read(link, station, word, response);
+    if (response != RESP_OKAY || word[15:0] != 16'd0)
+      fail($sformatf("%s: link %0d station %0d has trigger timer %0d, expected 0 (still due)", what, link, station,
+                     word[15:0]));
+  endtask
+
+  // Ends a trial: its stations become inactive, and one slot with AIFSN 0 sweeps an empty list into
+  // the builder without arming.
+  task automatic deactivate(int link, int stations [$]);
+    bit [1:0] response;
+    foreach (stations[index])
+      ind_context_write(link, stations[index], context_word(1'b0, 1'b0, 0, 0, 32'b0, 0), response);
+    set_aifsn(link, 0);
+    slot_step(link, 700);
+    set_aifsn(link, 1);
+  endtask
+
+  task automatic send_slot_at(int link, int gap);
+    wait_for_slot(link);
+    send_slot(link);
+    next_slot[link] = last_slot[link] + gap;
+  endtask
+
+  // Case 1. The set of slot 1 is accepted while sweep 1 runs. In the first trial its TX starts just after
+  // sweep 2 has started, so sweep 2 still finds its stations due, and the list of sweep 2 must drop them.
+  // In the second the arm is discarded in mid-slot, so the link arms again at slot 2 with the list of
+  // sweep 1, which must drop them. Either list keeps the two stations that became due in sweep 1.
+  task automatic second1_pending_station(int link, bit discard);
+    int first [$];
+    int later [$];
+    int keys [4] = '{3000, 2000, 1000, 500};
+    int later_keys [2] = '{2500, 1500};
+    real slot1;
+    first = '{16 * link + 1, 256 + 16 * link + 2, 512 + 16 * link + 3, 768 + 16 * link + 4};
+    later = '{256 + 16 * link + 9, 512 + 16 * link + 9};
+    foreach (first[index])
+      setup_station(first[index], 3'b001 << link, 1'b1, 2, keys[index], 32'b0, 0);
+    foreach (later[index])
+      setup_station(later[index], 3'b001 << link, 1'b1, 2, later_keys[index], 32'b0, 2);
+    phy_send(link, EV_IDLE);
+    tx_outcome[link] = 0;
+    next_slot[link] = now() + 100.0;
+    slot_step(link, 700);
+    if (slot_armed[link])
+      fail($sformatf("test set-up: link %0d armed at slot 0", link));
+    send_slot_at(link, 700);
+    slot1 = last_slot[link];
+    core_until(slot1 + 100.0);
+    if (!slot_armed[link])
+      fail($sformatf("test set-up: link %0d did not arm at slot 1", link));
+    expect_set(link, slot1, first, "second review case 1, set of slot 1");
+    if (discard) begin
+      core_until(slot1 + 200.0);
+      phy_send(link, EV_BUSY);
+      phy_wait(link, 2);
+      phy_send(link, EV_IDLE);
+      core_until(slot1 + 610.0);
+      slot_step(link, 700);
+      expect_set(link, last_slot[link], later, "second review case 1, set from the list of sweep 1");
+    end else begin
+      core_until(slot1 + 610.0);
+      slot_step(link, 700);
+      slot_step(link, 700);
+      expect_set(link, last_slot[link], later, "second review case 1, set from the list of sweep 2");
+    end
+    slot_step(link, 700);
+    deactivate(link, {first, later});
+  endtask
+
+  // Case 2, first two trials. The arm of slot 1 ends after its set was sent, by a busy event in mid-slot
+  // (discarded arm) or by TX not started at slot 2. The set must be cancelled, its stations must stay
+  // due, and the first set built from a list swept after the cancel must trigger them.
+  task automatic second2_lost_arm(int link, bit not_started);
+    int first [$];
+    int later [$];
+    int number;
+    int seen [$];
+    real slot1;
+    first = '{32 * link + 5, 512 + 32 * link + 6};
+    later = '{256 + 32 * link + 7};
+    setup_station(first[0], 3'b001 << link, 1'b1, 2, 3000, 32'b0, 0);
+    setup_station(first[1], 3'b001 << link, 1'b1, 2, 1000, 32'b0, 0);
+    setup_station(later[0], 3'b001 << link, 1'b1, 2, 2000, 32'b0, 2);
+    phy_send(link, EV_IDLE);
+    tx_outcome[link] = 0;
+    next_slot[link] = now() + 100.0;
+    slot_step(link, 700);
+    send_slot_at(link, 700);
+    slot1 = last_slot[link];
+    if (!slot_armed[link])
+      fail($sformatf("test set-up: link %0d did not arm at slot 1", link));
+    if (!not_started) begin
+      core_until(slot1 + 200.0);
+      phy_send(link, EV_BUSY);
+      phy_wait(link, 2);
+      phy_send(link, EV_IDLE);
+      core_until(slot1 + 610.0);
+    end else begin
+      core_until(slot1 + 610.0);
+      tx_outcome[link] = 2;
+      slot_step(link, 700);
+      tx_outcome[link] = 0;
+    end
+    number = set_after(link, slot1, seen);
+    if (seen != first)
+      fail($sformatf("second review case 2: set %0d of link %0d has stations%s, expected%s", number, link,
+                     station_list(seen), station_list(first)));
+    if (cancel_after(link, slot1) != number)
+      fail($sformatf("second review case 2: %s gave cancel of set %0d on link %0d, expected set %0d",
+                     not_started ? "TX not started" : "a discarded arm", cancel_after(link, slot1), link, number));
+    foreach (first[index])
+      expect_due(link, first[index], "second review case 2");
+
+    // The next set comes from a list swept while the cancelled stations were pending.
+    slot_step(link, 700);
+    expect_set(link, last_slot[link], later, "second review case 2, set after the cancel");
+    slot_step(link, 700);
+    slot_step(link, 700);
+    expect_set(link, last_slot[link], first, "second review case 2, first set from a list swept after the cancel");
+    slot_step(link, 700);
+    deactivate(link, {first, later});
+  endtask
+
+  // Case 2, third and fourth trials. The arm of link A is discarded while its set still waits for
+  // desc_ready, after its trigger was accepted or with the trigger still shown, and link B arms
+  // meanwhile. The set of A is finished, then its cancel, then the set of B.
+  task automatic second2_cancel_order(int link_a, int link_b, bit trigger_held);
+    int first [$];
+    int other [$];
+    int order [$];
+    bit ordered;
+    real slot1;
+    real start;
+    first = '{64 + 8 * link_a, 320 + 8 * link_a, 576 + 8 * link_a};
+    other = '{832 + 8 * link_b};
+    setup_station(first[0], 3'b001 << link_a, 1'b1, 2, 3000, 32'b0, 0);
+    setup_station(first[1], 3'b001 << link_a, 1'b1, 2, 2000, 32'b0, 0);
+    setup_station(first[2], 3'b001 << link_a, 1'b1, 2, 1000, 32'b0, 0);
+    setup_station(other[0], 3'b001 << link_b, 1'b1, 2, 800, 32'b0, 0);
+    phy_send(link_a, EV_IDLE);
+    phy_send(link_b, EV_IDLE);
+    tx_outcome[link_a] = 0;
+    tx_outcome[link_b] = 0;
+    next_slot[link_a] = now() + 100.0;
+    next_slot[link_b] = now() + 140.0;
+    fork
+      slot_step(link_a, 700);
+      slot_step(link_b, 700);
+    join
+    ready_hold_low = 1'b1;
+    send_slot_at(link_a, 700);
+    slot1 = last_slot[link_a];
+    if (!slot_armed[link_a])
+      fail($sformatf("test set-up: link %0d did not arm at slot 1", link_a));
+
+    // Let the trigger go, then hold the users back.
+    start = now();
+    if (!trigger_held) begin
+      ready_hold_low = 1'b0;
+      ready_force_high = 1'b1;
+      while (cancel_after(link_a, slot1) < 0 && set_after(link_a, slot1, order) < 0 && now() - start < 300.0)
+        @(posedge clk_core);
+      ready_force_high = 1'b0;
+      ready_hold_low = 1'b1;
+    end
+    core_until(slot1 + 100.0);
+    if (trigger_held ? (desc_valid !== 1'b1 || desc_data[127:122] != {4'd1, 2'(link_a)})
+                     : (set_after(link_a, slot1, order) < 0 || order.size() >= first.size()))
+      fail($sformatf("test set-up: link %0d does not show its set as planned before the arm is discarded", link_a));
+    phy_send(link_a, EV_BUSY);
+    phy_wait(link_a, 2);
+    phy_send(link_a, EV_IDLE);
+    next_slot[link_b] = now() + 40.0;
+    send_slot_at(link_b, 700);
+    if (!slot_armed[link_b])
+      fail($sformatf("test set-up: link %0d did not arm", link_b));
+    core_until(slot1 + 260.0);
+    ready_hold_low = 1'b0;
+    ready_force_high = 1'b1;
+    core_until(slot1 + 400.0);
+    ready_force_high = 1'b0;
+
+    // Order after the trigger of A: users of A, the cancel of A, the trigger of B.
+    order.delete();
+    foreach (desc_seen[index])
+      if (desc_seen[index].at >= slot1)
+        order.push_back(10 * desc_seen[index].kind + desc_seen[index].link);
+    ordered = order.size() >= first.size() + 3;
+    for (int index = 0; index < first.size() + 3 && ordered; index++)
+      ordered = order[index] == ((index == 0) ? 10 + link_a : (index <= first.size()) ? 20 + link_a :
+                                 (index == first.size() + 1) ? 30 + link_a : 10 + link_b);
+    if (!ordered)
+      fail($sformatf("second review case 2: descriptors after the discard are (10 type + link)%s, expected the users of link %0d, its cancel, then the trigger of link %0d",
+                     station_list(order), link_a, link_b));
+    foreach (first[index])
+      expect_due(link_a, first[index], "second review case 2, cancel order");
+    core_until(slot1 + 610.0);
+    fork
+      begin
+        slot_step(link_a, 700);
+        slot_step(link_a, 700);
+        slot_step(link_a, 700);
+        slot_step(link_a, 700);
+      end
+      begin
+        slot_step(link_b, 700);
+        slot_step(link_b, 700);
+      end
+    join
+    fork
+      deactivate(link_a, first);
+      deactivate(link_b, other);
+    join
+  endtask
+
+  task automatic test_reloads();
+    test_start("reloads");
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 100;
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 1, 0, 3000, 4);
+    fork
+      settle_ecw(0, 1);
+      settle_ecw(1, 1);
+      settle_ecw(2, 1);
+    join
+    test_start("second1_pending_station");
+    fork
+      second1_pending_station(0, 1'b0);
+      second1_pending_station(2, 1'b1);
+    join
+    test_start("second2_cancel_descriptor");
+    fork
+      second2_lost_arm(0, 1'b0);
+      second2_lost_arm(1, 1'b1);
+    join
+    second2_cancel_order(1, 2, 1'b0);
+    second2_cancel_order(2, 0, 1'b1);
+    core_wait(800);
+    for (int link = 0; link < 3; link++)
+      check_counters(link);
+  endtask
+
   // TEST: MU TIMER
   // Marmolada-CAE design review, finding 14. MU_TICK is shortened to 1,400 cycles and slot events
   // come every 585 to 650 cycles, so every tick is counted by exactly one sweep. The timer of AC 1
@@ -2234,9 +2565,11 @@ module cae_tb;
 
   task automatic ps_start(int link);
     tx_forbidden[link] = 1'b0;
+    link_refilling[link] = 1'b1;
     axi_write(ADDR_PS_REQ, {29'b0, model.ps_req & ~(3'b001 << link)});
     model.restart(link, real'(axi_write_edge));
     ps_wait(link, 1'b0);
+    link_refilling[link] = 1'b0;
   endtask
 
   // A link pauses once nothing is armed on it, or after a while whatever its state.
@@ -2259,12 +2592,31 @@ module cae_tb;
       check_context(link, active_stations[link][rng.range(0, active_stations[link].size() - 1)]);
   endtask
 
+  // A slot event on a paused link. A TX request that it raises is answered with TX not started.
+  task automatic lone_slot(int link);
+    phy_send(link, EV_SLOT);
+    phy_wait(link, 4);
+    if (tx_seen_edge[link] > last_slot_edge[link])
+      phy_send(link, EV_TX_NOT_STARTED, tx_seen_ac[link]);
+  endtask
+
+  // The stop is requested while a sweep runs, so two slot events come while the link is stopping and
+  // three more while it is stopped. The refill must take all five from the trigger timers.
   task automatic powersave_entry_exit(int link);
     bit [1:0] response;
     bit [63:0] word;
     test_start($sformatf("powersave_entry_exit_link%0d", link));
     pause_link(link);
-    ps_stop(link);
+    lone_slot(link);
+    core_until(last_slot[link] + 20.0);
+    ps_request(link);
+    for (int slot = 0; slot < 2; slot++) begin
+      core_until(last_slot[link] + 150.0);
+      lone_slot(link);
+    end
+    ps_wait(link, 1'b1);
+    model.links[link].stop_reached(now());
+    tx_forbidden[link] = 1'b1;
     for (int slot = 0; slot < 3; slot++) begin
       core_wait(rng.range(500, 800));
       phy_send(link, EV_SLOT);
@@ -2505,6 +2857,67 @@ module cae_tb;
       ps_wait(link, 1'b0);
   endtask
 
+  // Marmolada-CAE design review, second review case 5. While link 0 refills, the queue manager updates
+  // stations that the refill has already passed (bank addresses 0 to 7), and associates one station and
+  // disassociates another. Every update must stay in the context.
+  task automatic second5_refill_update();
+    int stations [$];
+    bit [31:0] data;
+    bit [1:0] response;
+    bit [63:0] word;
+    real restart;
+    real waited;
+    test_start("second5_refill_update");
+    waited = 0.0;
+    for (int address = 0; address < 8 && stations.size() < 8; address++)
+      for (int lane = 0; lane < 4; lane++)
+        if (station_links[256 * lane + address] == 3'b000 && stations.size() < 8)
+          stations.push_back(256 * lane + address);
+    foreach (stations[index]) begin
+      station_links[stations[index]] = 3'b001;
+      qm_put(qm_word(0, 3'b001, 100 + index, index % 4, stations[index]));
+    end
+    pause_link(0);
+    ps_stop(0);
+    tx_forbidden[0] = 1'b0;
+    link_refilling[0] = 1'b1;
+    axi_write(ADDR_PS_REQ, {29'b0, model.ps_req & 3'b110});
+    restart = real'(axi_write_edge);
+    model.restart(0, restart);
+    core_until(restart + 80.0);
+    for (int index = 0; index < 8; index++) begin
+      real start;
+      start = now();
+      if (index < 6)
+        qm_put(qm_word(0, 3'b001, 3000 + index, 3 - index % 4, stations[index]));
+      else
+        qm_put(qm_word(1, (index == 6) ? 3'b001 : 3'b000, 0, 0, stations[index]));
+      if (now() - start > waited)
+        waited = now() - start;
+    end
+    station_links[stations[7]] = 3'b000;
+    $display("NOTE updates during the refill of link 0 waited up to %0.0f cycles for qm_ready", waited);
+    axi_read(ADDR_PS_STATUS, data, response);
+    if (!data[4])
+      fail($sformatf("test set-up: the refill of link 0 ended (PS_STATUS %03h) before the updates were accepted", data));
+    ps_wait(0, 1'b0);
+    link_refilling[0] = 1'b0;
+    foreach (stations[index]) begin
+      bit good;
+      ind_context_read(0, stations[index], word, response);
+      if (index < 6)
+        good = word[63:62] == 2'b11 && word[59:48] == 12'(3000 + index) && word[61:60] == 2'(3 - index % 4);
+      else if (index == 6)
+        good = word[63:62] == 2'b10 && word[15:0] == 16'd0;
+      else
+        good = !word[63];
+      if (response != RESP_OKAY || !good)
+        fail($sformatf("second review case 5: context of link 0 station %0d reads %016h after an update during the refill",
+                       stations[index], word));
+    end
+    link_pause[0] = 1'b0;
+  endtask
+
   task automatic test_powersave();
     real end_time;
     test_start("powersave");
@@ -2531,6 +2944,7 @@ module cae_tb;
         review7_link1_asleep();
         review8_offsets();
         review9_common_stop();
+        second5_refill_update();
         stop_traffic = 1'b1;
         for (int link = 0; link < 3; link++)
           link_pause[link] = 1'b0;
@@ -2896,6 +3310,7 @@ module cae_tb;
       "backpressure": test_backpressure();
       "queues": test_queues();
       "mutimer": test_mutimer();
+      "reloads": test_reloads();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
