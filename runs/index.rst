@@ -1,7 +1,8 @@
 Implementation runs
 ===================
 
-Every run is the flow of this repository at the stated commit or working state, at SS with the functional constraints, scan flops, clock gates, 5% OCV and 3% setup uncertainty, with ideal clocks.
+Every run is the flow of this repository at the stated commit or working state, at SS with the functional constraints, scan flops, clock gates, 5% OCV and 3% setup uncertainty.
+Placement runs use ideal clocks, and runs from the clock tree on use propagated clocks with port budgets from the built tree.
 Slack is in ps; area is standard-cell area in um2 from the placer.
 
 .. list-table::
@@ -79,3 +80,39 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - not run
      - 20,672 (design area with macros)
      - ``place_timing.rst``
+   * - place-6
+     - detailed placement, 86,956 cells (reload record and cancel descriptor)
+     - 0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,994 (design area with macros), 54.6% over the L
+     - this table
+   * - cts-1
+     - clock tree from place-5, repair stopped after 25 minutes
+     - -1,000
+     - -2,171,694
+     - -418 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_tree.rst``
+   * - groute-2
+     - global routing from cts-2 (delay chain removed, repair_design only)
+     - -335
+     - -33,404
+     - not read
+     - 0
+     - n/a
+     - n/a
+     - ``clock_tree.rst``
+   * - route-2
+     - detailed routing of groute-2, 8 threads, not finished in this working state
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 15,011 markers at 60% of the first pass
+     - n/a
+     - ``clock_tree.rst``

@@ -8,26 +8,28 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 
 ## Targets and results
 
-Figures come from commit `f0aa351` and the working state described in `runs/` (place-5, synthesis at depth 4).
+Figures come from the runs named in the table; `runs/index.rst` lists each run with its commit or working state.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sweep of 3,072 contexts | 512 cycles | 512 (`FIGURE sweep_cycles`) | bench `+test=workload` |
 | slot boundary to TX request | 12 core cycles | 4 (`FIGURE tx_latency_cycles`) | bench `+test=workload` |
-| standard cells | about 48,000 | 84,307 at `CANDIDATE_DEPTH` 4 | synthesis, `runs/synthesis.rst` |
-| starting utilization over the L | 53% | 53.0% (54.5% placed) | place-5 |
-| placed WNS at SS, ideal clocks | no worse than -62 ps | 0 ps (TNS 0) | place-5 |
-| scan chains balanced | within 10% | 688 to 689 flops | place-5 |
-| static IR drop per rail | 3% | VSS 2.81% on the floorplan, macros only; 3.29% with cells at activity 0.3 | `runs/ir_floorplan.rst` |
-| bench runs | all pass | 8 of 9 (power save open) | `signoff run --only lock,design,bench` |
-| clock latency, skew, hold, routing, DRC, LVS | see the specification | not run | none yet |
+| standard cells | about 48,000 | 86,956 at `CANDIDATE_DEPTH` 4 | synthesis of place-6 |
+| starting utilization over the L | 53% | 53.0% (54.6% placed) | place-6 |
+| placed WNS at SS, ideal clocks | no worse than -62 ps | 0 ps (TNS 0) | place-6 |
+| scan chains balanced | within 10% | 700 to 701 flops | place-6 |
+| static IR drop per rail | 3% | VSS 1.39% with the 6 um M8 and M9 mesh, on a legalized copy at activity 0.3 | `runs/ir_floorplan.rst` |
+| bench runs | all pass | 10 of 10 | `signoff run --only lock,design,bench` on commit `dd0b665` |
+| global routing overflow | 0 | 0 | groute-2, `runs/clock_tree.rst` |
+| WNS after the tree, SS | 0 | -335 ps at global routing, without setup or hold repair | groute-2 |
+| clock latency, skew, hold, detailed routing, DRC, LVS, full sign-off | see the specification | not reached | none yet |
 
 ## Status
 
-- Closed: full-size RTL of every unit, the testbench with nine runs and its reference model, constraints for `func` and `shift`, and the flow through detailed placement with timing met at SS with ideal clocks.
-- Open, with their figures in `tb/pending`: the power-save run (11 errors). Mutants join CI once every bench run passes.
-- Open: the grid's M8 and M9 mesh on VSS, slew and capacitance repair, and everything from the clock tree onward. The design is not signed off.
-- The cell count is about 70% above the planned 48,000 at the smallest accepted list depth.
+- Closed: full-size RTL of every unit, the testbench and its reference model, constraints for `func` and `shift`, and the flow through detailed placement with timing met at SS with ideal clocks.
+- Written and run to global routing on the earlier netlist (place-5): the clock tree, global and detailed routing, final views and GDS stages. Detailed routing had not finished, so no full sign-off run exists yet. `make signoff` runs the whole flow, `signoff run signoff/cae.toml` and the project's own checks.
+- Open: hold repair after the tree, clock latency and skew per region, design-review findings 12 and 13, coverage, RTL freeze. The design is not signed off.
+- The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
 
 ## Required tools
 
@@ -49,6 +51,8 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
+| `make cts`, `make global_route`, `make route`, `make final`, `make gds` | clock tree with repair, global routing, detailed routing and fill, final views, GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/cae.toml` and the project's own checks |
 
 `CANDIDATE_DEPTH` (make variable and the define `CAE_CANDIDATE_DEPTH`) sets the sorter's list depth; the design is built at 4.
 
