@@ -66,7 +66,9 @@ Global routing had no overflow in either:
      - not read
 
 route-2 is the detailed routing of groute-2 at 8 threads.
-Its first pass reported 15,011 markers at 60% after 20 minutes and 22 GB, and it had not finished when this record was written, so there is no routed database, GDS or full sign-off run yet.
+Its first pass reported 15,011 markers at 60% after 20 minutes and 22 GB.
+The log was not flushed again, and after 79 minutes at 30 GB, still growing, the run was stopped, so there is no routed database, GDS or full sign-off run yet.
+The next routing run should start from a hold-repaired global route, and its first pass and memory should be watched at 4 threads.
 
 Open after this pass
 --------------------

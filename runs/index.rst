@@ -108,7 +108,7 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - ``clock_tree.rst``
    * - route-2
-     - detailed routing of groute-2, 8 threads, not finished in this working state
+     - detailed routing of groute-2, 8 threads, stopped after 79 minutes at 30 GB
      - n/a
      - n/a
      - n/a
