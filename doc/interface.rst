@@ -662,5 +662,5 @@ Outcomes of requests that meet
      - the new list is dropped and counted in ``LIST_DROP``
    * - a list that reaches the builder with candidates that were pending during its sweep
      - those candidates are removed; the others keep their order, and the RA count is unchanged
-   * - an arm discarded, or ending in TX not started or a PHY reset, after its set's trigger was accepted
+   * - an arm discarded, or ending in TX not started or a PHY reset, after its set's trigger was accepted or shown
      - no user of the set is reloaded; the set is finished, and a cancel descriptor follows it ahead of any new set
