@@ -28,7 +28,7 @@ Figures come from the runs named in the table; `runs/index.rst` lists each run w
 
 - Closed: full-size RTL of every unit, the testbench and its reference model, constraints for `func` and `shift`, and the flow through detailed placement with timing met at SS with ideal clocks.
 - Written and run to global routing on the earlier netlist (place-5): the clock tree, global and detailed routing, final views and GDS stages. Detailed routing had not finished, so no full sign-off run exists yet. `make signoff` runs the whole flow, `signoff run signoff/cae.toml` and the project's own checks.
-- Open: mutants are not in CI yet. The first mutant run stopped before drawing any, because with no mutant on the workload run fails on the RTL as Yosys reads it (74 errors, a status word that matches none since the arm), which points at a timing race between the bench and the design once delays are dropped.
+- Open: mutants are not in CI yet. The first mutant run stopped before drawing any, because with no mutant on the workload run fails on the RTL as Yosys reads it (74 errors, builder status reads returning queue 0 and AC 0). The failure reproduces with `cae_builder` alone and comes from the variable part-select write of `user_status`, which Yosys reads differently from the simulator; a per-slot generate loop fixes it but is not in yet. The depth-16 extra bench also needs settling for mutants, because the mutated design is read at the default depth.
 - The project's own checks (`make own-checks`, `make checks-bad`, `runs/checks.rst`) run on the tree database: SLVT share 0%, utilization 55.7% over the L, scan shift simulation without a wrong bit. They show three misses to fix: chain 15 ends on the first stage of the link2 PHY reset synchronizer, 12 of the 16 `scan_out` bits are unknown after reset in the netlist (each chain ends on a flop without reset), and `clk_core` insertion reads 427 ps at SS with 138 to 156 ps of skew from placement estimates (limits 350 and 80).
 - Open: hold repair after the tree, clock latency and skew per region, design-review findings 12 and 13, coverage, RTL freeze. The design is not signed off.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
