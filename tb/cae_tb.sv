@@ -2254,8 +2254,8 @@ module cae_tb;
     int keys [4] = '{3000, 2000, 1000, 500};
     int later_keys [2] = '{2500, 1500};
     real slot1;
-    first = '{16 * link + 1, 256 + 16 * link + 2, 512 + 16 * link + 3, 768 + 16 * link + 4};
-    later = '{256 + 16 * link + 9, 512 + 16 * link + 9};
+    first = '{16 * link + 49, 256 + 16 * link + 50, 512 + 16 * link + 51, 768 + 16 * link + 52};
+    later = '{256 + 16 * link + 57, 512 + 16 * link + 57};
     foreach (first[index])
       setup_station(first[index], 3'b001 << link, 1'b1, 2, keys[index], 32'b0, 0);
     foreach (later[index])
@@ -2511,10 +2511,11 @@ module cae_tb;
       axi_read(link_address(2, OFFSET_ENGINE), data, response);
       if (!data[17])
         expired = slot_time;
-      if (rng.chance(10) || !data[17]) begin
-        ind_context_read(2, 600, word, response, 1'b0);
-        check_mu_timer(word[31:24], start_value, loaded, slot_time, tick);
-      end
+      ind_context_read(2, 600, word, response, 1'b0);
+      check_mu_timer(word[31:24], start_value, loaded, slot_time, tick);
+      if ((word[31:24] == 8'd0) != !data[17])
+        fail($sformatf("MU-EDCA timer of AC 1 reads %0d after the sweep while ENGINE shows the MU-EDCA set %0s", word[31:24],
+                       data[17] ? "in use" : "out of use"));
     end
 
     if (expired < 0.0)
@@ -2605,8 +2606,16 @@ module cae_tb;
   task automatic powersave_entry_exit(int link);
     bit [1:0] response;
     bit [63:0] word;
+    int probe;
     test_start($sformatf("powersave_entry_exit_link%0d", link));
     pause_link(link);
+    probe = 960 + 16 * link;
+    while (station_links[probe] != 3'b000)
+      probe++;
+    station_links[probe] = 3'b001 << link;
+    qm_put(qm_word(0, 3'b001 << link, 0, 1, probe));
+    core_wait(40);
+    ind_context_write(link, probe, context_word(1'b1, 1'b1, 1, 0, 32'b0, 100), response);
     lone_slot(link);
     core_until(last_slot[link] + 20.0);
     ps_request(link);
@@ -2632,6 +2641,10 @@ module cae_tb;
       fail($sformatf("indirect read of stopped link %0d answered %0d, expected SLVERR", link, response));
     ps_start(link);
     check_some_contexts(link, 6);
+    ind_context_read(link, probe, word, response);
+    if (word[15:0] != 16'd94)
+      fail($sformatf("link %0d station %0d has trigger timer %0d after one sweep and five slot events from the stop request, expected 94",
+                     link, probe, word[15:0]));
     link_pause[link] = 1'b0;
   endtask
 
@@ -3015,6 +3028,9 @@ module cae_tb;
       axi_check(link_address(link, OFFSET_TRIG_INTERVAL), "TRIG_INTERVAL");
       axi_check(link_address(link, OFFSET_RA), "RA");
       axi_check(link_address(link, OFFSET_LFSR_SEED), "LFSR_SEED");
+      axi_check(link_address(link, 8'h30), "hole after LFSR_SEED");
+      axi_check(link_address(link, 8'h3C), "hole before SLOT_COUNT");
+      axi_check(link_address(link, 8'h64), "hole after ENGINE");
     end
   endtask
 
