@@ -284,10 +284,15 @@ module cae_builder #(
     end
   end
 
-  always @(posedge clk) begin
-    if (bs_rd_data_valid)
-      user_status[14*return_index +: 14] <= bs_rd_data[13:0];
-  end
+  genvar slot_index;
+  generate
+    for (slot_index = 0; slot_index < DEPTH; slot_index = slot_index + 1) begin : g_user_status
+      always @(posedge clk) begin
+        if (bs_rd_data_valid && return_index == slot_index)
+          user_status[14*slot_index +: 14] <= bs_rd_data[13:0];
+      end
+    end
+  endgenerate
 
   assign bs_rd_valid   = read_valid;
   assign bs_rd_station = read_station;
