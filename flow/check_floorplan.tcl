@@ -225,6 +225,8 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
       set net [[$inst findITerm D] getNet]
     } elseif {[string match BUF* $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[string match AND2* $master] && $length == 0} {
+      set net [[$inst findITerm A] getNet]
     } else {
       break
     }

@@ -15,8 +15,8 @@ if {$scan_en eq "NULL"} {
 # SHIFT PAIRS
 
 # A flop whose QN feeds only the D of the next flop on the same clock (a synchronizer or a
-# plain shift stage) is kept right before it in the chain, so that no chain ends on, or
-# leaves from, a synchronizer's first stage.
+# plain shift stage), directly or through one inverter, is kept right before it in the
+# chain, so that no chain ends on, or leaves from, a synchronizer's first stage.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFHx* [[$inst getMaster] getName]]} {
@@ -41,6 +41,19 @@ foreach flop $flops {
     continue
   }
   set load [lindex $loads 0]
+  if {[string match INV* [[[$load getInst] getMaster] getName]]} {
+    set through [[[$load getInst] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$through getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$through getBTerms]]} {
+      continue
+    }
+    set load [lindex $loads 0]
+  }
   set follower [$load getInst]
   if {[[$load getMTerm] getName] eq "D" && [dict exists $clock $follower]
       && [dict get $clock $follower] eq [dict get $clock $flop] && ![dict exists $previous $follower]} {
@@ -156,6 +169,15 @@ for {set index 0} {$index < $chains} {incr index} {
       odb::dbNet_destroy $tie
     }
   }
+  # The last flops have no reset, so scan_out is gated with scan_en to hold it low in
+  # functional mode.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $scan_en
+  set source [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $source
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
   $port connect $source
   lappend lengths [llength $chain]
   puts $report [format "chain %2d  %5d flops  %s" $index [llength $chain] [join $domains { }]]
