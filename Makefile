@@ -3,12 +3,13 @@ export RTL ?= $(wildcard rtl/*.v)
 export TMPDIR := /tmp
 
 include flow/config.mk
+include flow/config_route.mk
 
 B := $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
-.PHONY: all synth floorplan scan global_place place cts global_route route final gds check early clean FORCE
+.PHONY: all synth floorplan scan global_place place cts hold global_route route final gds check early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -19,6 +20,7 @@ scan: $(B)/scan.odb
 global_place: $(B)/global_place.odb
 place: $(B)/place.odb
 cts: $(B)/cts.odb
+hold: $(B)/hold.odb
 global_route: $(B)/global_route.odb
 route: $(B)/route.odb
 final: $(B)/final.odb
@@ -88,29 +90,38 @@ $(B)/place.odb: $(B)/place.stamp
 # CLOCK TREE, HOLD AND SETUP REPAIR
 
 $(B)/cts.stamp: $(B)/place.odb FORCE
-	$(call stamp,$(B)/place.odb flow/cts.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+	$(call stamp,$(B)/place.odb flow/cts.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
 
 $(B)/cts.odb: $(B)/cts.stamp
 	$(OPENROAD) -log $(B)/logs/cts.log flow/cts.tcl
 
+# HOLD REPAIR AT FF
+
+$(B)/hold.stamp: $(B)/cts.odb FORCE
+	$(call stamp,$(B)/cts.odb flow/hold.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
+
+$(B)/hold.odb: $(B)/hold.stamp
+	$(OPENROAD) -log $(B)/logs/hold.log flow/hold.tcl
+
 # ROUTING
 
-$(B)/global_route.stamp: $(B)/cts.odb FORCE
-	$(call stamp,$(B)/cts.odb flow/global_route.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+$(B)/global_route.stamp: $(B)/hold.odb FORCE
+	$(call stamp,$(B)/hold.odb flow/global_route.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
 
 $(B)/global_route.odb: $(B)/global_route.stamp
 	$(OPENROAD) -log $(B)/logs/global_route.log flow/global_route.tcl
 
 $(B)/route.stamp: $(B)/global_route.odb FORCE
-	$(call stamp,$(B)/global_route.odb flow/detail_route.tcl flow/common.tcl flow/config.mk)
+	$(call stamp,$(B)/global_route.odb flow/detail_route.tcl flow/common.tcl flow/config.mk flow/config_route.mk)
 
 $(B)/route.odb: $(B)/route.stamp
-	$(OPENROAD) -log $(B)/logs/route.log flow/detail_route.tcl
+	@# Line-buffered so that the router's progress can be followed in route.out
+	stdbuf -oL $(OPENROAD) -log $(B)/logs/route.log flow/detail_route.tcl > $(B)/logs/route.out
 
 # FINAL VIEWS AND GDS
 
 $(B)/final.stamp: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/finish.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+	$(call stamp,$(B)/route.odb flow/finish.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
 
 $(B)/final.odb: $(B)/final.stamp
 	$(OPENROAD) -log $(B)/logs/finish.log flow/finish.tcl

@@ -1,4 +1,3 @@
-set with_fast_corner 1
 source flow/common.tcl
 
 read_db $build/place.odb
@@ -15,6 +14,7 @@ set_wire_rc -clock -layer M5
 # beside it. Each bank is taken off its net here and joined after the tree to the leaf net of
 # the nearest flop on the same net, so it sits on its region's register tree.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set banks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -46,6 +46,17 @@ foreach inst [$block getInsts] {
 }
 utl::report "[llength $banks] SRAM clock pins taken off for the tree"
 
+# CLOCK GATES
+
+# The RTL's gates are ICGx1, which took about 170 ps to drive a region's trunk at SS. They are
+# upsized in place before the tree is built.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # TREE
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -53,11 +64,37 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 source flow/cfg_delay.tcl
 repair_clock_nets
 
+# A bank on a leaf net loaded its leaf buffer with about 60 fF and came 80 ps after the flops
+# beside it. Each bank gets its own BUFx12 on the net that feeds that leaf buffer instead,
+# placed just outside the edge that holds its clock pin.
+set sram_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set count 0
 foreach bank $banks {
   lassign $bank inst nearest
   set leaf [[$nearest findITerm CLK] getNet]
-  [$inst findITerm clk] connect $leaf
-  utl::report "[$inst getName] clk on [$leaf getName] beside [$nearest getName]"
+  set feed $leaf
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set feed [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$count"]
+  set net [odb::dbNet_create $block "clk_sram_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  if {$x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMax] + 2 * $dbu}]
+  } else {
+    set x [expr {[$box xMin] - [$sram_buffer getWidth] - 2 * $dbu}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report "[$inst getName] clk from [$feed getName] beside [$nearest getName]"
+  incr count
 }
 
 detailed_placement
@@ -78,6 +115,8 @@ write_db $build/cts_tree.odb
 
 # REPAIR
 
+# Setup and hold at SS only. Hold at FF is repaired in a session of its own, because with
+# both corners loaded the divided clk_cfg takes the slow latency up to its gate at FF too.
 repair_design
 if {$::env(CTS_TIMING_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 20

@@ -1,7 +1,6 @@
-set with_fast_corner 1
 source flow/common.tcl
 
-read_db $build/cts.odb
+read_db $build/hold.odb
 set_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/cae_func.sdc
