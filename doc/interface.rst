@@ -392,7 +392,7 @@ The sweep reads and writes back every context once, in 512 ``clk_core`` cycles.
 For an active context it:
 
 - decrements the trigger timer, stopping at 0;
-- decrements every nonzero MU-EDCA timer if an 8 TU tick has occurred since the link's previous sweep started (the tick period is ``MU_TICK`` ``clk_core`` cycles);
+- decrements every nonzero MU-EDCA timer if an 8 TU tick has occurred since the link's previous sweep started (the tick period is ``MU_TICK`` ``clk_core`` cycles, and ticks counted while the link was stopped are taken by the refill instead);
 - marks the station due when the trigger timer is 0 after the decrement and the buffer status is unknown or shows a nonzero queue size.
 
 A due station with a known buffer status is a candidate, with its queue size as key.

@@ -8,6 +8,11 @@ bench:
 mutants:
 	signoff run signoff/cae.toml --only mutants --out build/signoff/mutants -j $(SIGNOFF_JOBS)
 
+coverage:
+	signoff run signoff/cae.toml --only coverage --out build/signoff/coverage -j $(SIGNOFF_JOBS)
+
+include tb/bench.mk
+
 # POWER GRID
 
 ir: $(B)/place.odb
@@ -16,8 +21,8 @@ ir: $(B)/place.odb
 
 # CONTINUOUS INTEGRATION
 
-# Mutants join once every bench run passes. The early run reads the placed database.
-ci: bench place check early
+# The early run reads the placed database.
+ci: bench mutants coverage bench-depth16 place check early
 
 # FULL SIGN-OFF
 
@@ -31,4 +36,4 @@ signoff: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	  checks_status=$$?; \
 	  test $$command_status -eq 0 -a $$checks_status -eq 0
 
-.PHONY: bench mutants ir ci signoff
+.PHONY: bench mutants coverage ir ci signoff

@@ -94,11 +94,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_phy0_n", "rst_phy1_n", "rst_phy2_n"]
 modes = ["shift"]
 reason = "in shift every register runs on clk_test and takes its scan input, and the tester holds the resets high"
-
-# BENCH AT THE LARGEST LIST DEPTH
-
-[[extra_bench]]
-top = "cae_tb"
-files = ["model/cae_model.sv", "tb/cae_tb.sv"]
-defines = { CAE_CANDIDATE_DEPTH = "16" }
-plusargs = ["+test=backpressure +depth=16"]

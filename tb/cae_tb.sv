@@ -1855,6 +1855,79 @@ module cae_tb;
     ready_force_high = 1'b0;
   endtask
 
+  // AC 1 and AC 3 contend on one link, AC 1 with short backoffs so that it expires both alone and
+  // together with AC 3. A TXOP limit below GRANT.ap_us sends no set, so the list stays buffered.
+  task automatic collision_internal(int link);
+    bit [31:0] normal [4];
+    bit [31:0] mu [4];
+    int outcomes [6] = '{2, 1, 2, 0, 2, 1};
+    int stations [$];
+    stations = '{640 + 16 * link + 1, 896 + 16 * link + 1};
+    for (int ac = 0; ac < 4; ac++) begin
+      normal[ac] = (ac == 1) ? edca_word(2, 0, 2, 30) : edca_word(2, 3, 5, 30);
+      mu[ac] = normal[ac];
+    end
+    configure_link(link, normal, mu, 4, 100, 50, 4, 16'h3C01 + 16'(257 * link));
+    setup_station(stations[0], 3'b001 << link, 1'b1, 3, 3000, 32'b0, 0);
+    setup_station(stations[1], 3'b001 << link, 1'b1, 1, 2500, 32'b0, 0);
+    phy_send(link, EV_IDLE);
+    next_slot[link] = now() + 100.0;
+    for (int round = 0; round < 20; round++) begin
+      tx_outcome[link] = outcomes[round % 6];
+      slot_step(link, 640);
+      check_link_registers(link);
+      if (round % 7 == 6)
+        phy_send(link, EV_IDLE);
+    end
+    tx_outcome[link] = 2;
+    deactivate(link, stations);
+    configure_fixed(link, 1, 0, 3000, 4);
+    phy_send(link, EV_IDLE);
+  endtask
+
+  // Each round writes exactly eight events into the link's event FIFO, so the entry behind each
+  // TX started holds the TX ended of the round before. ENGINE must show the TX in progress until
+  // its own TX ended arrives.
+  task automatic collision_tx_in_progress(int link);
+    bit [31:0] data;
+    bit [1:0] response;
+    int station;
+    station = 700 + link;
+    configure_fixed(link, 1, 0, 30, 4);
+    setup_station(station, 3'b001 << link, 1'b1, 2, 1500, 32'b0, 0);
+    next_slot[link] = now() + 100.0;
+    send_slot_at(link, 640);
+    core_until(last_slot[link] + 610.0);
+    for (int round = 0; round < 4; round++) begin
+      phy_send(link, EV_IDLE);
+      send_slot_at(link, 640);
+      if (!slot_armed[link])
+        fail($sformatf("test set-up: link %0d did not arm in round %0d", link, round));
+      send_slot_at(link, 640);
+      phy_wait(link, 3);
+      if (tx_seen_edge[link] <= last_slot_edge[link]) begin
+        fail($sformatf("test set-up: no TX request on link %0d in round %0d", link, round));
+        continue;
+      end
+      phy_send(link, EV_TX_STARTED, tx_seen_ac[link]);
+      core_wait(40);
+      axi_read(link_address(link, OFFSET_ENGINE), data, response);
+      if (data[21:20] != 2'b10)
+        fail($sformatf("ENGINE link %0d reads %08h between TX started and TX ended, expected TX in progress and no arm",
+                       link, data));
+      phy_send(link, EV_TX_ENDED, tx_seen_ac[link], round % 2 == 1);
+      phy_send(link, EV_BUSY);
+      phy_send(link, EV_IDLE);
+      phy_send(link, EV_BUSY);
+      core_until(last_slot[link] + 610.0);
+      check_link_registers(link);
+    end
+    tx_outcome[link] = 2;
+    deactivate(link, {station});
+    configure_fixed(link, 1, 0, 3000, 4);
+    phy_send(link, EV_IDLE);
+  endtask
+
   task automatic test_collisions();
     test_start("collisions");
     clear_stations();
@@ -1866,6 +1939,18 @@ module cae_tb;
       settle_ecw(0, 1);
       settle_ecw(1, 1);
       settle_ecw(2, 1);
+    join
+    test_start("collision_internal_ac1_ac3");
+    fork
+      collision_internal(0);
+      collision_internal(1);
+      collision_internal(2);
+    join
+    test_start("collision_tx_ended_behind_tx_started");
+    fork
+      collision_tx_in_progress(0);
+      collision_tx_in_progress(1);
+      collision_tx_in_progress(2);
     join
     collision_axi();
     collision_sweep_updates();
@@ -2436,6 +2521,95 @@ module cae_tb;
     join
   endtask
 
+  // Case 2 at the cycle where the trigger of link A is loaded. The set of link B holds desc_ while link A
+  // arms, then desc_ready rises. A first trial finds the edge where the trigger of A is shown, and the
+  // others end the arm of A by a PHY reset placed around the load. Whenever that trigger is shown, its
+  // cancel must follow.
+  task automatic cancel_at_load_trial(int link_a, int link_b, int trial, int reset_edge, output int shown_edge);
+    int station_a;
+    int station_b;
+    real slot1;
+    station_a = 150 + trial;
+    station_b = 406 + trial;
+    setup_station(station_a, 3'b001 << link_a, 1'b1, 2, 3000, 32'b0, 0);
+    setup_station(station_b, 3'b001 << link_b, 1'b1, 2, 800, 32'b0, 0);
+    phy_send(link_a, EV_IDLE);
+    phy_send(link_b, EV_IDLE);
+    tx_outcome[link_a] = 0;
+    tx_outcome[link_b] = 0;
+    next_slot[link_a] = now() + 100.0;
+    next_slot[link_b] = now() + 140.0;
+    fork
+      slot_step(link_a, 700);
+      slot_step(link_b, 700);
+    join
+    ready_hold_low = 1'b1;
+    send_slot_at(link_b, 700);
+    if (!slot_armed[link_b])
+      fail($sformatf("test set-up: link %0d did not arm", link_b));
+    next_slot[link_a] = now() + 40.0;
+    send_slot_at(link_a, 700);
+    slot1 = last_slot[link_a];
+    if (!slot_armed[link_a])
+      fail($sformatf("test set-up: link %0d did not arm", link_a));
+    core_until(slot1 + 150.0);
+
+    ready_hold_low = 1'b0;
+    ready_force_high = 1'b1;
+    shown_edge = -1;
+    fork
+      if (reset_edge >= 0) begin
+        core_wait(reset_edge);
+        phy_reset_assert(link_a);
+        #12.0;
+        phy_tick(link_a);
+        phy_reset_release(link_a);
+      end
+      for (int edge_index = 1; edge_index <= 120 && shown_edge < 0; edge_index++) begin
+        @(posedge clk_core);
+        if (desc_valid === 1'b1 && desc_data[127:122] == {4'd1, 2'(link_a)})
+          shown_edge = edge_index;
+      end
+    join
+    core_until(slot1 + 400.0);
+    ready_force_high = 1'b0;
+    if (reset_edge >= 0) begin
+      $display("NOTE PHY reset of link %0d after edge %0d of desc_ready: trigger %s", link_a, reset_edge,
+               (shown_edge < 0) ? "not shown" : $sformatf("shown at edge %0d", shown_edge));
+      if (shown_edge >= 0 && cancel_after(link_a, slot1) < 0)
+        fail($sformatf("trigger of link %0d shown at edge %0d while a PHY reset after edge %0d ended its arm, and no cancel followed",
+                       link_a, shown_edge, reset_edge));
+    end
+
+    fork
+      begin
+        slot_step(link_a, 700);
+        slot_step(link_a, 700);
+        slot_step(link_a, 700);
+      end
+      begin
+        slot_step(link_b, 700);
+        slot_step(link_b, 700);
+      end
+    join
+    fork
+      deactivate(link_a, {station_a});
+      deactivate(link_b, {station_b});
+    join
+  endtask
+
+  task automatic second2_cancel_at_load(int link_a, int link_b);
+    int shown;
+    int seen;
+    cancel_at_load_trial(link_a, link_b, 0, -1, shown);
+    if (shown < 6) begin
+      fail($sformatf("test set-up: trigger of link %0d shown at edge %0d of desc_ready", link_a, shown));
+      return;
+    end
+    for (int trial = 1; trial <= 5; trial++)
+      cancel_at_load_trial(link_a, link_b, trial, shown - 7 + trial, seen);
+  endtask
+
   task automatic test_reloads();
     test_start("reloads");
     clear_stations();
@@ -2460,6 +2634,8 @@ module cae_tb;
     join
     second2_cancel_order(1, 2, 1'b0);
     second2_cancel_order(2, 0, 1'b1);
+    test_start("second2_cancel_at_trigger_load");
+    second2_cancel_at_load(0, 1);
     core_wait(800);
     for (int link = 0; link < 3; link++)
       check_counters(link);
@@ -2499,6 +2675,12 @@ module cae_tb;
     phy_send(2, EV_IDLE);
     loaded = now();
     ind_context_write(2, 600, context_word(1'b1, 1'b0, 0, 0, {16'b0, 8'(start_value), 8'b0}, 1000), response);
+
+    // Link 0 sweeps beside it with one station whose timers are all 0 and one with only AC 3 running,
+    // so after every sweep only AC 3 uses the MU-EDCA set.
+    ind_context_write(0, 300, context_word(1'b1, 1'b1, 1, 100, 32'b0, 1000), response);
+    ind_context_write(0, 560, context_word(1'b1, 1'b1, 3, 100, 32'hC800_0000, 1000), response);
+    phy_send(0, EV_IDLE);
     expired = -1.0;
     next_slot[2] = now() + 100.0;
     while (now() < loaded + real'((start_value + 3) * tick) && expired < 0.0) begin
@@ -2507,7 +2689,11 @@ module cae_tb;
       send_slot(2);
       slot_time = last_slot[2];
       next_slot[2] = slot_time + rng.range(585, 650);
+      send_slot(0);
       core_until(slot_time + 575.0);
+      axi_read(link_address(0, OFFSET_ENGINE), data, response);
+      if (data[19:16] != 4'b1000)
+        fail($sformatf("ENGINE link 0 reads %08h after a sweep, expected the MU-EDCA set in use for AC 3 alone", data));
       axi_read(link_address(2, OFFSET_ENGINE), data, response);
       if (!data[17])
         expired = slot_time;
@@ -2931,6 +3117,93 @@ module cae_tb;
     link_pause[0] = 1'b0;
   endtask
 
+  // MU-EDCA timers across a stop of links 0 and 2. MU_TICK is 7 only while both links are stopped, so
+  // the refill takes one count of ticks from every timer, and the first sweep after the restart none.
+  // The link 0 stations sit in lane 0 with no other station of link 0 near them.
+  function automatic bit station_free(int first, int last);
+    for (int station = first; station <= last; station++)
+      if (station_links[station] != 3'b000)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic powersave_mu_ticks();
+    int stations [3][$];
+    bit [63:0] refilled [3][$];
+    bit [63:0] word;
+    bit [1:0] response;
+    longint tick_from;
+    longint tick_to;
+    int low;
+    int high;
+    int station;
+    test_start("powersave_mu_ticks");
+    pause_link(0);
+    pause_link(2);
+    station = 20;
+    while (station < 250 && stations[0].size() < 3) begin
+      if (station_free(station - 12, station + 1)) begin
+        stations[0].push_back(station);
+        station += 14;
+      end else
+        station++;
+    end
+    station = 520;
+    while (station < 1000 && stations[2].size() < 2) begin
+      if (station_free(station, station))
+        stations[2].push_back(station);
+      station += 37;
+    end
+    if (stations[0].size() < 3 || stations[2].size() < 2)
+      fail("test set-up: no free stations for the MU-EDCA timer check");
+
+    foreach (stations[link, index]) begin
+      station_links[stations[link][index]] = 3'b001 << link;
+      qm_put(qm_word(0, 3'b001 << link, 700, 1, stations[link][index]));
+    end
+    core_wait(40);
+    foreach (stations[link, index])
+      ind_context_write(link, stations[link][index], context_word(1'b1, 1'b1, 1, 700, 32'hFAB4_7803, 2000),
+                        response);
+
+    ps_stop(0);
+    ps_stop(2);
+    axi_write(ADDR_MU_TICK, 7);
+    tick_from = axi_write_edge;
+    core_wait(700);
+    axi_write(ADDR_MU_TICK, 32'h00FF_FFFF);
+    tick_to = axi_write_edge;
+    ps_start(0);
+    ps_start(2);
+
+    low = int'((tick_to - tick_from) / 7) - 1;
+    high = int'((tick_to - tick_from + 6) / 7) + 1;
+    foreach (stations[link, index]) begin
+      int ticks;
+      ind_context_read(link, stations[link][index], word, response);
+      ticks = 250 - int'(word[47:40]);
+      if (ticks < low || ticks > high || int'(word[39:32]) != 180 - ticks || int'(word[31:24]) != 120 - ticks
+          || word[23:16] != 8'd0)
+        fail($sformatf("link %0d station %0d has MU-EDCA timers %08h after %0d to %0d ticks while stopped, expected FAB47803 with the same count taken from each, stopping at 0",
+                       link, stations[link][index], word[47:16], low, high));
+      refilled[link].push_back(word);
+      $display("NOTE link %0d station %0d: refill took %0d ticks from each MU-EDCA timer (%0d to %0d allowed)", link,
+               stations[link][index], ticks, low, high);
+    end
+
+    lone_slot(0);
+    lone_slot(2);
+    core_wait(640);
+    foreach (stations[link, index]) begin
+      ind_context_read(link, stations[link][index], word, response);
+      if (word[47:16] != refilled[link][index][47:16])
+        fail($sformatf("MU-EDCA timers of link %0d station %0d went from %08h to %08h in the first sweep after the restart, with no tick since the stop",
+                       link, stations[link][index], refilled[link][index][47:16], word[47:16]));
+    end
+    link_pause[0] = 1'b0;
+    link_pause[2] = 1'b0;
+  endtask
+
   task automatic test_powersave();
     real end_time;
     test_start("powersave");
@@ -2958,6 +3231,7 @@ module cae_tb;
         review8_offsets();
         review9_common_stop();
         second5_refill_update();
+        powersave_mu_ticks();
         stop_traffic = 1'b1;
         for (int link = 0; link < 3; link++)
           link_pause[link] = 1'b0;
@@ -3208,6 +3482,27 @@ module cae_tb;
     end
   endtask
 
+  // A core reset while link 2 sweeps, at four cycle offsets. Station 0 of link 2 is inactive and
+  // nothing updates it, so it must read back as written.
+  task automatic core_reset_mid_sweep();
+    bit [1:0] response;
+    bit [63:0] word;
+    bit [63:0] written;
+    test_start("resets_core_mid_sweep");
+    for (int offset = 0; offset < 4; offset++) begin
+      written = context_word(1'b0, 1'b1, offset, 2748 + offset, 32'h1234_5600 + offset, 16'h4321);
+      ind_context_write(2, 0, written, response);
+      core_wait(700);
+      phy_send(2, EV_SLOT);
+      core_until(last_slot[2] + 200.0 + offset);
+      core_reset_pulse(24.0, 1'b0);
+      ind_context_read(2, 0, word, response, 1'b0);
+      if (word != written)
+        fail($sformatf("inactive context of link 2 station 0 reads %016h after a core reset during a sweep, written %016h",
+                       word, written));
+    end
+  endtask
+
   task automatic test_resets();
     real end_time;
     test_start("resets");
@@ -3275,6 +3570,7 @@ module cae_tb;
         stop_traffic = 1'b1;
         core_wait(1500);
         indirect_crossing_offsets();
+        core_reset_mid_sweep();
       end
     join
   endtask
