@@ -326,7 +326,33 @@ From the depth-8 netlist (11,240 um2 of cells, 923 um2 of scan growth, 9,831 um2
    * - starting utilization
      - 53.0%
 
-The flow recomputes these figures from each synthesis (``flow/floorplan.tcl``), and they become fixed at RTL freeze.
+The flow recomputes these figures from each synthesis (``flow/floorplan.tcl``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0734875`` (the builder's status slots written through per-slot enables).
+Its synthesis at depth 4 gives 86,895 cells (64,589 logic, 11,212 flops, 11,072 buffers, 22 ties, 16 macros), and the floorplan at 53% starting utilization gives the outline that is now fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 234.36 x 234.36 um (868 rows)
+   * - die area (bounding box)
+     - 54,924.6 um2
+   * - notch
+     - 128.25 x 128.25 um (475 rows, 29.9%)
+   * - arms
+     - 106.11 um wide
+   * - L area
+     - 38,476.5 um2
+   * - starting utilization
+     - 53.0%
+
+After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit.
 The die is the bounding box, with a hard placement blockage and routing obstructions over the notch.
 Link0's banks stand at the north edge and link1's at the south edge as facing pairs (one MY with pins east, one R0 with pins west) with a lane channel between them, link2's pairs are stacked against the east edge, and the status banks sit at the south edge between link1 and link2.
 The common region is the west band between link0 and link1, because the placer takes a region as its bounding box; ``u_status``, ``u_registers``, ``u_phyN`` and ``u_clocks`` stay outside every region.
