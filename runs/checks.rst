@@ -258,3 +258,28 @@ Open points
 - The shift simulation has zero delay apart from the 10 ps on flop outputs, so it shows the chains' logic, not their hold margins.
 - Synchronizer first stages are found by name. A stage renamed by synthesis would not be seen, although the check fails if it finds none at all.
 - Every session reads the constraints as they stand in the working tree. One clock run stopped with STA-0341 while ``constraints/cae_func.sdc`` was being edited, and the check reported that as a failure.
+
+Runs on place-7 and groute-4
+----------------------------
+
+The scan stitch now keeps a pair joined through one inverter together and gates each ``scan_out`` with ``scan_en`` (AND2x2), and the checks ran again on the databases of the second pass (``runs/route_pass.rst``).
+The netlist checks read a netlist written from ``global_route.odb`` with ``write_verilog``, taps removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - database
+     - result
+   * - scan chains
+     - place-7
+     - 700 to 701 flops in 16 chains, 8 lock-up latches, none of the 23 synchronizer first stages at a chain's end, pass
+   * - scan shift
+     - groute-4 netlist
+     - 839 shift cycles, lengths 700 and 701, no wrong bit, 11,212 flops shifted, pass
+   * - four-state, RTL and netlist
+     - groute-4 netlist
+     - no output unknown in 200 cycles on either release edge, the 16 ``scan_out`` bits included, pass
+   * - clock tree (SS)
+     - cts-4, placement estimate
+     - ``clk_core`` 413 ps insertion and 124 ps skew (misses), ``clk_cfg`` 381 ps and 61 ps, PHY clocks 4 to 52 ps of skew

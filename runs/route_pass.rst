@@ -1,0 +1,120 @@
+Second clock tree and routing pass
+==================================
+
+This pass took the current RTL (the builder's status slots written through per-slot enables) from synthesis to detailed routing with the flow of this commit.
+It is the first pass in which setup and hold repair finish at every stage.
+
+Placement (place-7)
+-------------------
+
+Synthesis gave 86,895 cells (64,589 logic, 11,212 flops, 11,072 buffers, 22 ties, 16 macros).
+The floorplan from 53% starting utilization is the same as place-6: a 234.36 um box, a 128.25 um notch and 106.11 um arms, 38,476.5 um2 of L.
+Detailed placement met timing at SS with ideal clocks (WNS 0, TNS 0) at 21,005 um2 of design area, 54.6% over the L.
+
+The scan stitch now follows a synchronizer stage through the inverter that the scan swap leaves between QN and the next D, so both stages stay together in one chain, and each ``scan_out`` is gated with ``scan_en``.
+The chain check on place-7 gives 700 to 701 flops in 16 chains, 8 lock-up latches and no chain ending on one of the 23 synchronizer first stages, where place-6 had chain 15 ending on ``u_clocks/g_phy_rst[2].u_sync_phy_rst.stage[0]``.
+
+Clock tree (cts-3 and cts-4)
+----------------------------
+
+Two changes came from the paths of the first pass:
+
+- The five region gates were ICGx1, which took about 170 ps to drive their trunks. The tree stage now swaps them for ICGx5 in place before the tree is built.
+- A bank hung on a flop's leaf net loaded that leaf buffer with 61.5 fF and came last in its domain:
+
+::
+
+    11   61.5  110.0   80.3  361.0 ^ clkbuf_leaf_142_clk_link[2]/Y (BUFx8_ASAP7_75t_L)
+                93.4   21.9  382.9 ^ u_link2/u_bank2.u_ram/clk (fakeram_256x64)
+
+  Each bank now gets its own BUFx12 on the net that feeds the nearest flop's leaf buffer, placed outside the macro edge that holds the clock pin.
+
+cts-3 had the gate change only and ran on place-6; cts-4 had both and ran on place-7.
+Figures are from the project's clock tree check at SS with placement estimates and clock wires on M5, on the stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core insertion
+     - clk_core skew
+     - link2 latency
+     - clk_cfg insertion
+   * - cts-2 (first pass, ICGx1, banks on leaf nets)
+     - 427 ps
+     - 138 to 156 ps
+     - n/a
+     - 369 ps
+   * - cts-3
+     - 432 ps
+     - 161 ps
+     - 348 to 432 ps
+     - 371 ps
+   * - cts-4
+     - 413 ps
+     - 124 ps
+     - 346 to 413 ps
+     - 381 ps
+
+The gates' outputs still differ by 64 ps (140 ps for the clk_cfg gate, 204 ps for the link2 gate), and the tree builder does not balance the gated subtrees against each other, so link2 stays the latest region.
+Insertion (limit 350 ps) and skew (limit 80 ps) remain open.
+
+Repair at one corner a session
+------------------------------
+
+With both corners loaded, OpenSTA gives the divided clk_cfg the slow corner's latency up to its gate at FF too, and the first pass's hold repair never finished.
+The tree stage now repairs setup and hold at SS only, and ``flow/hold.tcl`` repairs hold at FF in a session that reads only the fast libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS before / after
+     - hold before / after
+     - buffers
+   * - cts-4, SS
+     - 0 / 0 ps
+     - 52 endpoints / +10.1 ps
+     - 14 for slew, 43 for hold
+   * - hold-4, FF
+     - not timed
+     - -25.7 ps, TNS -2,471 ps / +5.2 ps
+     - 1,802 for hold
+   * - groute-4, SS
+     - -90.8 / 0 ps
+     - 2 endpoints / +13.1 ps
+     - 105 for slew, 11 for setup, 2 for hold
+
+The tree and hold stages took 12 minutes 47 seconds together at 4 threads.
+Hold after the FF repair was not timed at SS in the same session; the SS figures above come from the global routing stage, which runs after it.
+
+Global routing (groute-4)
+-------------------------
+
+Global routing had no overflow, at 23.1% of the M2 to M7 resources and 769,733 um of wire.
+The design area after repair is 21,638 um2 (40% of the die box).
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              723731        272243           37.62%             0 /  0 /  0
+   M3              987126        392074           39.72%             0 /  0 /  0
+   M4              759627        161146           21.21%             0 /  0 /  0
+   M5              834599        117074           14.03%             0 /  0 /  0
+   M6              623247         97189           15.59%             0 /  0 /  0
+   M7              640105         13888            2.17%             0 /  0 /  0
+
+Detailed routing (route-4)
+--------------------------
+
+route-4 ran at 8 threads with its progress written line by line to ``route.out``.
+The first pass took 40 minutes and peaked at 29.4 GB, and left 34,479 markers, most of them end-of-line keep-outs and spacing on M2:
+
+::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   2251      0    381      0    118      0      0
+   Metal Spacing       66      0    926      0   1835      0    119      0     13
+   Recheck             17      0   5255      0   3364      0    728      0    131
+   Short                0      2   2917     98    749     15    187      8     42
+   eolKeepOut           0      0  12988      0   1288      0    499      0     15
