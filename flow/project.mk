@@ -29,8 +29,11 @@ ci: bench mutants coverage bench-depth16 place check early
 # The command and the project's own checks both run, and either one failing fails the target.
 -include flow/checks.mk
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(B)/cae.gds $(B)/final.odb $(B)/final.v
-	signoff run signoff/cae.toml --out build/signoff/cae -j $(SIGNOFF_JOBS); \
+	signoff run signoff/cae.toml --out build/signoff/cae -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  command_status=$$?; \
 	  $(MAKE) own-checks; \
 	  checks_status=$$?; \
