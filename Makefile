@@ -9,7 +9,7 @@ B := $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
-.PHONY: all synth floorplan scan global_place place cts hold global_route route final gds check early clean FORCE
+.PHONY: all synth floorplan scan global_place place cts hold global_route route final gds picture check early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -137,6 +137,12 @@ $(B)/cae.gds: $(B)/final.def $(B)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cae -rd in_def=$(B)/final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_UTIL)/def2stream.py 2>&1 | tee $(B)/logs/gds.log
+
+# Picture of the routed layout (runs/final.png is a copy of it)
+$(B)/final.png: $(B)/cae.gds flow/gds_picture.py
+	klayout -zz -rd gds=$< -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$@ -r flow/gds_picture.py
+
+picture: $(B)/final.png
 
 # CHECKS
 

@@ -77,12 +77,12 @@ Findings of the first review
      - Enable registers on an early root branch break the 80 ps skew limit.
      - high
      - Enable registers beside the gates but balanced with the leaves.
-     - run after clock tree synthesis (``flow/review_timing.tcl`` and the clock tree check on groute-4, placement estimates with clock wires on M5): enable registers at 289 to 385 ps with the other ungated sinks, gate outputs at 140 to 204 ps. Gating setup slack 712 to 785 ps at SS, hold slack 295 to 380 ps at SS and 147 to 224 ps at FF. Skew across regions 124 ps at SS, above the 80 ps limit, and open (``runs/route_pass.rst``).
+     - runs on the routed database of signoff-1 with its extracted SPEF (``flow/review_timing.tcl`` one corner a session, and the project's clock check): enable and divider registers lie with the other ungated sinks at 272 to 350 ps at SS, gate outputs at 138 to 170 ps. Gating setup slack 698 to 779 ps at SS, hold slack 297 to 389 ps at SS and 165 to 227 ps at FF. Skew across every region of ``clk_core`` 80.3 ps at SS (68 at TT, 60 at FF) against 80 ps, and insertion 352.7 ps against 350 ps at SS, both open in ``signoff/pending`` (``runs/route_pass.rst``).
    * - 13
      - Hold buffers on the shared ``wd_in`` nets eat the read-modify-write margin.
      - medium
      - Hold delay on the flop side of the write-data merge only; update logic held to 730 ps.
-     - run after hold repair (``flow/review_timing.tcl`` on groute-4, placement estimates with clock wires on M5): ``rd_out`` to ``wd_in`` setup slack 410 ps at SS; worst hold to ``wd_in`` +9.5 ps at FF; 85 of the 768 ``wd_in`` pins have one hold buffer ahead of them, none has two. The repair placed those buffers after the merge, against the intended fix, but the read-modify-write path keeps its margin.
+     - runs on the routed database of signoff-1 with its extracted SPEF: ``rd_out`` to ``wd_in`` setup slack 402 ps at SS; worst hold to ``wd_in`` +0.7 ps at FF; 85 of the 768 ``wd_in`` pins have one hold buffer ahead of them, none has two. The repair placed those buffers after the merge, against the intended fix, but the read-modify-write path keeps its margin.
    * - 14
      - Four MU-EDCA timers counted in slots need 72 bits.
      - medium

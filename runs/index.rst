@@ -116,3 +116,48 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 15,011 markers at 60% of the first pass
      - n/a
      - ``clock_tree.rst``
+   * - place-7
+     - detailed placement, 86,895 cells (frozen RTL, new scan stitch)
+     - 0
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 21,005 (design area with macros), 54.6% over the L
+     - ``route_pass.rst``
+   * - cts-3
+     - clock tree from place-6 with ICGx5 gates, setup and hold repair at SS, then hold at FF
+     - 0
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - n/a
+     - 21,644
+     - ``route_pass.rst``
+   * - cts-4, hold-4
+     - clock tree from place-7 with ICGx5 gates and a buffer for each SRAM, repair at SS, then hold at FF
+     - 0
+     - 0
+     - +10.1 (SS), +5.2 (FF)
+     - n/a
+     - n/a
+     - 21,617
+     - ``route_pass.rst``
+   * - groute-4
+     - global routing of hold-4 with repair at SS
+     - 0 (-91 before repair)
+     - 0
+     - +13.1 (SS)
+     - 0
+     - n/a
+     - 21,638
+     - ``route_pass.rst``
+   * - route-4
+     - detailed routing of groute-4 and fill, 8 threads, 2 h 35 min
+     - 0 (SS, extracted, final stage)
+     - 0
+     - -30.6 (SS, functional SDC with scan_en free)
+     - 0
+     - 0 markers after the 12th pass
+     - 21,638 before fill
+     - ``route_pass.rst``

@@ -1,7 +1,7 @@
 Second clock tree and routing pass
 ==================================
 
-This pass took the current RTL (the builder's status slots written through per-slot enables) from synthesis to detailed routing with the flow of this commit.
+This pass took the frozen RTL (commit ``0734875``) from synthesis to GDS and a full sign-off run with the flow as committed on top of it.
 It is the first pass in which setup and hold repair finish at every stage.
 
 Placement (place-7)
@@ -118,3 +118,87 @@ The first pass took 40 minutes and peaked at 29.4 GB, and left 34,479 markers, m
    Recheck             17      0   5255      0   3364      0    728      0    131
    Short                0      2   2917     98    749     15    187      8     42
    eolKeepOut           0      0  12988      0   1288      0    499      0     15
+
+The next passes brought the count down fast, stalled on 5 markers (an end-of-line and three end-of-line keep-outs on M4, a short on M2) for three passes, and cleared them in the twelfth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - markers
+     - 34,479
+     - 5,471
+     - 4,117
+     - 186
+     - 51
+     - 38
+     - 34
+     - 8
+     - 5
+     - 5
+     - 5
+     - 0
+   * - minutes
+     - 40
+     - 45
+     - 32
+     - 15
+     - 3
+     - 5
+     - 3
+     - 4
+     - 1
+     - 1
+     - 1
+     - 4
+
+route-4 took 2 hours 35 minutes at 8 threads (17 hours 21 minutes of CPU) and peaked at 31.6 GB, with 616,000 um of wire and 952,972 vias, none on M8 or M9.
+Fill placed 116,307 filler and decap cells, and both supply nets are in one piece.
+The router writes nothing until its last pass, so a run that stalls on a few markers holds the whole result until its 64th pass.
+
+Final views and GDS
+-------------------
+
+``flow/finish.tcl`` extracted the routed database with the platform's ``rcx_patterns.rules`` and found setup met at SS (WNS 0, TNS 0).
+Its worst hold at SS, -30.6 ps, is from ``scan_in[3]`` to a scan input, which the functional SDC times because it leaves ``scan_en`` free; sign-off holds ``scan_en`` at 0 in ``func`` and finds hold met at SS.
+The GDS streamed in 3 minutes 36 seconds with the final stage. KLayout's DEF reader warned at 14 places that it joined paths with short-edged segments, which is where the GDS lost the 11 M2 shapes that lvs reports.
+``runs/final.png`` is the routed layout from ``make picture``.
+
+Sign-off (signoff-1)
+--------------------
+
+signoff-1 is ``signoff run signoff/cae.toml --record`` on route-4's final database and GDS, at 10 cores.
+It ran with an earlier form of the configuration, in which the structure check failed on 75 constant outputs and 142 unread inputs, all of them reserved or unused by the interface note, and the crossing check failed on a shift-mode entry for the reset ports that no crossing matched.
+The configuration now lists those ports under ``[[allow]]`` with their reasons and drops the entry, and ``signoff run --only structure,crossings`` then passed both (7 of 7 items each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, size, placement, grid, macros, corners, parasitics, sdc, constrained, exceptions, equiv, power, gatesim, ir
+     - pass
+   * - structure, crossings
+     - failed on the configuration, pass with the fixed one (see above)
+   * - slack
+     - setup met everywhere; hold -7.6 ps at FF in ``func`` (29 endpoints), and -398, -289 and -232 ps at SS, TT and FF in ``shift``
+   * - electrical
+     - 256 pins over the slew limit at SS (worst 472 ps at ``u_clocks/u_gate_link0.u_icg/SE`` against 320), 1 over capacitance at FF
+   * - clocks
+     - clock pin slew 83.2 ps at TT against 60 on 24 pins of the clk_phy2 tree
+   * - lvs
+     - 11 M2 shapes of the database missing from the GDS
+   * - antenna, frozen, rebuilt
+     - N/A (the kit has no antenna rules; nothing is frozen or rebuilt)

@@ -4,42 +4,53 @@ Marmolada-CAE is the multi-link channel access engine of a tri-band Wi-Fi 7 acce
 One engine serves the 2.4, 5 and 6 GHz links: it runs EDCA contention for four access categories per link, keeps a 64-bit context for each of 1,024 stations per link in twelve SRAM banks, sweeps them every slot, sorts the stations due for a Trigger frame, and sends trigger and grant descriptors to the TX builder while a TXOP ledger charges every grant.
 The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an L-shaped outline around the TX builder.
 
-<img src="runs/place.png" width="320" alt="placed layout: link0 red, common orange, link1 green, link2 blue, ungated units grey, macros purple">
+<img src="runs/final.png" width="320" alt="routed layout in the platform's layer colours, M8 and M9 hidden">
 
 ## Targets and results
 
 Figures come from the runs named in the table; `runs/index.rst` lists each run with its commit or working state.
+The RTL is frozen at commit `0734875`, and the flow figures are from the flow as committed on top of it (place-7, cts-4, hold-4, groute-4, route-4).
+signoff-1 is the first full `signoff run signoff/cae.toml` on that routed design, in both modes at SS, TT and FF with extracted parasitics (`runs/route_pass.rst`); the project's own checks ran on the same database.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sweep of 3,072 contexts | 512 cycles | 512 (`FIGURE sweep_cycles`) | bench `+test=workload` |
 | slot boundary to TX request | 12 core cycles | 4 (`FIGURE tx_latency_cycles`) | bench `+test=workload` |
-| standard cells | about 48,000 | 86,956 at `CANDIDATE_DEPTH` 4 | synthesis of place-6 |
-| starting utilization over the L | 53% | 53.0% (54.6% placed) | place-6 |
-| placed WNS at SS, ideal clocks | no worse than -62 ps | 0 ps (TNS 0) | place-6 |
-| scan chains balanced | within 10% | 700 to 701 flops | place-6 |
-| static IR drop per rail | 3% | VSS 1.39% with the 6 um M8 and M9 mesh, on a legalized copy at activity 0.3 | `runs/ir_floorplan.rst` |
-| bench runs | all pass | 10 of 10 | `signoff run --only lock,design,bench` on commit `dd0b665` |
-| global routing overflow | 0 | 0 | groute-2, `runs/clock_tree.rst` |
-| WNS after the tree, SS | 0 | -335 ps at global routing, without setup or hold repair | groute-2 |
-| clock latency, skew, hold, detailed routing, DRC, LVS, full sign-off | see the specification | not reached | none yet |
+| bench runs | all pass | 10 of 10 (16 of 16 items), and the depth-16 run | signoff-1, `make bench-depth16` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | `make mutants` |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | `make coverage` |
+| standard cells | about 48,000 (ceiling 96,000) | 86,895 at `CANDIDATE_DEPTH` 4 | synthesis of place-7 |
+| starting utilization over the L | 53% | 53.0% (54.6% placed) | place-7 |
+| scan chains | 16, within 10%, none ending on a synchronizer's first stage | 700 to 701 flops, none | `check-scan-chains` on the final database |
+| scan shift and four-state simulation | no wrong bit, no unknown control output | pass, pass | own checks on the final netlist |
+| setup slack, both modes, SS TT FF | 0 | met at every corner | signoff-1 |
+| hold slack, func | 0 | met at SS and TT, -7.6 ps at FF (29 endpoints) | signoff-1 |
+| hold slack, shift | 0 | -398 ps at SS, -289 at TT, -232 at FF | signoff-1 |
+| `clk_core` insertion, SS | 350 ps | 352.7 ps (272.0 TT, 226.6 FF) | own clock check on signoff-1's SPEF |
+| `clk_core` skew over every region, SS | 80 ps | 80.3 ps (67.9 TT, 60.0 FF) | own clock check on signoff-1's SPEF |
+| `clk_cfg` insertion and skew, SS | 420 ps, 80 ps | 358.5 ps, 42.2 ps | own clock check on signoff-1's SPEF |
+| clock pin slew, TT | 60 ps | 83.2 ps on 24 clk_phy2 pins | signoff-1 |
+| data slew and capacitance | Liberty limits | 256 pins over slew at SS, 1 over capacitance at FF | signoff-1 |
+| global routing overflow | 0 | 0, 23.1% of M2 to M7 | groute-4 |
+| detailed routing markers | 0 | 0 after 12 passes | route-4 |
+| SLVT share | 25% | 0% | own check |
+| static IR drop, structure, crossings, equivalence, gate simulation, power | the specification's | see below | signoff-1 |
 
 ## Status
 
-- Closed: full-size RTL of every unit, the testbench and its reference model, constraints for `func` and `shift`, and the flow through detailed placement with timing met at SS with ideal clocks.
-- Written and run to global routing on the earlier netlist (place-5): the clock tree, global and detailed routing, final views and GDS stages. Detailed routing had not finished, so no full sign-off run exists yet. `make signoff` runs the whole flow, `signoff run signoff/cae.toml` and the project's own checks.
-- Open: mutants are not in CI yet. The first mutant run stopped before drawing any, because with no mutant on the workload run fails on the RTL as Yosys reads it (74 errors, builder status reads returning queue 0 and AC 0). The failure reproduces with `cae_builder` alone and comes from the variable part-select write of `user_status`, which Yosys reads differently from the simulator; a per-slot generate loop fixes it but is not in yet. The depth-16 extra bench also needs settling for mutants, because the mutated design is read at the default depth.
-- The project's own checks (`make own-checks`, `make checks-bad`, `runs/checks.rst`) run on the tree database: SLVT share 0%, utilization 55.7% over the L, scan shift simulation without a wrong bit. They show three misses to fix: chain 15 ends on the first stage of the link2 PHY reset synchronizer, 12 of the 16 `scan_out` bits are unknown after reset in the netlist (each chain ends on a flop without reset), and `clk_core` insertion reads 427 ps at SS with 138 to 156 ps of skew from placement estimates (limits 350 and 80).
-- Open: hold repair after the tree, clock latency and skew per region, design-review findings 12 and 13, coverage, RTL freeze. The design is not signed off.
+- Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS, and a full sign-off run of the result.
+- Setup and hold are repaired at one corner a session: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. With both corners loaded, the divided `clk_cfg` took the slow latency at FF too, and repair did not finish.
+- Open, each with its figure in `signoff/pending`: hold at FF in `func` and in every corner of `shift`, data slew on the test nets into the clock gates and muxes, one capacitance miss at FF, clock pin slew on the clk_phy2 tree, 11 M2 shapes that the GDS streaming lost, and `clk_core` insertion and skew just over their limits at SS. A scripted ECO stage on the routed database is the next step for the timing misses.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
+- The design is not signed off.
 
 ## Required tools
 
 The project builds from its own checkout with the tools installed on the machine:
 
 - `signoff` (1.6d), the sign-off command. Only its `SIGNOFF PASS` counts as signed off.
-- Verilator 5, Yosys 0.69, OpenROAD, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`, read where it lies.
-- GNU make, gzip and md5sum.
+- Verilator 5, Icarus Verilog, Yosys 0.69, OpenROAD, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`, read where it lies.
+- GNU make, gzip, md5sum and Python 3.
 
 ## Use
 
@@ -47,14 +58,16 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, flow through detailed placement, floorplan check and the early sign-off run |
+| `make ci` | bench, mutants, coverage, depth-16 bench, flow through detailed placement, floorplan check and the early sign-off run |
 | `make bench` | `signoff run signoff/cae.toml --only lock,design,bench` |
+| `make mutants`, `make coverage` | the same command with `--only mutants` and `--only coverage` |
+| `make bench-depth16` | the bench's backpressure run with the list depth at 16, in Verilator |
 | `make place` | synthesis, floorplan, scan flop swap and stitching, global and detailed placement |
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
-| `make cts`, `make global_route`, `make route`, `make final`, `make gds` | clock tree with repair, global routing, detailed routing and fill, final views, GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/cae.toml` and the project's own checks |
+| `make cts`, `make hold`, `make global_route`, `make route`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF, global routing with repair, detailed routing and fill, final views, GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/cae.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `CANDIDATE_DEPTH` (make variable and the define `CAE_CANDIDATE_DEPTH`) sets the sorter's list depth; the design is built at 4.
 
