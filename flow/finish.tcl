@@ -11,6 +11,13 @@ set reports $build/reports
 check_antennas -report_file $reports/antenna.rpt
 check_placement
 
+# VIEWS
+
+# Written ahead of extraction, which drops the router's patch metal from the wires.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$::env(FILL_CELLS)] $build/final.v
+
 # REPORTS
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -25,9 +32,3 @@ foreach report {final_wns final_tns final_hold_wns final_skew final_worst final_
   puts [string trim [read [set file [open $reports/$report.txt]]]]
   close $file
 }
-
-# VIEWS
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$::env(FILL_CELLS)] $build/final.v
