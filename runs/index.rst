@@ -161,3 +161,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers after the 12th pass
      - 21,638 before fill
      - ``route_pass.rst``
+   * - signoff-1
+     - full sign-off of route-4, both modes, SS TT FF, extracted
+     - +5.9 (setup, worst of all)
+     - 0
+     - -397.5 (shift, SS); -7.6 (func, FF)
+     - 0
+     - 43,469 routing markers; deck: 5 rules
+     - 11,625 (cell area), 54,924.6 um2 die
+     - ``route_pass.rst``, ``signoff.csv``

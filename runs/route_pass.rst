@@ -179,7 +179,8 @@ The GDS streamed in 3 minutes 36 seconds with the final stage. KLayout's DEF rea
 Sign-off (signoff-1)
 --------------------
 
-signoff-1 is ``signoff run signoff/cae.toml --record`` on route-4's final database and GDS, at 10 cores.
+signoff-1 is ``signoff run signoff/cae.toml --record`` on route-4's final database and GDS, at 10 cores, and took 57 minutes.
+It ended ``SIGNOFF FAIL``: 19 checks passed, and rtl, structure, crossings, routing, drc, lvs, slack, clocks and electrical failed. ``runs/signoff.csv`` holds its figures.
 It ran with an earlier form of the configuration, in which the structure check failed on 75 constant outputs and 142 unread inputs, all of them reserved or unused by the interface note, and the crossing check failed on a shift-mode entry for the reset ports that no crossing matched.
 The configuration now lists those ports under ``[[allow]]`` with their reasons and drops the entry, and ``signoff run --only structure,crossings`` then passed both (7 of 7 items each).
 
@@ -200,5 +201,11 @@ The configuration now lists those ports under ``[[allow]]`` with their reasons a
      - clock pin slew 83.2 ps at TT against 60 on 24 pins of the clk_phy2 tree
    * - lvs
      - 11 M2 shapes of the database missing from the GDS
+   * - routing, drc
+     - 43,469 routing markers (33,669 minimum area, 9,785 corner spacing) and, in the deck's 116 sampled windows, V1.M2.EN.2 29,408, M3.S.6 3,072, M2.S.6 574, V1.S.3 18, M2.S.2 2. The check notes that no wire had a patch: ``flow/finish.tcl`` wrote the database after ``extract_parasitics``, which drops the router's patch metal. The stage now writes the views first.
+   * - rtl
+     - 12 of 11,460 registers differ (bits of the sorter's input word), and 12 RTL registers (candidate station bits) have no partner, because synthesis merged equal registers; equiv and gatesim pass
+   * - ir, power
+     - VDD 1.10% and VSS 1.00% of static drop, 132.4 mW on the workload
    * - antenna, frozen, rebuilt
      - N/A (the kit has no antenna rules; nothing is frozen or rebuilt)
