@@ -209,3 +209,10 @@ The configuration now lists those ports under ``[[allow]]`` with their reasons a
      - VDD 1.10% and VSS 1.00% of static drop, 132.4 mW on the workload
    * - antenna, frozen, rebuilt
      - N/A (the kit has no antenna rules; nothing is frozen or rebuilt)
+
+Layout checks on the corrected final views (layout-2)
+-----------------------------------------------------
+
+The final stage of this commit writes the database, DEF and netlist before extraction.
+It ran again on route-4 in a separate folder (``build/flow2``), the GDS was streamed from its DEF, and ``signoff run signoff/cae.toml -D build=build/flow2 --only routing,drc,lvs`` judged the result.
+With the patch metal in place the routing check found no marker, and lvs found every database shape in the GDS, so the 11 lost M2 shapes of signoff-1 were patch metal too.
