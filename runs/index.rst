@@ -170,3 +170,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 43,469 routing markers; deck: 5 rules
      - 11,625 (cell area), 54,924.6 um2 die
      - ``route_pass.rst``, ``signoff.csv``
+   * - layout-2
+     - final stage of ``60d4283`` on route-4, then routing, drc and lvs only
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - n/a
+     - ``route_pass.rst``

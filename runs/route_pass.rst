@@ -215,4 +215,5 @@ Layout checks on the corrected final views (layout-2)
 
 The final stage of this commit writes the database, DEF and netlist before extraction.
 It ran again on route-4 in a separate folder (``build/flow2``), the GDS was streamed from its DEF, and ``signoff run signoff/cae.toml -D build=build/flow2 --only routing,drc,lvs`` judged the result.
-With the patch metal in place the routing check found no marker, and lvs found every database shape in the GDS, so the 11 lost M2 shapes of signoff-1 were patch metal too.
+With the patch metal in place the routing check found no marker, the DRC deck found nothing in its sampled windows beyond the rules that stock blocks break too, and lvs found every database shape in the GDS, so the 11 lost M2 shapes of signoff-1 were patch metal too.
+The run took 38 minutes at 6 cores, most of it in the DRC deck.

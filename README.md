@@ -38,14 +38,14 @@ signoff-1 is the first full `signoff run signoff/cae.toml` on that routed design
 | power at 800 MHz, workload | reported | 132.4 mW | signoff-1 |
 | equivalence, gate simulation, size, grid, macros, placement, constraints | pass | pass | signoff-1 |
 | RTL against the final netlist | every register | 12 of 11,460 differ, merged sorter registers | signoff-1 |
-| routing rules, DRC, LVS | 0 | signoff-1: 43,469 routing markers, 5 deck rules, 11 M2 shapes lost in the GDS, all on a database written without patch metal. layout-2, the same routes with the final stage of this commit: routing and LVS pass | signoff-1, layout-2 |
+| routing rules, DRC, LVS | 0 | signoff-1: 43,469 routing markers, 5 deck rules, 11 M2 shapes lost in the GDS, all on a database written without patch metal. layout-2, the same routes with the final stage of commit `60d4283`: routing, DRC and LVS pass | signoff-1, layout-2 |
 
 ## Status
 
 - Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS, and a full sign-off run of the result.
 - Setup and hold are repaired at one corner a session: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. With both corners loaded, the divided `clk_cfg` took the slow latency at FF too, and repair did not finish.
-- signoff-1 ended SIGNOFF FAIL, with 19 checks passed and rtl, structure, crossings, routing, drc, lvs, slack, clocks and electrical failed. Its structure and crossing failures came from the configuration, which is fixed (`--only structure,crossings` passes). Its routing, DRC and LVS markers come from a final database written after extraction, which dropped the router's patch metal; the final stage now writes it first, and on the same routes (layout-2) the routing and LVS checks pass.
-- Open, each with its figure in `signoff/pending`: the DRC deck's markers, 12 merged registers that the RTL comparison cannot pair, hold at FF in `func` and in every corner of `shift`, data slew on the test nets into the clock gates and muxes, one capacitance miss at FF, clock pin slew on the clk_phy2 tree, and `clk_core` insertion and skew just over their limits at SS. A scripted ECO stage on the routed database is the next step for the timing misses.
+- signoff-1 ended SIGNOFF FAIL, with 19 checks passed and rtl, structure, crossings, routing, drc, lvs, slack, clocks and electrical failed. Its structure and crossing failures came from the configuration, which is fixed (`--only structure,crossings` passes). Its routing, DRC and LVS markers come from a final database written after extraction, which dropped the router's patch metal; the final stage now writes it first, and on the same routes (layout-2) the routing, DRC and LVS checks pass.
+- Open, each with its figure in `signoff/pending`: 12 merged registers that the RTL comparison cannot pair, hold at FF in `func` and in every corner of `shift`, data slew on the test nets into the clock gates and muxes, one capacitance miss at FF, clock pin slew on the clk_phy2 tree, and `clk_core` insertion and skew just over their limits at SS. A scripted ECO stage on the routed database is the next step for the timing misses.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
 - The design is not signed off.
 
