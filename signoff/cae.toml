@@ -54,6 +54,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for SDFH and stitched into 16 chains after global placement, so the synthesized netlist has no scan"
 
+[[retimed]]
+registers = ["cand_station[18]", "cand_station[29]", "cand_station[38]", "cand_station[39]",
+             "cand_station[58]", "cand_station[69]", "cand_station[78]", "cand_station[79]",
+             "cand_station[98]", "cand_station[109]", "cand_station[118]", "cand_station[119]"]
+reason = "each lane's candidate station carries the lane number in its top two bits, which the sorter's input word also registers; synthesis merged the equal registers, so the sorter's in_word bits 44, 69, 92 and 93 of each link hold them"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
