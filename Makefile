@@ -4,12 +4,13 @@ export TMPDIR := /tmp
 
 include flow/config.mk
 include flow/config_route.mk
+include flow/config_eco.mk
 
 B := $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
 
-.PHONY: all synth floorplan scan global_place place cts hold global_route route final gds picture check early clean FORCE
+.PHONY: all synth floorplan scan global_place place cts hold global_route route eco final gds picture check early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -23,6 +24,7 @@ cts: $(B)/cts.odb
 hold: $(B)/hold.odb
 global_route: $(B)/global_route.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 final: $(B)/final.odb
 gds: $(B)/cae.gds
 
@@ -118,10 +120,38 @@ $(B)/route.odb: $(B)/route.stamp
 	@# Line-buffered so that the router's progress can be followed in route.out
 	stdbuf -oL $(OPENROAD) -log $(B)/logs/route.log flow/detail_route.tcl > $(B)/logs/route.out
 
+# ECO ROUNDS ON THE ROUTED DATABASE
+
+ECO_INPUTS = flow/eco_common.tcl flow/common.tcl flow/config.mk flow/config_route.mk flow/config_eco.mk
+
+$(B)/route_spef.stamp: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+
+$(B)/route.spef: $(B)/route_spef.stamp
+	EXTRACT_DB=$(B)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_route.log flow/extract.tcl
+
+$(B)/eco_slow.stamp: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb flow/eco_slow.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
+
+$(B)/eco_slow.odb: $(B)/eco_slow.stamp $(B)/route.spef
+	stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_slow.log flow/eco_slow.tcl > $(B)/logs/eco_slow.out
+
+$(B)/eco_slow_spef.stamp: $(B)/eco_slow.odb FORCE
+	$(call stamp,$(B)/eco_slow.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+
+$(B)/eco_slow.spef: $(B)/eco_slow_spef.stamp
+	EXTRACT_DB=$(B)/eco_slow.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_slow.log flow/extract.tcl
+
+$(B)/eco.stamp: $(B)/eco_slow.odb FORCE
+	$(call stamp,$(B)/eco_slow.odb flow/eco_fast.tcl $(ECO_INPUTS) constraints/cae_func.sdc)
+
+$(B)/eco.odb: $(B)/eco.stamp $(B)/eco_slow.spef
+	stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_fast.log flow/eco_fast.tcl > $(B)/logs/eco_fast.out
+
 # FINAL VIEWS AND GDS
 
-$(B)/final.stamp: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/finish.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
+$(B)/final.stamp: $(B)/eco.odb FORCE
+	$(call stamp,$(B)/eco.odb flow/finish.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
 
 $(B)/final.odb: $(B)/final.stamp
 	$(OPENROAD) -log $(B)/logs/finish.log flow/finish.tcl

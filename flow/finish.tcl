@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/cae_func.sdc
@@ -20,7 +20,11 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_L {*}$::env(FILL_CELLS)] $bu
 
 # REPORTS
 
+# The extraction reaches the timer only through a SPEF that is read back.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_parasitic_annotation > $reports/final_annotation.txt
 report_tns > $reports/final_tns.txt
 report_wns > $reports/final_wns.txt
 report_worst_slack -min > $reports/final_hold_wns.txt
@@ -28,7 +32,7 @@ report_clock_skew > $reports/final_skew.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary > $reports/final_worst.txt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format summary > $reports/final_worst_hold.txt
 report_design_area
-foreach report {final_wns final_tns final_hold_wns final_skew final_worst final_worst_hold} {
+foreach report {final_annotation final_wns final_tns final_hold_wns final_skew final_worst final_worst_hold} {
   puts [string trim [read [set file [open $reports/$report.txt]]]]
   close $file
 }

@@ -129,6 +129,20 @@ proc read_parasitics {parasitics} {
   return 0
 }
 
+proc net_has_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Every driver of a net must carry parasitics once they are read from a file or extracted.
 # Output pins with no net (unused flop and SRAM outputs) are listed by the timer too, and skipped.
 proc check_annotation {block label} {
@@ -140,6 +154,7 @@ proc check_annotation {block label} {
     cannot_run "report_parasitic_annotation gave no count of unannotated drivers"
   }
   set missing 0
+  set unloaded 0
   set section ""
   foreach line [split $annotation "\n"] {
     if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
@@ -166,6 +181,11 @@ proc check_annotation {block label} {
         }
       }
     }
+    # A net that reaches no load (an input port that nothing reads) has no wire to annotate.
+    if {$net ne "NULL" && $net ne "unknown" && ![net_has_load $net]} {
+      incr unloaded
+      continue
+    }
     if {$net ne "NULL"} {
       incr missing
       if {$missing <= 5} {
@@ -173,6 +193,7 @@ proc check_annotation {block label} {
       }
     }
   }
+  puts "$label drivers of nets without a load, left out: $unloaded"
   figure "$label connected drivers without parasitics" $missing 0 [expr {$missing == 0}]
   figure "$label drivers with partial parasitics" $partial 0 [expr {$partial == 0}]
 }
