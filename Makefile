@@ -120,7 +120,7 @@ $(B)/route.odb: $(B)/route.stamp
 	@# Line-buffered so that the router's progress can be followed in route.out
 	stdbuf -oL $(OPENROAD) -log $(B)/logs/route.log flow/detail_route.tcl > $(B)/logs/route.out
 
-# ECO ROUNDS ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE
 
 ECO_INPUTS = flow/eco_common.tcl flow/common.tcl flow/config.mk flow/config_route.mk flow/config_eco.mk
 
@@ -130,23 +130,18 @@ $(B)/route_spef.stamp: $(B)/route.odb FORCE
 $(B)/route.spef: $(B)/route_spef.stamp
 	EXTRACT_DB=$(B)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_route.log flow/extract.tcl
 
-$(B)/eco_slow.stamp: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/eco_slow.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
+$(B)/eco.stamp: $(B)/route.odb FORCE
+	$(call stamp,$(B)/route.odb flow/eco.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
 
-$(B)/eco_slow.odb: $(B)/eco_slow.stamp $(B)/route.spef
-	stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_slow.log flow/eco_slow.tcl > $(B)/logs/eco_slow.out
-
-$(B)/eco_slow_spef.stamp: $(B)/eco_slow.odb FORCE
-	$(call stamp,$(B)/eco_slow.odb flow/extract.tcl flow/common.tcl flow/config.mk)
-
-$(B)/eco_slow.spef: $(B)/eco_slow_spef.stamp
-	EXTRACT_DB=$(B)/eco_slow.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_slow.log flow/extract.tcl
-
-$(B)/eco.stamp: $(B)/eco_slow.odb FORCE
-	$(call stamp,$(B)/eco_slow.odb flow/eco_fast.tcl $(ECO_INPUTS) constraints/cae_func.sdc)
-
-$(B)/eco.odb: $(B)/eco.stamp $(B)/eco_slow.spef
-	stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_fast.log flow/eco_fast.tcl > $(B)/logs/eco_fast.out
+# A run that stops on a pin without an access point (DRT-1231) has put its cell into
+# eco_access.txt, and the next run moves that cell to a free place in its row; three runs at most.
+$(B)/eco.odb: $(B)/eco.stamp $(B)/route.spef
+	@rm -f $(B)/eco_access.txt
+	@for attempt in 1 2 3; do \
+	  echo "eco: run $$attempt"; \
+	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco.$$attempt.log flow/eco.tcl > $(B)/logs/eco.$$attempt.out && exit 0; \
+	  grep -q 'DRT-1231' $(B)/logs/eco.$$attempt.out || exit 1; \
+	done; exit 1
 
 # FINAL VIEWS AND GDS
 

@@ -1,9 +1,8 @@
 # ECO ROUNDS
 
-# Margins of the repairs on the routed database. The SS round repairs hold in shift mode, the FF
-# round in functional mode. Kept apart from the routing settings, so that a change here reruns
-# the ECO rounds and not the router.
+# Margins of the repairs on the routed database, in percent for slew and capacitance and in ps for
+# hold at SS and FF. Kept apart from the routing settings, so that a change here reruns the ECO
+# and not the router.
 export ECO_SLEW_MARGIN := 10
 export ECO_CAP_MARGIN := 10
-export ECO_SLOW_HOLD_MARGIN := 20
-export ECO_FAST_HOLD_MARGIN := 8
+export ECO_HOLD_MARGIN := 10

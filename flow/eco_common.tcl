@@ -1,5 +1,5 @@
-# Shared steps of the ECO rounds on the routed database. Each round reads the database and the
-# SPEF extracted from it in a session of its own, edits, legalizes the new and changed cells, takes
+# Steps of the ECO on the routed database. It reads the database and the SPEF extracted from it
+# in a session of its own, edits, legalizes the new and changed cells, takes
 # up the wires of every net whose pins changed, and routes them again with the router's other wires
 # in place.
 
@@ -9,7 +9,13 @@ proc eco_read {db spef sdc} {
   set ::clock_tree_built 1
   read_constraints $sdc
   set_repair_dont_use
-  read_spef $spef
+  if {[info exists ::with_fast_corner] && $::with_fast_corner} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -42,10 +48,66 @@ proc eco_remove_fill {} {
   utl::report "eco: $count fill cells removed"
 }
 
+# A cell that an earlier run's router found a pin of without an access point (DRT-1231, listed in
+# eco_access.txt) moves to the nearest free place in its row, so that its pins get new access
+# points; routing its nets again in place did not help.
+proc eco_move_listed {} {
+  set access $::build/eco_access.txt
+  if {![file exists $access]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set file [open $access]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 15 "$access names $name, which is not in the database"
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    # Cells that share the row.
+    set others {}
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {$other ne $inst && [$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]
+          && [$near xMax] > [$box xMin] - 40 * $step - $width && [$near xMin] < [$box xMax] + 40 * $step + $width} {
+        lappend others [list [$near xMin] [$near xMax]]
+      }
+    }
+    set moved 0
+    for {set k 1} {$k <= 40 && !$moved} {incr k} {
+      foreach sign {1 -1} {
+        set x [expr {[$box xMin] + $sign * $k * $step}]
+        set free 1
+        foreach span $others {
+          if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setLocation [expr {[lindex [$inst getLocation] 0] + $sign * $k * $step}] [lindex [$inst getLocation] 1]
+          utl::report "eco: $name moved by [expr {$sign * $k}] sites after DRT-1231"
+          set moved 1
+          break
+        }
+      }
+    }
+    if {!$moved} {
+      utl::error FLW 16 "no free place in the row of $name"
+    }
+  }
+}
+
 # Only new and resized cells move: every other placed cell is locked while the legalizer runs,
 # so that the routes around it stay as they are.
 proc eco_legalize {snapshot} {
   lassign $snapshot cells nets
+  eco_move_listed
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -71,7 +133,6 @@ proc eco_take_up_wires {snapshot} {
   set block [ord::get_db_block]
   set touched [dict create]
   set changed_cells 0
-  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -79,53 +140,10 @@ proc eco_take_up_wires {snapshot} {
       continue
     }
     incr changed_cells
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
-      }
-    }
-  }
-  # A neighbour's pin access changes with the cells beside it, so the nets of every cell within
-  # a micron of a changed one are routed again too.
-  set micron [$block getDbUnitsPerMicron]
-  set column [expr {2 * $micron}]
-  set row [expr {round(0.27 * $micron)}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $column}]} {$x <= [$box xMax] / $column} {incr x} {
-      for {set y [expr {[$box yMin] / $row}]} {$y <= ([$box yMax] - 1) / $row} {incr y} {
-        dict lappend bins "$x,$y" $inst
-      }
-    }
-  }
-  set neighbours 0
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $micron}]
-    set x1 [expr {[$box xMax] + $micron}]
-    set y0 [expr {[$box yMin] - $micron}]
-    set y1 [expr {[$box yMax] + $micron}]
-    for {set x [expr {$x0 / $column}]} {$x <= $x1 / $column} {incr x} {
-      for {set y [expr {$y0 / $row}]} {$y <= $y1 / $row} {incr y} {
-        if {![dict exists $bins "$x,$y"]} {
-          continue
-        }
-        foreach other [dict get $bins "$x,$y"] {
-          set near [$other getBBox]
-          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-              dict set touched [$net getName] $net
-              incr neighbours
-            }
-          }
-        }
       }
     }
   }
@@ -144,47 +162,31 @@ proc eco_take_up_wires {snapshot} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::report "eco: $changed_cells cells new, moved or resized; [dict size $touched] nets to route again, $neighbours of them for neighbours"
+  utl::report "eco: $changed_cells cells new, moved or resized; [dict size $touched] nets to route again"
 }
 
 proc eco_route {name} {
   set reports $::build/reports
   global_route -end_incremental -guide_file $::build/$name.guide \
     -congestion_report_file $reports/${name}_congestion.rpt
-  # The router stops with DRT-1231 on a pin that has no access point while its net keeps its old
-  # wires; that net's wires are taken up, and the router runs again, three times at most.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/${name}_drc.rpt \
-        -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # A pin without an access point (DRT-1231) stops the router. Its cell goes into eco_access.txt,
+  # whose cells move in the next run, and the run fails: a second router run in the same session
+  # would add its wires to those of the first.
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/${name}_drc.rpt \
+      -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set file [open $::build/eco_access.txt a]
+      puts $file $cell
+      close $file
+      utl::report "eco: $cell goes into eco_access.txt"
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set cell [string range $pin 0 [expr {$slash - 1}]]
-      set inst [[ord::get_db_block] findInst $cell]
-      if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [string map {"\\" ""} $cell]]
-      }
-      if {$inst eq "NULL"} {
-        error "no cell for $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      utl::report "eco: wires of the nets on [$inst getName] taken up after DRT-1231"
-    }
+    error $message
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -218,4 +220,24 @@ proc eco_repair_design {held} {
   foreach {port value} $held {
     set_case_analysis $value [get_ports $port]
   }
+}
+
+# The tree builder named buffers and nets after the gate's output net u_clocks/_0538_, with an
+# escaped slash in the name. A SPEF read back through the divider does not resolve those names, and
+# their drivers go unannotated, so they take an underscore in its place.
+proc eco_plain_names {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} {
+      set plain [string map [list "\\/" _] $name]
+      if {[$block findInst $plain] ne "NULL" || [$block findNet $plain] ne "NULL"} {
+        utl::error FLW 14 "$plain is taken, so $name keeps its name"
+      }
+      $object rename $plain
+      incr count
+    }
+  }
+  utl::report "eco: $count names with an escaped slash renamed"
 }

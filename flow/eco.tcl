@@ -1,11 +1,14 @@
-# ECO round at SS in shift mode, on the routed database: the test clock path, slew and
-# capacitance, and hold in shift mode.
+# ECO on the routed database, at SS and FF together in shift mode: the test clock path, slew and
+# capacitance, and hold. Shift mode has one clock and no generated one, so both corners can be
+# loaded without the divided clock taking the slow latency at FF; it times every functional path
+# of the core domain as well, on the same tree, and the PHY domains on clk_core.
+set with_fast_corner 1
 source flow/common.tcl
 source flow/eco_common.tcl
 
 eco_read $build/route.odb $build/route.spef constraints/cae_shift.sdc
 set_thread_count $::env(ROUTE_THREADS)
-eco_report eco_slow_before
+eco_report eco_before
 set snapshot [eco_snapshot]
 eco_remove_fill
 global_route -start_incremental
@@ -88,16 +91,20 @@ foreach mux $muxes {
 }
 
 # SLEW AND CAPACITANCE
-# The routed wires are longer than the placement estimates that the earlier repairs saw. The
-# margins cover the fast corner, whose pins load a little more.
-eco_repair_design {test_mode 1 scan_en 1}
+# The routed wires are longer than the placement estimates that the earlier repairs saw. Both
+# corners' limits count, the fast corner's capacitance limits among them. Only test_mode's case
+# analysis is lifted: with scan_en's lifted too, the repair rebuffered the scan enable tree, and
+# the router then stopped on u_link0/u_lane2/queue[8]'s SE pin (DRT-1231) in three runs, with or
+# without that cell's other nets taken up.
+eco_repair_design {test_mode 1}
 
-# HOLD IN SHIFT MODE AT SS
-repair_timing -hold -hold_margin $::env(ECO_SLOW_HOLD_MARGIN) -skip_buffer_removal
-eco_report eco_slow_repaired
+# HOLD IN SHIFT MODE AT SS AND FF
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
+eco_report eco_repaired
 
 eco_legalize $snapshot
 eco_take_up_wires $snapshot
-eco_route eco_slow
+eco_route eco
+eco_plain_names
 
-write_db $build/eco_slow.odb
+write_db $build/eco.odb
