@@ -179,3 +179,31 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 (routing, DRC and LVS pass)
      - n/a
      - ``route_pass.rst``
+   * - timing-2
+     - ``signoff run --only timing`` on layout-2
+     - +5.9 (setup, worst of all)
+     - 0
+     - -397.5 (shift, SS); -7.6 (func, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``eco.rst``
+   * - eco-1 to eco-6
+     - ECO on route-4, stopped or failed (see the record)
+     - n/a
+     - n/a
+     - +10.0 (SS and FF, shift, before routing; eco-5, eco-6)
+     - n/a
+     - DRT-1231 on one pin (eco-2, eco-3, eco-5, eco-6)
+     - n/a
+     - ``eco.rst``
+   * - eco-7
+     - ECO of commit ``7a6c946``: run 1 stopped on the pin, run 2 moved the cell and was ended by the out-of-memory killer in the router's third pass
+     - n/a
+     - n/a
+     - +10.0 (SS and FF, shift, before routing)
+     - n/a
+     - 4,801 markers after the first pass, 330 after the second
+     - n/a
+     - ``eco.rst``
+

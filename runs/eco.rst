@@ -1,0 +1,118 @@
+ECO on the routed database (eco-1 to eco-8)
+============================================
+
+signoff-1 left hold, slew and capacitance misses on route-4 (``runs/route_pass.rst``).
+Layout-2 timed the same routes again (``signoff run -D build=build/flow2 --only timing``, 19 minutes at 6 cores) with the same figures: hold -7.6 ps at FF in ``func``, -397.5 ps at SS in ``shift``, 256 slew misses at SS, one capacitance miss at FF, clock pin slew 83.2 ps at TT.
+``flow/eco.tcl`` is the scripted stage that repairs them on the routed database, between ``route`` and ``final``.
+
+What the paths showed
+---------------------
+
+Shift mode, SS, the worst hold path (layout-2, ``timing/shift/SS/hold.rpt``):
+
+::
+
+   launch  0.2820  u_clocks/g_link[2].ticks[7]$_SDFFE_PP0P_/CLK   (clk_core register tree)
+           0.3437  u_phy2/port_event[4]$_DFF_P_/D                 from phy2_event_data[37]
+   capture 0.1216  u_clocks/delaybuf_13_clk_core/Y
+           0.4336  u_clocks/delaybuf_12_clk_core/Y                (13 BUFx12 in a row)
+           0.4565  u_clocks/_1050_/Y (AND2x2)                     test clock gate
+           0.6009  u_clocks/_1051_/Y (AO21x1), slew 165 ps        PHY test mux
+           0.7324  u_phy2/port_event[4]$_DFF_P_/CLK
+   slack  -0.3975
+
+In shift mode ``clk_core`` reaches the PHY trees through an AND gate (``test_mode`` and ``clk_core``) and the test muxes.
+The tree builder took the gate's clock input for a sink of ``clk_core`` and balanced it with a chain of 13 delay buffers, 312 ps at SS.
+In functional mode the gate's output is held at 0, so the chain serves no functional clock; it only clocks the PHY registers about 450 ps after the core registers in shift mode.
+The 53 shift-mode misses at SS are all D pins of PHY registers (port inputs and the arm hold registers); no scan input missed there.
+
+The 256 slew misses at SS were on nets that case analysis holds constant (``test_mode`` into the five gate SE pins and the test muxes, ``scan_en`` into the scan enables) and on data nets whose routed wires are longer than the placement estimates of the earlier repairs.
+The repair passes over a net whose value case analysis fixes, and sign-off checks slew on it all the same.
+
+The func hold misses at FF (-7.6 ps, 29 endpoints) are scan inputs, four SRAM address inputs and two D pins of the core domain, repaired at FF on placement estimates before routing.
+
+The clock pin slew misses (83.2 ps at TT against 60) are at the far ends of long leaf wires: at SS, ``clkbuf_4_0_0_clk_phy[2]`` drives its net with a 40 ps edge, and ``u_phy2/tx_request_reg`` sees 89 ps after 24 ps of wire; the other 23 pins are on ``clk_core`` leaves in ``u_registers``.
+
+The stage
+---------
+
+One session at SS and FF together, with the shift-mode SDC.
+Shift mode has one clock and no generated one, so both corners can be loaded without the divided ``clk_cfg`` taking the slow latency at FF, which stopped the first pass's two-corner repair; it times the core domain's functional paths on the same tree, and the PHY registers on ``clk_core``.
+
+- The database and a SPEF extracted from it in a session of its own (``flow/extract.tcl``) are read, the SPEF into both corners. Extraction is kept out of any session that writes a database, since it drops the router's patch metal.
+- The delay chain is found from the PHY ports (port, test mux, tree buffers, AND gate, chain of ``delaybuf`` cells with one load each), taken out, and the gate joins the net ahead of it. The three test muxes become AO21x2.
+- ``repair_design`` runs with 10% slew and capacitance margins, with the case analysis on ``test_mode`` lifted for the repair and set again after it.
+- ``repair_timing -hold`` with a 10 ps margin at both corners.
+- Every unchanged cell is locked while ``detailed_placement`` places the new and resized ones.
+- The wires of every net whose pins changed are taken up; the incremental global route gives them guides, and ``detailed_route`` routes them with the other wires in place. Fill goes back, and the names that the tree builder made with an escaped slash (``clkbuf_0_u_clocks\/_0538_`` and its nets) take an underscore.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - outcome
+   * - eco-1
+     - two rounds planned (SS in shift mode, then FF in functional mode); first round with existing cells free to move
+     - stopped by hand before routing: ``repair_design`` left the ``test_mode`` and ``scan_en`` nets at 472 ps, since case analysis holds them constant
+   * - eco-2
+     - eco-1 with the case analysis of both ports lifted for the repair: 235 buffers in 166 nets, 81 hold buffers, 1,622 nets taken up
+     - stopped in the router's first pass with ``DRT-1231 Pin u_link0/u_lane2/queue\[8\]$_SDFFE_PP0P_/SE does not have access point``; the cell had not moved, and its ``SE`` net had been rebuffered
+   * - eco-3
+     - unchanged cells locked, the nets of cells within a micron of a changed cell taken up too (12,208 nets), and a second router run in the same session on DRT-1231
+     - the same pin stopped the first router run; the second run in the same session added its wires to those of the first and ended its first pass with 34,730 markers (5,304 M2 shorts), the count of a full route; stopped
+   * - eco-4
+     - one session at both corners in shift mode, the nets on every cell of a changed net taken up in place of the neighbours', no second router run in a session
+     - stopped before the edits: ``sta::corners`` is not a command of this OpenROAD
+   * - eco-5
+     - eco-4 with the SPEF read into the named corners: 258 buffers in 179 nets for slew and capacitance, 216 hold buffers, 7,451 nets taken up (6,579 of them on cells of changed nets)
+     - hold +10.0 ps at SS and FF before routing, 62 slew misses left on the ``scan_en`` tree; the router stopped on the same ``SE`` pin, although all of that cell's nets had been taken up
+   * - eco-6
+     - eco-5 with only ``test_mode``'s case analysis lifted, so that the ``scan_en`` tree stays as routed: 255 buffers in 169 nets, 216 hold buffers, 7,060 nets taken up
+     - the router stopped on the same ``SE`` pin in its first pass; stopped
+   * - eco-7, run 1
+     - eco-6 without taking up the nets of the cells on changed nets (866 nets taken up); a cell that the router stops on is listed in ``eco_access.txt``, and the next run moves it to the nearest free place in its row
+     - the router stopped on the same ``SE`` pin, although that net was not among those taken up: the pin fails wherever a router worker is built over it in an ECO session
+   * - eco-7, run 2
+     - the cell moved one site to the left, 871 nets taken up
+     - the router passed the pin: 4,801 markers after its first pass (20 minutes), 330 after the second (17 minutes); then the machine's out-of-memory killer ended it at 34 GB in the third pass, when a ``make -n signoff`` in a clean clone started a sign-off run beside it (make runs a recipe line that holds ``$(MAKE)`` even with ``-n``). No database was written
+   * - eco-8
+     - eco-7 run 2 again, on its own
+     - started at 06:59; not finished when this record was written
+
+Figures before routing
+----------------------
+
+From the stage's own reports (``eco_before.txt`` and ``eco_repaired.txt``), at SS and FF in shift mode on route-4's SPEF, with the repaired nets on wire-load estimates (EST-0027):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after the repairs (eco-6, eco-7)
+   * - worst hold, shift mode, SS and FF
+     - -407.6 ps
+     - +10.0 ps
+   * - hold TNS
+     - -14,657 ps
+     - 0
+   * - slew misses
+     - 256 (worst 472 ps on ``test_mode``)
+     - 130, all on the ``scan_en`` tree (worst 364 ps at ``wire2778/A``)
+   * - cells added or resized
+     - n/a
+     - 255 buffers in 169 nets, 30 resized, 216 hold buffers, 3 muxes to AO21x2, 13 delay buffers removed
+
+None of these is a sign-off figure. No final database has come from the stage yet, so signoff-1's and timing-2's figures stand in ``signoff/pending``.
+
+Not done
+--------
+
+- No full ``make signoff`` has run on the ECO's result.
+- The ``scan_en`` tree keeps its slew misses: lifting its case analysis let the repair rebuffer it, and that rebuffering put the router on the pin without access in eco-2 to eco-5.
+- Clock pin slew at the far ends of long leaf wires, and ``clk_core`` insertion and skew at SS, 2.7 ps and 0.3 ps over, were not changed.
+- The func-mode hold at FF is repaired through shift mode's timing of the same paths; whether every func endpoint at FF is covered will be read from the next sign-off run.

@@ -11,6 +11,7 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 Figures come from the runs named in the table; `runs/index.rst` lists each run with its commit or working state.
 The RTL is frozen at commit `0734875`. place-7 to route-4 and signoff-1 ran the flow of commit `c26b570`, and layout-2 the final stage of commit `60d4283` on the same routes.
 signoff-1 is the first full `signoff run signoff/cae.toml` on that routed design, in both modes at SS, TT and FF with extracted parasitics (`runs/route_pass.rst`); the project's own checks ran on the same database.
+timing-2 (`--only timing`) and the RTL comparison (`--only rtl`) ran on layout-2 with commit `bf13e24`'s configuration (`runs/eco.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -24,28 +25,30 @@ signoff-1 is the first full `signoff run signoff/cae.toml` on that routed design
 | scan chains | 16, within 10%, none ending on a synchronizer's first stage | 700 to 701 flops, none | `check-scan-chains` on the final database |
 | scan shift and four-state simulation | no wrong bit, no unknown control output | pass, pass | own checks on the final netlist |
 | setup slack, both modes, SS TT FF | 0 | met at every corner | signoff-1 |
-| hold slack, func | 0 | met at SS and TT, -7.6 ps at FF (29 endpoints) | signoff-1 |
-| hold slack, shift | 0 | -398 ps at SS, -289 at TT, -232 at FF | signoff-1 |
+| hold slack, func | 0 | met at SS and TT, -7.6 ps at FF (29 endpoints) | signoff-1, timing-2 |
+| hold slack, shift | 0 | -398 ps at SS, -289 at TT, -232 at FF | signoff-1, timing-2 |
 | `clk_core` insertion, SS | 350 ps | 352.7 ps (272.0 TT, 226.6 FF) | own clock check on signoff-1's SPEF |
 | `clk_core` skew over every region, SS | 80 ps | 80.3 ps (67.9 TT, 60.0 FF) | own clock check on signoff-1's SPEF |
 | `clk_cfg` insertion and skew, SS | 420 ps, 80 ps | 358.5 ps, 42.2 ps | own clock check on signoff-1's SPEF |
-| clock pin slew, TT | 60 ps | 83.2 ps on 24 clk_phy2 pins | signoff-1 |
-| data slew and capacitance | Liberty limits | 256 pins over slew at SS, 1 over capacitance at FF | signoff-1 |
+| clock pin slew, TT | 60 ps | 83.2 ps on 24 pins (one clk_phy2 pin, 23 clk_core pins in `u_registers`) | signoff-1, timing-2 |
+| data slew and capacitance | Liberty limits | 256 pins over slew at SS, 1 over capacitance at FF | signoff-1, timing-2 |
 | global routing overflow | 0 | 0, 23.1% of M2 to M7 | groute-4 |
 | detailed routing markers | 0 | 0 after 12 passes | route-4 |
 | SLVT share | 25% | 0% | own check |
 | static IR drop | 3% per rail | VDD 1.10%, VSS 1.00% | signoff-1 |
 | power at 800 MHz, workload | reported | 132.4 mW | signoff-1 |
 | equivalence, gate simulation, size, grid, macros, placement, constraints | pass | pass | signoff-1 |
-| RTL against the final netlist | every register | 12 of 11,460 differ, merged sorter registers | signoff-1 |
+| RTL against the final netlist | every register | pass (7 of 8 items; the eighth was the pending row, since removed), with the merged candidate station bits under `[[retimed]]`; signoff-1 had 12 of 11,460 differing | `--only rtl` on layout-2 |
 | routing rules, DRC, LVS | 0 | signoff-1: 43,469 routing markers, 5 deck rules, 11 M2 shapes lost in the GDS, all on a database written without patch metal. layout-2, the same routes with the final stage of commit `60d4283`: routing, DRC and LVS pass | signoff-1, layout-2 |
 
 ## Status
 
-- Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS, and a full sign-off run of the result.
-- Setup and hold are repaired at one corner a session: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. With both corners loaded, the divided `clk_cfg` took the slow latency at FF too, and repair did not finish.
-- signoff-1 ended SIGNOFF FAIL, with 19 checks passed and rtl, structure, crossings, routing, drc, lvs, slack, clocks and electrical failed. Its structure and crossing failures came from the configuration, which is fixed (`--only structure,crossings` passes). Its routing, DRC and LVS markers come from a final database written after extraction, which dropped the router's patch metal; the final stage now writes it first, and on the same routes (layout-2) the routing, DRC and LVS checks pass.
-- Open, each with its figure in `signoff/pending`: 12 merged registers that the RTL comparison cannot pair, hold at FF in `func` and in every corner of `shift`, data slew on the test nets into the clock gates and muxes, one capacitance miss at FF, clock pin slew on the clk_phy2 tree, and `clk_core` insertion and skew just over their limits at SS. A scripted ECO stage on the routed database is the next step for the timing misses.
+- Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS, and a full sign-off run of route-4.
+- Setup and hold are repaired at one corner a session up to routing: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. With both corners loaded and the functional SDC, the divided `clk_cfg` took the slow latency at FF too.
+- signoff-1 ended SIGNOFF FAIL (19 checks passed). Its structure and crossing failures came from the configuration, and its routing, DRC and LVS markers from a final database written after extraction; both are fixed, and on the same routes (layout-2) routing, DRC, LVS and the RTL comparison pass.
+- The ECO stage `flow/eco.tcl` (`make eco`, between `route` and `final`) repairs the routed database in one session at SS and FF with the shift-mode SDC, which has one clock: it takes out the 13 delay buffers that the tree builder put on the test clock (the cause of the shift-mode hold misses), repairs slew and capacitance and then hold at both corners, and routes the changed nets again (`runs/eco.rst`). Before routing it reached +10.0 ps of hold at both corners. No run of it has yet written a database: the router stopped on one pin without access in five runs, which the stage now answers by moving that cell, and the run that got past it was ended by the machine's out-of-memory killer in the router's third pass (330 markers). The `final` stage and `make signoff` depend on it, so `make signoff` from a clean checkout has not yet run to its verdict.
+- Open, each with its figure in `signoff/pending`: hold at FF in `func` and in every corner of `shift`, data slew on the test nets and the `scan_en` tree, one capacitance miss at FF, clock pin slew at the far ends of long leaf wires, `clk_core` insertion and skew just over their limits at SS, and three clock tree drivers that the project's clock check finds without parasitics.
+- The project's own checks exit 1 on their open misses, so `make signoff` fails while those rows are open, whatever the sign-off command's verdict.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
 - The design is not signed off.
 
@@ -71,7 +74,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
-| `make cts`, `make hold`, `make global_route`, `make route`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF, global routing with repair, detailed routing and fill, final views, GDS |
+| `make cts`, `make hold`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF, global routing with repair, detailed routing and fill, the ECO on the routed database (`flow/eco.tcl`), final views, GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cae.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `CANDIDATE_DEPTH` (make variable and the define `CAE_CANDIDATE_DEPTH`) sets the sorter's list depth; the design is built at 4.
