@@ -81,7 +81,7 @@ Attempts
      - the router passed the pin: 4,801 markers after its first pass (20 minutes), 330 after the second (17 minutes); then the machine's out-of-memory killer ended it at 34 GB in the third pass, when a ``make -n signoff`` in a clean clone started a sign-off run beside it (make runs a recipe line that holds ``$(MAKE)`` even with ``-n``). No database was written
    * - eco-8
      - eco-7 run 2 again, on its own
-     - started at 06:59; not finished when this record was written
+     - 4,801 markers after the first pass and 330 after the second, as in eco-7; in the third pass the router stopped with DRT-1231 on ``u_common/u_builder.user_status\[29\]$_DFFE_PP_``, a cell that was neither changed nor on a changed net. It went into ``eco_access.txt``; the run that would move it as well was not started, for lack of session time
 
 Figures before routing
 ----------------------
@@ -112,7 +112,7 @@ None of these is a sign-off figure. No final database has come from the stage ye
 Not done
 --------
 
-- No full ``make signoff`` has run on the ECO's result.
+- No run of the stage has finished, and no full ``make signoff`` has run on its result. The router loses pin access on unchanged cells in later passes too, so moving one cell a run may take several runs; computing pin access afresh before the router, or the metal-only route of the changed nets alone, are the next things to try.
 - The ``scan_en`` tree keeps its slew misses: lifting its case analysis let the repair rebuffer it, and that rebuffering put the router on the pin without access in eco-2 to eco-5.
 - Clock pin slew at the far ends of long leaf wires, and ``clk_core`` insertion and skew at SS, 2.7 ps and 0.3 ps over, were not changed.
 - The func-mode hold at FF is repaired through shift mode's timing of the same paths; whether every func endpoint at FF is covered will be read from the next sign-off run.

@@ -206,4 +206,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 4,801 markers after the first pass, 330 after the second
      - n/a
      - ``eco.rst``
-
+   * - eco-8
+     - eco-7 run 2 again, alone: stopped in the router's third pass with DRT-1231 on another unchanged cell
+     - n/a
+     - n/a
+     - +10.0 (SS and FF, shift, before routing)
+     - n/a
+     - 4,801 markers after the first pass, 330 after the second
+     - n/a
+     - ``eco.rst``

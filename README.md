@@ -46,7 +46,7 @@ timing-2 (`--only timing`) and the RTL comparison (`--only rtl`) ran on layout-2
 - Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS, and a full sign-off run of route-4.
 - Setup and hold are repaired at one corner a session up to routing: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. With both corners loaded and the functional SDC, the divided `clk_cfg` took the slow latency at FF too.
 - signoff-1 ended SIGNOFF FAIL (19 checks passed). Its structure and crossing failures came from the configuration, and its routing, DRC and LVS markers from a final database written after extraction; both are fixed, and on the same routes (layout-2) routing, DRC, LVS and the RTL comparison pass.
-- The ECO stage `flow/eco.tcl` (`make eco`, between `route` and `final`) repairs the routed database in one session at SS and FF with the shift-mode SDC, which has one clock: it takes out the 13 delay buffers that the tree builder put on the test clock (the cause of the shift-mode hold misses), repairs slew and capacitance and then hold at both corners, and routes the changed nets again (`runs/eco.rst`). Before routing it reached +10.0 ps of hold at both corners. No run of it has yet written a database: the router stopped on one pin without access in five runs, which the stage now answers by moving that cell, and the run that got past it was ended by the machine's out-of-memory killer in the router's third pass (330 markers). The `final` stage and `make signoff` depend on it, so `make signoff` from a clean checkout has not yet run to its verdict.
+- The ECO stage `flow/eco.tcl` (`make eco`, between `route` and `final`) repairs the routed database in one session at SS and FF with the shift-mode SDC, which has one clock: it takes out the 13 delay buffers that the tree builder put on the test clock (the cause of the shift-mode hold misses), repairs slew and capacitance and then hold at both corners, and routes the changed nets again (`runs/eco.rst`). Before routing it reached +10.0 ps of hold at both corners. No run of it has yet written a database: the router stopped on one pin without access in five runs, which the stage now answers by moving that cell; the run that got past it was ended by the machine's out-of-memory killer in the router's third pass (330 markers), and its rerun stopped in the same pass on a second unchanged cell without pin access. The `final` stage and `make signoff` depend on it, so `make signoff` from a clean checkout has not yet run to its verdict.
 - Open, each with its figure in `signoff/pending`: hold at FF in `func` and in every corner of `shift`, data slew on the test nets and the `scan_en` tree, one capacitance miss at FF, clock pin slew at the far ends of long leaf wires, `clk_core` insertion and skew just over their limits at SS, and three clock tree drivers that the project's clock check finds without parasitics.
 - The project's own checks exit 1 on their open misses, so `make signoff` fails while those rows are open, whatever the sign-off command's verdict.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
