@@ -134,10 +134,10 @@ $(B)/eco.stamp: $(B)/route.odb FORCE
 	$(call stamp,$(B)/route.odb flow/eco.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
 
 # A run that stops on a pin without an access point (DRT-1231) has put its cell into
-# eco_access.txt, and the next run moves that cell to a free place in its row; three runs at most.
+# eco_access.txt, and the next run moves that cell to a free place in its row; four runs at most.
 $(B)/eco.odb: $(B)/eco.stamp $(B)/route.spef
 	@rm -f $(B)/eco_access.txt
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4; do \
 	  echo "eco: run $$attempt"; \
 	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco.$$attempt.log flow/eco.tcl > $(B)/logs/eco.$$attempt.out && exit 0; \
 	  grep -q 'DRT-1231' $(B)/logs/eco.$$attempt.out || exit 1; \
@@ -148,10 +148,9 @@ $(B)/eco.odb: $(B)/eco.stamp $(B)/route.spef
 $(B)/final.stamp: $(B)/eco.odb FORCE
 	$(call stamp,$(B)/eco.odb flow/finish.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
 
-$(B)/final.odb: $(B)/final.stamp
+# One recipe writes all three, so that a new final database remakes the GDS in the same run.
+$(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/final.stamp
 	$(OPENROAD) -log $(B)/logs/finish.log flow/finish.tcl
-
-$(B)/final.def $(B)/final.v: $(B)/final.odb
 
 # The technology file's LEF paths count from the DEF's folder.
 $(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
