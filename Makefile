@@ -145,8 +145,8 @@ $(B)/eco.odb: $(B)/eco.stamp $(B)/route.spef
 
 # FINAL VIEWS AND GDS
 
-$(B)/final.stamp: $(B)/eco.odb FORCE
-	$(call stamp,$(B)/eco.odb flow/finish.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
+$(B)/final.stamp: $(B)/eco.odb $(B)/route.odb FORCE
+	$(call stamp,$(B)/eco.odb $(B)/route.odb flow/finish.tcl flow/port_wires.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
 
 # One recipe writes all three, so that a new final database remakes the GDS in the same run.
 $(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/final.stamp

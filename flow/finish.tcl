@@ -1,6 +1,8 @@
 source flow/common.tcl
 
 read_db $build/eco.odb
+source flow/port_wires.tcl
+restore_port_wires $build/route.odb
 set_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/cae_func.sdc

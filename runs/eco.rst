@@ -1,4 +1,4 @@
-ECO on the routed database (eco-1 to eco-8)
+ECO on the routed database (eco-1 to eco-9)
 ============================================
 
 signoff-1 left hold, slew and capacitance misses on route-4 (``runs/route_pass.rst``).
@@ -82,6 +82,9 @@ Attempts
    * - eco-8
      - eco-7 run 2 again, on its own
      - 4,801 markers after the first pass and 330 after the second, as in eco-7; in the third pass the router stopped with DRT-1231 on ``u_common/u_builder.user_status\[29\]$_DFFE_PP_``, a cell that was neither changed nor on a changed net. It went into ``eco_access.txt``; the run that would move it as well was not started, for lack of session time
+   * - eco-9
+     - eco-8's third run (commit ``7c2baf9``, 8 router threads), with both cells in ``eco_access.txt``: ``user_status[29]`` moved one site to the right and ``queue[8]`` one to the left, 506 cells new, moved or resized, 876 nets taken up
+     - the router passed: 4,829 markers after its first pass (24 minutes), 328 after the second (24 minutes), then 234, 48, 2, 1, 1 and 0 after the eighth; 58 minutes of routing, 36.6 GB at the peak; ``eco.odb`` written, and six names with an escaped slash renamed
 
 Figures before routing
 ----------------------
@@ -109,10 +112,68 @@ From the stage's own reports (``eco_before.txt`` and ``eco_repaired.txt``), at S
 
 None of these is a sign-off figure. No final database has come from the stage yet, so signoff-1's and timing-2's figures stand in ``signoff/pending``.
 
+Port wire lost in the ECO (check-1)
+-----------------------------------
+
+The final stage and GDS were made from eco-9's database, and ``signoff run --only`` with every check but the function group and ``rtl`` ran on them (check-1, ``--out build/signoff/pre``).
+Routing, LVS and the parasitics check each failed on one net:
+
+::
+
+   FAIL  lvs          6 of 7 items passed
+         fail opens: 1 of 83922 nets open: clk_core (port clk_core on M5 at 106.686 106.010 um does not reach clkbuf_0_clk_core/A)
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 1 of 83712 loaded nets have no or partial parasitics (unrouted or open?): clk_core
+
+The ECO changed neither ``clk_core``'s cells nor its pins, so the stage did not take up its wires; the router ripped it up in one of its passes and routed it again between ``delaybuf_28_clk_core/A`` and ``clkbuf_0_clk_core/A`` only (one M3 segment), with no marker.
+The port's pin lies off the routing grid (``DRT-0421 Term clk_core has no pins on routing grid`` in every router log); route-4 had reached it from M6 through a VIA56 on the pin, and the ECO's router did not.
+
+The final stage now gives every port net whose wire misses one of its pins its wire from the routed database, where the net has the same cell pins (``flow/port_wires.tcl``, from ``flow/finish.tcl``); any other such net stops the stage.
+On eco-9's database it found ``clk_core`` alone and copied route-4's wire, path by path, which the final DEF then wrote exactly as layout-2's.
+With it, ``--only routing,lvs,parasitics`` (``--out build/signoff/pre2``) passed LVS, and the project's clock check found no driver without parasitics.
+
+Figures after routing (check-1)
+-------------------------------
+
+From check-1 and the project's own checks on the final database of eco-9 with the port wire (SS, TT, FF, extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-1, timing-2 (route-4)
+     - check-1 (eco-9)
+   * - hold, ``shift``, SS / TT / FF
+     - -397.5 / -289 / -232 ps on 53 / 59 / 106 endpoints
+     - -21.8 / -16.1 / -18.1 ps on 12 / 29 / 45 endpoints
+   * - hold, ``func``, FF
+     - -7.6 ps on 29 endpoints
+     - -5.1 ps on 10 endpoints
+   * - setup, worst of all
+     - +5.9 ps
+     - +8.4 ps
+   * - slew misses, SS / TT / FF
+     - 256 / 77 / 134
+     - 57 / 61 / 122
+   * - capacitance misses
+     - 1 at FF
+     - 0
+   * - clock pin slew, TT
+     - 83.2 ps on 24 pins
+     - 89.8 ps on 24 pins
+   * - ``clk_core`` insertion and skew, SS
+     - 352.7 ps, 80.3 ps
+     - 353.2 ps, 80.4 ps
+   * - DRC deck, on 116 of 576 windows
+     - n/a
+     - pass (on the GDS before the port wire)
+
+The remaining hold misses are input ports and scan inputs whose paths the ECO repaired on route-4's parasitics with a 10 ps margin; the wires that its own router laid took more than that margin on some of them.
+
 Not done
 --------
 
-- No run of the stage has finished, and no full ``make signoff`` has run on its result. The router loses pin access on unchanged cells in later passes too, so moving one cell a run may take several runs; computing pin access afresh before the router, or the metal-only route of the changed nets alone, are the next things to try.
+- A second ECO round on eco-9's database for the hold misses that are left (``insert_buffer`` with a delay cell on each endpoint's net, as ``signoff help closing`` describes for the endpoints that RSZ-0064 leaves), and the ``scan_en`` tree's slew. Each round costs about 70 minutes, most of it in the router's first two passes over the whole block.
 - The ``scan_en`` tree keeps its slew misses: lifting its case analysis let the repair rebuffer it, and that rebuffering put the router on the pin without access in eco-2 to eco-5.
-- Clock pin slew at the far ends of long leaf wires, and ``clk_core`` insertion and skew at SS, 2.7 ps and 0.3 ps over, were not changed.
-- The func-mode hold at FF is repaired through shift mode's timing of the same paths; whether every func endpoint at FF is covered will be read from the next sign-off run.
+- The cause of DRT-1231 on the two unchanged ``SDFHx1`` cells was not found: both are ``MX`` flops whose ``SE`` pin (an M2 shape) had pin access at the start of the run (no pin without an access point in the router's pin-access summary); moving each cell one site let the router pass. A rebuild from scratch needs three runs of the stage (the Makefile allows four).
+- Clock pin slew at the far ends of long leaf wires, and ``clk_core`` insertion and skew at SS, 3.2 ps and 0.4 ps over, were not changed.
