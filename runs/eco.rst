@@ -132,43 +132,52 @@ The final stage now gives every port net whose wire misses one of its pins its w
 On eco-9's database it found ``clk_core`` alone and copied route-4's wire, path by path, which the final DEF then wrote exactly as layout-2's.
 With it, ``--only routing,lvs,parasitics`` (``--out build/signoff/pre2``) passed LVS, and the project's clock check found no driver without parasitics.
 
-Figures after routing (check-1)
--------------------------------
+Figures after routing
+---------------------
 
-From check-1 and the project's own checks on the final database of eco-9 with the port wire (SS, TT, FF, extracted):
+From check-1, signoff-2 (``signoff_2.rst``) and the project's own checks on the final database of eco-9 (SS, TT, FF, extracted):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - signoff-1, timing-2 (route-4)
-     - check-1 (eco-9)
+     - check-1 (eco-9, before the port wire)
+     - signoff-2 (eco-9 with the port wire)
    * - hold, ``shift``, SS / TT / FF
      - -397.5 / -289 / -232 ps on 53 / 59 / 106 endpoints
      - -21.8 / -16.1 / -18.1 ps on 12 / 29 / 45 endpoints
+     - -24.5 / -17.9 / -19.8 ps on 24 / 32 / 48 endpoints
    * - hold, ``func``, FF
      - -7.6 ps on 29 endpoints
+     - -5.1 ps on 10 endpoints
      - -5.1 ps on 10 endpoints
    * - setup, worst of all
      - +5.9 ps
      - +8.4 ps
+     - +6.7 ps
    * - slew misses, SS / TT / FF
      - 256 / 77 / 134
+     - 57 / 61 / 122
      - 57 / 61 / 122
    * - capacitance misses
      - 1 at FF
      - 0
+     - 0
    * - clock pin slew, TT
      - 83.2 ps on 24 pins
      - 89.8 ps on 24 pins
+     - 89.8 ps on 24 pins
    * - ``clk_core`` insertion and skew, SS
      - 352.7 ps, 80.3 ps
+     - 353.2 ps, 80.4 ps (own check after the port wire)
      - 353.2 ps, 80.4 ps
-   * - DRC deck, on 116 of 576 windows
-     - n/a
-     - pass (on the GDS before the port wire)
+   * - routing, DRC deck (116 of 576 windows), LVS
+     - 43,469 markers, 5 deck rules (signoff-1); pass (layout-2)
+     - DRC pass; routing and LVS one open (``clk_core``), then pass with the port wire
+     - pass
 
-The remaining hold misses are input ports and scan inputs whose paths the ECO repaired on route-4's parasitics with a 10 ps margin; the wires that its own router laid took more than that margin on some of them.
+The remaining hold misses are input ports and scan inputs whose paths the ECO repaired on route-4's parasitics with a 10 ps margin at SS and FF; the wires that its own router laid took more than that margin on some of them, TT was not repaired, and the port wire's parasitics, which check-1 lacked, moved the shift-mode figures by 2 to 3 ps.
 
 Not done
 --------
@@ -176,4 +185,5 @@ Not done
 - A second ECO round on eco-9's database for the hold misses that are left (``insert_buffer`` with a delay cell on each endpoint's net, as ``signoff help closing`` describes for the endpoints that RSZ-0064 leaves), and the ``scan_en`` tree's slew. Each round costs about 70 minutes, most of it in the router's first two passes over the whole block.
 - The ``scan_en`` tree keeps its slew misses: lifting its case analysis let the repair rebuffer it, and that rebuffering put the router on the pin without access in eco-2 to eco-5.
 - The cause of DRT-1231 on the two unchanged ``SDFHx1`` cells was not found: both are ``MX`` flops whose ``SE`` pin (an M2 shape) had pin access at the start of the run (no pin without an access point in the router's pin-access summary); moving each cell one site let the router pass. A rebuild from scratch needs three runs of the stage (the Makefile allows four).
+- The port wire step stops the final stage when a port net misses its pin and the routed database has no wire for it; only its other branch, the copy of ``clk_core``'s wire, has run.
 - Clock pin slew at the far ends of long leaf wires, and ``clk_core`` insertion and skew at SS, 3.2 ps and 0.4 ps over, were not changed.

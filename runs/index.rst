@@ -215,3 +215,30 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 4,801 markers after the first pass, 330 after the second
      - n/a
      - ``eco.rst``
+   * - eco-9
+     - eco-8's third run with both cells moved: routed, ``eco.odb`` written (58 minutes of routing, 8 threads)
+     - n/a
+     - n/a
+     - +10.0 (SS and FF, shift, before routing)
+     - n/a
+     - 0 markers after the eighth pass
+     - n/a
+     - ``eco.rst``
+   * - check-1
+     - ``signoff run --only`` (all but the function group and ``rtl``) on the final stage of eco-9, then routing, LVS and parasitics again with the port wire of commit ``0f6979a``, and the project's own checks
+     - +8.4 (setup, worst of all)
+     - 0
+     - -21.8 (shift, SS); -5.1 (func, FF)
+     - 0
+     - 0 (routing; DRC deck on 116 windows)
+     - 11,668.5 (cell area)
+     - ``eco.rst``
+   * - signoff-2
+     - ``make signoff`` from a clean clone of ``0f6979a``: full sign-off of eco-9 with the port wire, both modes, SS TT FF, extracted; SIGNOFF OPEN
+     - +6.7 (setup, func, SS)
+     - 0
+     - -24.5 (shift, SS); -5.1 (func, FF)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 11,668.5 (cell area), 54,924.6 um2 die
+     - ``signoff_2.rst``, ``signoff.csv``

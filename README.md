@@ -9,45 +9,45 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 ## Targets and results
 
 Figures come from the runs named in the table; `runs/index.rst` lists each run with its commit or working state.
-The RTL is frozen at commit `0734875`. place-7 to route-4 and signoff-1 ran the flow of commit `c26b570`, and layout-2 the final stage of commit `60d4283` on the same routes.
-signoff-1 is the first full `signoff run signoff/cae.toml` on that routed design, in both modes at SS, TT and FF with extracted parasitics (`runs/route_pass.rst`); the project's own checks ran on the same database.
-timing-2 (`--only timing`) and the RTL comparison (`--only rtl`) ran on layout-2 with commit `bf13e24`'s configuration (`runs/eco.rst`).
+The RTL is frozen at commit `0734875`. place-7 to route-4 ran the flow of commit `c26b570`; eco-9 is the ECO stage of commit `7c2baf9` on route-4 (`runs/eco.rst`).
+signoff-2 is `make signoff` from a clean clone of commit `0f6979a`: the full `signoff run signoff/cae.toml` on eco-9's layout, in both modes at SS, TT and FF with extracted parasitics, and the project's own checks on the same database (`runs/signoff_2.rst`).
+signoff-1 was the first full run, on route-4 before the ECO (`runs/route_pass.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sweep of 3,072 contexts | 512 cycles | 512 (`FIGURE sweep_cycles`) | bench `+test=workload` |
 | slot boundary to TX request | 12 core cycles | 4 (`FIGURE tx_latency_cycles`) | bench `+test=workload` |
-| bench runs | all pass | 10 of 10 (16 of 16 items), and the depth-16 run | signoff-1, `make bench-depth16` |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | `make mutants` |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | `make coverage` |
+| bench runs | all pass | 10 of 10 (16 of 16 items), and the depth-16 run | signoff-2, `make bench-depth16` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | signoff-2 |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches | signoff-2 |
 | standard cells | about 48,000 (ceiling 96,000) | 86,895 at `CANDIDATE_DEPTH` 4 | synthesis of place-7 |
-| starting utilization over the L | 53% | 53.0% (54.6% placed) | place-7 |
-| scan chains | 16, within 10%, none ending on a synchronizer's first stage | 700 to 701 flops, none | `check-scan-chains` on the final database |
-| scan shift and four-state simulation | no wrong bit, no unknown control output | pass, pass | own checks on the final netlist |
-| setup slack, both modes, SS TT FF | 0 | met at every corner | signoff-1 |
-| hold slack, func | 0 | met at SS and TT, -7.6 ps at FF (29 endpoints) | signoff-1, timing-2 |
-| hold slack, shift | 0 | -398 ps at SS, -289 at TT, -232 at FF | signoff-1, timing-2 |
-| `clk_core` insertion, SS | 350 ps | 352.7 ps (272.0 TT, 226.6 FF) | own clock check on signoff-1's SPEF |
-| `clk_core` skew over every region, SS | 80 ps | 80.3 ps (67.9 TT, 60.0 FF) | own clock check on signoff-1's SPEF |
-| `clk_cfg` insertion and skew, SS | 420 ps, 80 ps | 358.5 ps, 42.2 ps | own clock check on signoff-1's SPEF |
-| clock pin slew, TT | 60 ps | 83.2 ps on 24 pins (one clk_phy2 pin, 23 clk_core pins in `u_registers`) | signoff-1, timing-2 |
-| data slew and capacitance | Liberty limits | 256 pins over slew at SS, 1 over capacitance at FF | signoff-1, timing-2 |
+| starting utilization over the L | 53% | 53.0% (54.6% placed, 56.35% final) | place-7, own check on signoff-2's database |
+| scan chains | 16, within 10%, none ending on a synchronizer's first stage | 700 to 701 flops, none | own check in signoff-2 |
+| scan shift and four-state simulation | no wrong bit, no unknown control output | pass, pass | own checks in signoff-2 |
+| setup slack, both modes, SS TT FF | 0 | met at every corner, worst +6.7 ps (func, SS) | signoff-2 |
+| hold slack, func | 0 | met at SS and TT, -5.1 ps at FF (10 endpoints) | signoff-2 |
+| hold slack, shift | 0 | -24.5 ps at SS, -17.9 at TT, -19.8 at FF (24, 32, 48 endpoints; -397.5 at SS before the ECO) | signoff-2 |
+| `clk_core` insertion, SS | 350 ps | 353.2 ps (272.8 TT, 227.7 FF) | own clock check in signoff-2 |
+| `clk_core` skew over every region, SS | 80 ps | 80.4 ps (68.4 TT, 60.8 FF) | own clock check in signoff-2 |
+| `clk_cfg` insertion and skew, SS | 420 ps, 80 ps | 358.3 ps, 42.1 ps | own clock check in signoff-2 |
+| clock pin slew, TT | 60 ps | 89.8 ps on 24 pins (one clk_phy2 pin, 23 clk_core pins in `u_registers`) | signoff-2 |
+| data slew and capacitance | Liberty limits | 57 pins over slew at SS, 61 at TT, 122 at FF; no capacitance miss | signoff-2 |
 | global routing overflow | 0 | 0, 23.1% of M2 to M7 | groute-4 |
-| detailed routing markers | 0 | 0 after 12 passes | route-4 |
-| SLVT share | 25% | 0% | own check |
-| static IR drop | 3% per rail | VDD 1.10%, VSS 1.00% | signoff-1 |
-| power at 800 MHz, workload | reported | 132.4 mW | signoff-1 |
-| equivalence, gate simulation, size, grid, macros, placement, constraints | pass | pass | signoff-1 |
-| RTL against the final netlist | every register | pass (7 of 8 items; the eighth was the pending row, since removed), with the merged candidate station bits under `[[retimed]]`; signoff-1 had 12 of 11,460 differing | `--only rtl` on layout-2 |
-| routing rules, DRC, LVS | 0 | signoff-1: 43,469 routing markers, 5 deck rules, 11 M2 shapes lost in the GDS, all on a database written without patch metal. layout-2, the same routes with the final stage of commit `60d4283`: routing, DRC and LVS pass | signoff-1, layout-2 |
+| detailed routing markers | 0 | 0 after 12 passes; 0 after the ECO's 8 | route-4, eco-9 |
+| SLVT share | 25% | 0% | own check in signoff-2 |
+| static IR drop | 3% per rail | VDD 1.10%, VSS 1.00% | signoff-2 |
+| power at 800 MHz, workload | reported | 132.3 mW | signoff-2 |
+| equivalence, gate simulation, size, grid, macros, placement, structure, crossings, constraints | pass | pass | signoff-2 |
+| RTL against the final netlist | every register | pass (7 of 7 items), with the merged candidate station bits under `[[retimed]]` | signoff-2 |
+| routing rules, DRC, LVS | 0 | pass, pass (deck on 116 of 576 windows), pass; signoff-1 before the ECO had 43,469 routing markers from a database written without patch metal | signoff-2 |
 
 ## Status
 
-- Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS, and a full sign-off run of route-4.
-- Setup and hold are repaired at one corner a session up to routing: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. With both corners loaded and the functional SDC, the divided `clk_cfg` took the slow latency at FF too.
-- signoff-1 ended SIGNOFF FAIL (19 checks passed). Its structure and crossing failures came from the configuration, and its routing, DRC and LVS markers from a final database written after extraction; both are fixed, and on the same routes (layout-2) routing, DRC, LVS and the RTL comparison pass.
-- The ECO stage `flow/eco.tcl` (`make eco`, between `route` and `final`) repairs the routed database in one session at SS and FF with the shift-mode SDC, which has one clock: it takes out the 13 delay buffers that the tree builder put on the test clock (the cause of the shift-mode hold misses), repairs slew and capacitance and then hold at both corners, and routes the changed nets again (`runs/eco.rst`). Before routing it reached +10.0 ps of hold at both corners. No run of it has yet written a database: the router stopped on one pin without access in five runs, which the stage now answers by moving that cell; the run that got past it was ended by the machine's out-of-memory killer in the router's third pass (330 markers), and its rerun stopped in the same pass on a second unchanged cell without pin access. The `final` stage and `make signoff` depend on it, so `make signoff` from a clean checkout has not yet run to its verdict.
-- Open, each with its figure in `signoff/pending`: hold at FF in `func` and in every corner of `shift`, data slew on the test nets and the `scan_en` tree, one capacitance miss at FF, clock pin slew at the far ends of long leaf wires, `clk_core` insertion and skew just over their limits at SS, and three clock tree drivers that the project's clock check finds without parasitics.
+- Closed: full-size RTL of every unit, frozen at `0734875` with the outline that its synthesis gives (234.36 um box, 128.25 um notch, 38,476.5 um2 of L, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS with a scripted ECO on the routed database.
+- `make signoff` from a clean checkout reached GDS and the verdict `SIGNOFF OPEN` (signoff-2): 25 checks passed, and slack, clocks and electrical are open on the rows of `signoff/pending`. The project's own checks passed but for the clock check, whose two misses at SS are rows too.
+- Setup and hold are repaired at one corner a session up to routing: SS after the tree, FF in `flow/hold.tcl`, SS again at global routing. The ECO stage `flow/eco.tcl` (`make eco`, between `route` and `final`) then repairs the routed database in one session at SS and FF with the shift-mode SDC: it takes out the 13 delay buffers that the tree builder put on the test clock (shift-mode hold went from -397.5 ps to -24.5 ps at SS), repairs slew and capacitance and then hold at both corners, and routes the changed nets again. A cell whose pin the router finds without access (DRT-1231) is moved in the next run; a rebuild from scratch takes three runs of about 70 minutes.
+- The final stage gives a port net back its routed wire where the ECO's router lost the port pin (`flow/port_wires.tcl`): on eco-9 that was `clk_core`, whose pin lies off the routing grid.
+- Open, each with its figure in `signoff/pending`: hold at FF in `func` (-5.1 ps) and at every corner of `shift` (input ports, -24.5 ps at worst), data slew on the `scan_en` tree and some routed data nets, clock pin slew at the far ends of long leaf wires, and `clk_core` insertion and skew 3.2 ps and 0.4 ps over their limits at SS.
 - The project's own checks exit 1 on their open misses, so `make signoff` fails while those rows are open, whatever the sign-off command's verdict.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
 - The design is not signed off.
