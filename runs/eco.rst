@@ -110,7 +110,7 @@ From the stage's own reports (``eco_before.txt`` and ``eco_repaired.txt``), at S
      - n/a
      - 255 buffers in 169 nets, 30 resized, 216 hold buffers, 3 muxes to AO21x2, 13 delay buffers removed
 
-None of these is a sign-off figure. No final database has come from the stage yet, so signoff-1's and timing-2's figures stand in ``signoff/pending``.
+None of these is a sign-off figure; those follow, from check-1 and signoff-2.
 
 Port wire lost in the ECO (check-1)
 -----------------------------------
@@ -130,7 +130,7 @@ The port's pin lies off the routing grid (``DRT-0421 Term clk_core has no pins o
 
 The final stage now gives every port net whose wire misses one of its pins its wire from the routed database, where the net has the same cell pins (``flow/port_wires.tcl``, from ``flow/finish.tcl``); any other such net stops the stage.
 On eco-9's database it found ``clk_core`` alone and copied route-4's wire, path by path, which the final DEF then wrote exactly as layout-2's.
-With it, ``--only routing,lvs,parasitics`` (``--out build/signoff/pre2``) passed LVS, and the project's clock check found no driver without parasitics.
+With it, ``--only routing,lvs,parasitics`` (``--out build/signoff/pre2``) passed all three, and the project's clock check found no driver without parasitics.
 
 Figures after routing
 ---------------------
