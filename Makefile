@@ -58,10 +58,12 @@ $(B)/floorplan.odb $(B)/scan.odb $(B)/global_place.odb $(B)/place.odb $(B)/cts.o
 SYNTH_SETTINGS = $(RTL) $(CANDIDATE_DEPTH) $(CLOCK_PERIOD_PS) $(DONT_USE) $(TIE_HIGH) $(TIE_LOW) \
   $(KEEP_MODULES) $(LVT_LIBS) $(RVT_LIBS) $(MACRO_LIBS)
 
+# The run-time Liberty counts by its content (the kit's files and the ICG script), not by its
+# date, which a fresh checkout renews.
 $(B)/synth.stamp: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl,$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL) flow/synth.tcl flow/icg_liberty.py,$(SYNTH_SETTINGS))
 
-$(B)/synth.v: $(B)/synth.stamp $(LVT_LIBS) $(RVT_LIBS)
+$(B)/synth.v: $(B)/synth.stamp | $(LVT_LIBS) $(RVT_LIBS)
 	$(YOSYS) -l $(B)/logs/synth.log -c flow/synth.tcl
 	@cat $(B)/reports/synth_cells.txt
 

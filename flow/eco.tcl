@@ -1,7 +1,8 @@
-# ECO on the routed database in shift mode at SS, TT and FF together: slew and capacitance, and
-# hold. Shift mode has one clock and no generated one, so the corners can share a session without
-# the divided clock taking the slow latency at FF, and it times every functional path of the core
-# domain on the same tree. The clock network is left as the tree stage built it.
+# ECO on the routed database in shift mode at SS, TT and FF together: clock pins whose slew the
+# extraction puts over a trigger, slew and capacitance, and hold. Shift mode has one clock and no
+# generated one, so the corners can share a session without the divided clock taking the slow
+# latency at FF, and it times every functional path of the core domain on the same tree. The clock
+# network changes only where a clock pin's slew is mended.
 set corners {SS TT FF}
 source flow/common.tcl
 source flow/eco_common.tcl
@@ -20,11 +21,19 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
 }
 
+# CLOCK PIN SLEW
+eco_clock_pin_slew $::env(ECO_CLOCK_SLEW_TRIGGER) [lindex $::env(CTS_BUFFERS) end]
+
 # SLEW AND CAPACITANCE
 # The routed wires are longer than the estimates that the earlier repairs saw. Every corner's
 # limits count. Shift mode holds scan_en at 1, and eco-10 left 60 of its SE pins over the limit
-# with only test_mode lifted, so both are lifted.
+# with only test_mode lifted, so both are lifted. eco-11, whose repair judged nets by their
+# estimates alone, still left those SE pins at 340 ps on route-5's extraction, so nets over a
+# fraction of the limit on the extraction are split first.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+eco_split_slow_nets $::env(ECO_SPLIT_FRACTION) $::env(ECO_SPLIT_BUFFER)
+set_case_analysis 1 [get_ports test_mode]
 repair_slew_and_cap $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) 1
 set_case_analysis 1 [get_ports scan_en]
 

@@ -103,8 +103,8 @@ proc eco_move_listed {} {
   }
 }
 
-# Only new and resized cells move: every other placed cell is locked while the legalizer runs,
-# so that the routes around it stay as they are.
+# Only new, moved and resized cells move: every other placed cell is locked while the legalizer
+# runs, so that the routes around it stay as they are.
 proc eco_legalize {snapshot} {
   lassign $snapshot cells nets
   eco_move_listed
@@ -114,7 +114,8 @@ proc eco_legalize {snapshot} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
       continue
     }
-    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    lassign [dict get $cells $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -294,4 +295,243 @@ proc eco_plain_names {} {
     }
   }
   utl::report "eco: $count names with an escaped slash renamed"
+}
+
+# Sink positions and distances, in database units.
+proc eco_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [eco_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The timer's pin of a database pin; the database's names keep the netlist's escapes.
+proc eco_sta_pin {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# CLOCK PIN SLEW
+# route-5's extraction gave 18 clock pins over the sign-off limit of 60 ps at TT (33 over 50). The
+# clk_cfg leaf buffers of u_registers and some clk_core leaves stand 30 to 40 um from all their
+# sinks, with the tree builder's dummy loads (clkload*) beside them, and link2's gate hangs on a
+# 100 um trunk net since it was moved one level up. A clock pin over the trigger (the worst
+# corner, SS, which reads about 1.1 times TT) is mended where it sits. On a leaf net whose sinks
+# all lie beyond half the farthest one's distance, the leaf buffer and its dummy loads move among
+# the sinks; on another leaf net, the far sinks move to a copy of the leaf buffer that is fed like
+# it and placed among them. Neither adds a level. A gate, or a sink on a trunk net, gets a buffer
+# of its own beside it.
+proc eco_is_dummy {iterm} {
+  return [string match clkload* [[$iterm getInst] getName]]
+}
+
+proc eco_clock_pin_slew {trigger buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set over [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set term clk
+    } elseif {[regexp {^(SDF|DFF|DLL|ICG)} [$master getName]]} {
+      set term CLK
+    } else {
+      continue
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [eco_sta_pin $iterm]
+    if {$pin eq ""} {
+      utl::error FLW 27 "no timer pin for [$inst getName]/$term"
+    }
+    if {[get_property $pin slew_max] > $trigger} {
+      dict lappend over [[$iterm getNet] getName] $iterm
+    }
+  }
+  set moved 0
+  set cloned 0
+  set inserted 0
+  dict for {name over_sinks} $over {
+    set net [$block findNet $name]
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      utl::error FLW 28 "clock net $name has no driver"
+    }
+    set leaf [$driver getInst]
+    set is_leaf [string match BUF* [[$leaf getMaster] getName]]
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      if {[eco_is_dummy $iterm]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      lappend sinks $iterm
+      if {[regexp {^(BUF|INV|ICG|AO21)} [[[$iterm getInst] getMaster] getName]]} {
+        set is_leaf 0
+      }
+    }
+    if {$is_leaf} {
+      set origin [eco_xy $driver]
+      set farthest 0
+      foreach iterm $sinks {
+        set farthest [expr {max($farthest, [eco_distance $origin [eco_xy $iterm]])}]
+      }
+      set far {}
+      foreach iterm $sinks {
+        if {[eco_distance $origin [eco_xy $iterm]] > $farthest / 2} {
+          lappend far $iterm
+        }
+      }
+      lassign [eco_centroid $far] x y
+      if {[llength $far] == [llength $sinks]} {
+        foreach inst [concat [list $leaf] $dummies] {
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+        }
+        utl::report "eco: $name: [$leaf getName] and [llength $dummies] dummy loads move to its [llength $sinks] sinks"
+        incr moved
+        continue
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_eco_$cloned]
+      set output [odb::dbNet_create $block clknet_eco_$cloned]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      utl::report "eco: $name: [llength $far] of [llength $sinks] sinks to a copy of [$leaf getName]"
+      incr cloned
+      continue
+    }
+    lassign [eco_centroid $over_sinks] x y
+    set pins {}
+    foreach iterm $over_sinks {
+      lappend pins [eco_sta_pin $iterm]
+    }
+    set on_net [expr {[llength $pins] > 1 ? [list -net [get_nets -quiet $name]] : {}}]
+    insert_buffer -buffer_cell $buffer_master {*}$on_net -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_eco_near_$inserted -net_name clknet_eco_near_$inserted
+    # insert_buffer may append a number to the names it is given.
+    set new [[lindex $over_sinks 0] getNet]
+    if {$new eq "NULL" || [$new getName] eq $name} {
+      utl::error FLW 29 "insert_buffer left [[[lindex $over_sinks 0] getInst] getName] on $name"
+    }
+    $new setSigType CLOCK
+    utl::report "eco: $name: a buffer beside [llength $over_sinks] clock pins ([[[lindex $over_sinks 0] getInst] getName])"
+    incr inserted
+  }
+  utl::report "eco: clock pins over $trigger ps on [dict size $over] nets; $moved leaf buffers moved, $cloned copied, $inserted buffers added"
+}
+
+# SLEW ON THE EXTRACTED WIRES
+# The repair judges a net by its estimate, which read the scan_en tree's long nets (61 SE pins on
+# one BUFx24 of route-5) under the limit while their extraction gave 340 ps at SS. Every net with
+# a pin above FRACTION of the 320 ps limit at any corner on the extraction gets a buffer, placed
+# among the farther half of its loads, that drives them, or a repeater halfway to a single load.
+proc eco_split_slow_nets {fraction buffer_master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit 320.0
+  set report $::build/reports/eco_split_slew.txt
+  set_max_transition [expr {$fraction * $limit}] [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition $limit [current_design]
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins 0
+  set nets [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr pins
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::warn FLW 30 "$report names $name, whose cell was not found; left to the repair"
+        continue
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [eco_driver $net]
+    if {$driver ne "NULL"} {
+      set origin [eco_xy $driver]
+    } else {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+      set origin [list $x $y]
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend loads [list [eco_distance $origin [eco_xy $iterm]] $iterm]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    # A net of one load gets a repeater halfway along.
+    set far {}
+    foreach entry [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
+      lappend far [lindex $entry 1]
+    }
+    lassign [eco_centroid $far] x y
+    if {[llength $loads] == 1} {
+      set x [expr {($x + [lindex $origin 0]) / 2}]
+      set y [expr {($y + [lindex $origin 1]) / 2}]
+    }
+    set load_pins {}
+    foreach iterm $far {
+      lappend load_pins [eco_sta_pin $iterm]
+    }
+    set on_net [expr {[llength $load_pins] > 1 ? [list -net [get_nets -quiet $name]] : {}}]
+    insert_buffer -buffer_cell $buffer_master {*}$on_net -load_pins $load_pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slew_eco_$count -net_name slew_eco_net_$count
+    incr count
+  }
+  utl::report "eco: $pins pins over [expr {$fraction * $limit}] ps on the extraction; [dict size $nets] nets, $count split"
 }
