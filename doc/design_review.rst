@@ -1,10 +1,10 @@
 Marmolada-CAE design review
 ===========================
 
-The plan was reviewed before design work by engineers who had no part in it, working concrete cases through the plan and recomputing its budgets.
+Before design work the plan was checked by working concrete cases through it and recomputing its budgets.
 Each finding below changed the plan, and the table names the bench test or the implementation run that covers it.
 Bench tests are runs of the top-level testbench (``tb/cae_tb.sv``), named by their ``+test=`` argument, and each prints ``TEST`` followed by the case name.
-Runs are recorded under ``runs/``.
+Implementation runs are named as in the table of implementation runs and cited by the title of their record (runs, Implementation runs).
 
 Findings of the first review
 ----------------------------
@@ -47,7 +47,7 @@ Findings of the first review
      - The ``clk_cfg`` phase after reset was left to chance, so an AXI4-Lite master on the other phase loses 1.25 ns.
      - high
      - The divider runs during core reset, ``cfg_rst_n`` follows ``core_rst_n``, and ``cfg_phase`` leaves the block.
-     - bench ``+test=resets``, case ``review6_cfg_phase``; STA of the AXI4-Lite budgets against ``clk_cfg``
+     - bench ``+test=resets``, case ``review6_cfg_phase``, and signoff-2, which times the AXI4-Lite ports against ``clk_cfg`` in both modes at SS, TT and FF (runs, Full sign-off of the ECO's layout)
    * - 7
      - A stopped link stalls ``qm_ready`` or loses updates, and a TX outcome for it is dropped.
      - high
@@ -67,22 +67,22 @@ Findings of the first review
      - With ``desc_ready`` low for longer than a slot, the sorter can neither hand off nor clear.
      - medium
      - One list buffer per link in the builder, replaced by a newer list when none of it has been sent.
-     - bench ``+test=backpressure``, case ``review10_descriptor_backpressure``, at ``CANDIDATE_DEPTH`` 4, 8 and 16
+     - bench ``+test=backpressure``, case ``review10_descriptor_backpressure``, at ``CANDIDATE_DEPTH`` 4 in the bench and 16 in ``make bench-depth16``. Depth 8 is not covered by a test.
    * - 11
      - A stock-like M8 and M9 mesh reads 4.6 to 9% of static drop against the whole 3%.
      - high
      - M8 and M9 sized for at most 0.5 ohm from a pad to the farthest point it feeds, bumps fed over a 16 um pad footprint, the densest mesh over the banks.
-     - run: static IR on the placed database, drop per layer over the link0 bank row and the status banks
+     - The run record Static IR drop on the floorplan grid gives the drop per layer over the link0 bank row and the status banks on a legalized copy of a global placement, and 7.1 mV (1.02%) on VDD and 9.8 mV (1.39%) on VSS at an activity of 0.3 with the M8 and M9 mesh at 1.9 um every 6 um. The record has no run on a placed database from the flow. signoff-2 read 1.10% on VDD and 1.00% on VSS on the final layout (runs, Full sign-off of the ECO's layout).
    * - 12
      - Enable registers on an early root branch break the 80 ps skew limit.
      - high
      - Enable registers beside the gates but balanced with the leaves.
-     - runs on the routed database of signoff-1 with its extracted SPEF (``flow/review_timing.tcl`` one corner a session, and the project's clock check): enable and divider registers lie with the other ungated sinks at 272 to 350 ps at SS, gate outputs at 138 to 170 ps. Gating setup slack 698 to 779 ps at SS, hold slack 297 to 389 ps at SS and 165 to 227 ps at FF. Skew across every region of ``clk_core`` 80.3 ps at SS (68 at TT, 60 at FF) against 80 ps, and insertion 352.7 ps against 350 ps at SS, both open in ``signoff/pending`` (``runs/route_pass.rst``).
+     - signoff-1 (runs, Second clock tree and routing pass), timed again on its extracted SPEF with ``flow/review_timing.tcl`` one corner a session and with the project's clock check. Enable and divider registers lie with the other ungated sinks at 272 to 350 ps at SS, gate outputs at 138 to 170 ps. Gating setup slack 698 to 779 ps at SS, hold slack 297 to 389 ps at SS and 165 to 227 ps at FF. No run record holds these gating figures. Skew across every region of ``clk_core`` 80.3 ps at SS (68 at TT, 60 at FF) against 80 ps, and insertion 352.7 ps against 350 ps at SS (runs, ECO on the routed database). signoff-2 read 80.4 ps and 353.2 ps, and both misses are still open (runs, Full sign-off of the ECO's layout).
    * - 13
      - Hold buffers on the shared ``wd_in`` nets eat the read-modify-write margin.
      - medium
      - Hold delay on the flop side of the write-data merge only; update logic held to 730 ps.
-     - runs on the routed database of signoff-1 with its extracted SPEF: ``rd_out`` to ``wd_in`` setup slack 402 ps at SS; worst hold to ``wd_in`` +0.7 ps at FF; 85 of the 768 ``wd_in`` pins have one hold buffer ahead of them, none has two. The repair placed those buffers after the merge, against the intended fix, but the read-modify-write path keeps its margin.
+     - signoff-1 (runs, Second clock tree and routing pass), timed again on its extracted SPEF with ``flow/review_timing.tcl``, gave ``rd_out`` to ``wd_in`` setup slack 402 ps at SS, worst hold to ``wd_in`` +0.7 ps at FF, and 85 of the 768 ``wd_in`` pins with one hold buffer ahead of them, none with two. The repair placed those buffers after the merge, against the intended fix, but the read-modify-write path keeps its margin. No run record holds these figures, and they rest on the macros' typical timing view.
    * - 14
      - Four MU-EDCA timers counted in slots need 72 bits.
      - medium
@@ -92,13 +92,13 @@ Findings of the first review
      - The first outline was over the starting utilization.
      - medium
      - The outline is recomputed from synthesis at 53%.
-     - run: the floorplan check's utilization over the L, taps counted, on the placed database
+     - In the run record Own sign-off checks, ``check-utilization`` read 54.51% over the L, taps counted, on the placed database of commit ``1e7f717``. place-7 on the frozen outline placed at 54.6% over the L (runs, Second clock tree and routing pass).
 
 Cases of the second review
 --------------------------
 
 These cases were worked through the plan without a run.
-Each row says how the design stands and names the bench test that covers the case, with its result on the design as it stands.
+Each row says how the design stands and names the bench test that covers the case, with its result on the design as it stands, or says that no test covers it.
 
 .. list-table::
    :header-rows: 1
@@ -114,16 +114,16 @@ Each row says how the design stands and names the bench test that covers the cas
      - bench ``+test=reloads``, case ``second1_pending_station``: passes. On the design before the fix, the set built from list k held the stations of list k-1.
    * - 2
      - An arm discarded after its set was accepted leaves the stations reloaded and their descriptors in the TX builder.
-     - Fixed. Reloads wait for TX started, and an arm that ends without a TX after its set's trigger was sent gives a cancel descriptor with the set's number, after the set and ahead of any new set. The test covers a discarded arm, TX not started, and a discard while the users of the set wait for ``desc_ready`` with another link's set queued, once after the trigger was accepted and once with the trigger still shown.
-     - bench ``+test=reloads``, case ``second2_cancel_descriptor``: passes. On the design before the fix, no cancel was sent and the stations were reloaded.
+     - Fixed. Reloads wait for TX started, and an arm that ends without a TX after its set's trigger was sent gives a cancel descriptor with the set's number, after the set and ahead of any new set. The test covers a discarded arm, TX not started, and a discard while the users of the set wait for ``desc_ready`` with another link's set queued, once after the trigger was accepted and once with the trigger still shown. A second case ends the arm by a PHY reset placed around the cycle in which the trigger is loaded.
+     - bench ``+test=reloads``, cases ``second2_cancel_descriptor`` and ``second2_cancel_at_trigger_load``: pass. On the design before the fix, no cancel was sent and the stations were reloaded.
    * - 3
      - A stop request during a transmission never completes, because the TX outcome is withheld.
-     - Handled: the stop only blocks new arms, events keep reaching the link until it is stopped, and the builder discards a stopping link's list.
-     - bench ``+test=powersave``
+     - Handled. The stop only blocks new arms, events keep reaching the link until it is stopped, and the builder discards a stopping link's list. The test requests the stop of link 2 while its arm is outstanding and its set waits on ``desc_``, and answers the TX request with TX started and TX ended before the link stops.
+     - bench ``+test=powersave``, case ``review9_common_gate_descriptor``: passes.
    * - 4
      - A PHY reset during a transmission leaves the engine and ledger waiting.
-     - Handled: the PHY reset synchronized into ``clk_core`` closes the arm, TX and TXOP as a TX not started.
-     - bench ``+test=resets``
+     - Handled. The PHY reset synchronized into ``clk_core`` closes the arm, TX and TXOP as a TX not started. The tests reset the PHY of a link while an arm is outstanding, at 12 offsets after the arming slot event and around the load of a set's trigger. A PHY reset alone between TX started and TX ended is not covered by a test.
+     - bench ``+test=resets``, case ``resets_arm_crossing``, and ``+test=reloads``, case ``second2_cancel_at_trigger_load``: pass.
    * - 5
      - A queue-manager update during a power-save refill is overwritten by the older refill copy.
      - Handled: updates keep reaching a refilling link through the same ordered path as the refill. The test sends reports, an association and a disassociation for stations that the refill has passed, while ``PS_STATUS`` still shows the link restarting.
@@ -131,12 +131,12 @@ Each row says how the design stands and names the bench test that covers the cas
    * - 6
      - MU-EDCA and trigger timers stand still while a link is stopped.
      - Handled: the 8 TU ticks and slot events seen from the stop request on are subtracted at the refill, and a tick that comes while the link is stopping waits for the first sweep after the restart. The slot events are tested with two while stopping and three while stopped, and the ticks with one while stopping and four while stopped.
-     - bench ``+test=powersave``, cases ``powersave_entry_exit_link0`` to ``powersave_entry_exit_link2``, and ``+test=mutimer_stop`` (run ``+test=mutimer,mutimer_stop``): both pass.
+     - bench ``+test=powersave``, cases ``powersave_entry_exit_link0`` to ``powersave_entry_exit_link2`` and ``powersave_mu_ticks``, and ``+test=mutimer_stop`` (run ``+test=mutimer,mutimer_stop``): all pass.
 
 Weaknesses found after RTL freeze
 ---------------------------------
 
-Each weakness got a directed bench test, which was run on the frozen RTL of commit ``0734875`` first.
+Each weakness but the last got a directed bench test, which was run on the frozen RTL of commit ``0734875`` first.
 A failing test is the reason for the RTL change that followed it.
 
 .. list-table::
@@ -157,7 +157,7 @@ A failing test is the reason for the RTL change that followed it.
      - bench ``+test=reload_sets``: failed on the frozen RTL on all three links (21 errors), passes on the fix. The test needs an extra slot event inside a sweep, which is legal at the ports but may not happen with 9 us slots. Cases ``reload_sets_interleaved1_link0`` to ``reload_sets_interleaved2_link2`` were added after the fix and pass on it. They interleave the keys of the two sets, so that the first set's users meet the copy at list positions 0 and 2 or 1 and 3, and every trial reads back the contexts of the first set's users.
    * - 3
      - A link-register access at an unaligned address answers OKAY, and the interface did not say what it does.
-     - Settled without an RTL change. Registers are decoded from address bits 15:2, so an access at byte offset 1, 2 or 3 reaches the register of its word and is answered as the aligned access would be. The interface document (Registers) and the reference model say so.
+     - Settled without an RTL change. Registers are decoded from address bits 15:2, so an access at byte offset 1, 2 or 3 reaches the register of its word and is answered as the aligned access would be. The interface note (Marmolada-CAE interface, Registers) and the reference model say so.
      - bench ``+test=unaligned`` (run ``+test=collisions,unaligned``): passes on the frozen RTL and on the fix.
    * - 4
      - MU-EDCA ticks during a stop were not tested.
@@ -165,7 +165,7 @@ A failing test is the reason for the RTL change that followed it.
      - bench ``+test=mutimer_stop`` (run ``+test=mutimer,mutimer_stop``): passes on the frozen RTL and on the fix.
    * - 5
      - The last descriptor of a set, accepted in the same cycle as the next arm, is charged to the new TXOP, because the charge enable clears one cycle after the arm, so the next trigger would carry the TXOP limit less that grant.
-     - Open, found by reasoning from the RTL while a surviving mutant of the ledger's subtract was traced; not simulated. It contradicts the interface, so a test that reaches it would fail on the current RTL, and the fix needs an RTL decision.
-     - none yet. The bench's other checks did not reach the race.
+     - Open, found by reasoning from the RTL while a surviving mutant of the ledger's subtract was traced, and not simulated. The interface note describes the race (Marmolada-CAE interface, TXOP ledger).
+     - not covered by a test. The bench's other checks did not reach the race.
 
 The sign-off command allows at most 12 bench runs, so ``+test=`` takes a comma-separated list that runs in order, and two older runs carry a new test each.

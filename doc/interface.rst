@@ -22,10 +22,10 @@ Clocks and resets
      - 480 MHz baseband clock of each link, asynchronous to the core and to each other
    * - ``rst_core_n``
      - in
-     - active-low asynchronous reset of the core and of the register port
+     - active-low reset of the core and of the register port, asynchronous to the clocks
    * - ``rst_phy0_n`` to ``rst_phy2_n``
      - in
-     - active-low asynchronous reset of one link's PHY domain
+     - active-low reset of one link's PHY domain, asynchronous to the clocks
    * - ``cfg_phase``
      - out
      - high in each ``clk_core`` cycle that ends with a rising edge of the 400 MHz register clock
@@ -37,7 +37,7 @@ Clocks and resets
      - scan shift enable
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - scan chains; ``scan_out`` is 0 in the RTL and is driven by the chains after scan insertion
+     - 16 scan chains, shifted at 100 MHz on ``clk_core`` with ``test_mode`` and ``scan_en`` at 1. ``scan_out`` is 0 in the RTL and is driven by the chains after scan insertion.
 
 The register clock ``clk_cfg`` is derived inside the block by passing every second ``clk_core`` pulse.
 Its rising edges coincide with rising edges of ``clk_core``.
@@ -46,8 +46,9 @@ The AXI4-Lite port is timed against ``clk_cfg``, and the SoC aligns its 400 MHz 
 Reset behaviour
 ~~~~~~~~~~~~~~~
 
-Resets are asserted asynchronously and released synchronously inside the block.
-Each must be held low for at least its minimum length, which covers the synchronizer chain into every domain that it clears and one further edge of the slowest clock there.
+A reset port may change at any time, asynchronously to every clock.
+Inside the block it passes through synchronizers on assertion as well as on release, and the registers take it synchronously, so the clocks of every domain that it clears must run while it is held.
+Each reset must be held low for at least its minimum length, which covers the synchronizer chain into every domain that it clears and one further edge of the slowest clock there.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +64,14 @@ Each must be held low for at least its minimum length, which covers the synchron
      - 12 ns
 
 The minimum for ``rst_core_n`` follows from two ``clk_core`` synchronizer stages and one clearing edge (3.75 ns), then two ``clk_cfg`` stages and one clearing edge (7.5 ns), with one ``clk_cfg`` period for the asynchronous sample, rounded up to 24 ns.
-The minimum for ``rst_phyN_n`` follows from three ``clk_phyN`` edges (6.25 ns) and one period for the sample, rounded up to 12 ns.
+The minimum for ``rst_phyN_n`` follows from three ``clk_phyN`` synchronizer stages and one clearing edge (8.33 ns), with one ``clk_phyN`` period for the asynchronous sample, rounded up to 12 ns.
 
 While a domain is in reset its ready outputs are 0 and its valid outputs are 0:
 
 - during a core reset, ``qm_ready``, ``desc_valid``, every AXI4-Lite ready and valid output, and ``phyN_tx_request`` are 0;
 - during ``rst_phyN_n``, ``phyN_tx_request`` is 0 and events on ``phyN_event_valid`` are dropped.
+
+During a core reset ``cfg_phase`` is held at 1 and ``clk_cfg`` follows every ``clk_core`` pulse.
 
 A PHY reset alone leaves the core running.
 It clears the link's ``SLOT_COUNT``, ``TX_COUNT`` and ``ARM_DROP`` counters and its medium state (idle), and it closes the link's arm, TX and TXOP as a TX not started would.
@@ -133,7 +136,8 @@ An association with a bit set makes the station active on that link, with a trig
 An association with a bit clear makes it inactive on that link.
 An association also writes the station's status word, with its links, the buffer status unknown, and a queue size and access category of 0.
 
-``qm_ready`` is 0 while a context update queue that the update must reach has no credit left.
+Updates wait in a two-entry buffer, and ``qm_ready`` is 0 while it is full.
+It fills while the oldest update cannot leave, because a context update queue that the update must reach has no credit left or because its status bank is taken by a builder read, a refill read or a software access.
 A link that is stopped or stopping for power save is skipped: its contexts are refreshed from the status memory when it restarts, so no update is lost and ``qm_ready`` never waits for a stopped link.
 
 Descriptor stream
@@ -170,7 +174,7 @@ The descriptors of one set are never interleaved with another set's.
    * - 121:120
      - access category of the TXOP
    * - 119:115
-     - user count, 0 to 16
+     - user count, 1 to ``CANDIDATE_DEPTH``
    * - 114:111
      - random-access RU count
    * - 110:95
@@ -232,10 +236,12 @@ Building a set
 ~~~~~~~~~~~~~~
 
 At the end of each sweep of link N the sorted candidate list of that sweep goes to the builder's list buffer for link N.
-It replaces the buffered list if no descriptor of that list has been sent, else it is dropped and counted in ``LIST_DROP``.
-A list with no candidates replaces the buffer too, and leaves it empty.
+It replaces the buffered list unless a set from that list is being sent, from the load of its trigger descriptor to the load of its last user descriptor.
+In that case the new list is dropped and counted in ``LIST_DROP``.
+A set that has been sent in full empties the buffer, and a list with no candidates replaces the buffer too and leaves it empty.
+While the link is stopping or stopped, its buffer is emptied and its lists are discarded without a count.
 
-A buffered list is sent once the link's ledger is open, which happens when the link's EDCA engine arms a transmission (see EDCA).
+A buffered list is sent once the link's ledger is open, which happens when the link's EDCA engine arms a transmission (see Contention).
 At most one set is sent for each arm.
 Let R be the TXOP remaining in the ledger, A the link's ``GRANT.ap_us`` and S its ``GRANT.user_us``:
 
@@ -319,7 +325,7 @@ Contention
 Each access category (AC) of a link has an AIFS counter, a backoff counter and a contention window exponent (ECW).
 It uses the MU-EDCA parameter set while at least one active station of the link had a nonzero MU-EDCA timer for that AC in the link's last completed sweep, else the normal set.
 An AC whose AIFSN is 0 in its current set does not contend.
-An AC contends only while the builder holds an unsent list of the link with at least one candidate of that AC.
+An AC contends only while the builder holds an unsent list of the link with at least one candidate of that AC, and never while the link is stopping or stopped.
 
 - After reset each AC has ECW = ECWmin, backoff 0 and AIFS = AIFSN.
 - Medium idle again (type 3) loads AIFS = AIFSN into every AC.
@@ -339,7 +345,7 @@ After a request the PHY answers with TX started (type 4) and then TX ended (type
 
 - TX ended with success: ECW = ECWmin and a new backoff.
 - TX ended without success: ECW = min(ECW + 1, ECWmax) and a new backoff.
-- TX not started, or a discarded arm: ECW unchanged and a new backoff.
+- TX not started, a discarded arm or a PHY reset of the link: ECW unchanged and a new backoff.
 
 An outcome applies to the AC that was armed, and the event's AC field is not used.
 TX started, TX not started and a discarded arm are ignored unless an arm is outstanding, and TX ended is ignored unless a TX is in progress.
@@ -352,11 +358,16 @@ Simultaneous draws on one link take values in AC order from 0 to 3.
 TXOP ledger
 ~~~~~~~~~~~
 
-Each link has a ledger for each AC.
-It opens when the engine arms that AC, with the TXOP limit of the AC's current parameter set as its remaining time.
-Every descriptor of a set is charged when it is accepted on ``desc_``.
-It closes on TX ended, and is refunded and closed on TX not started or a discarded arm.
-``LEDGER_LAST`` shows the charge of the last closed TXOP of each link.
+Each link has one ledger, which holds the AC of the arm.
+It opens when the engine arms, with the TXOP limit of the armed AC's current parameter set as its remaining time.
+The trigger and user descriptors of a set are charged in the cycle after they are accepted on ``desc_``, and a cancel is never charged.
+A descriptor accepted after the TXOP has closed is not charged.
+It closes on TX ended, and is refunded and closed on TX not started, a discarded arm or a PHY reset of the link.
+``LEDGER_LAST`` shows the charge of the last closed TXOP of each link, 0 after a refund.
+
+The charges of a set stop one cycle after the link arms again.
+A descriptor accepted in the same cycle as the next arm is therefore charged to the new TXOP, and the next trigger carries the TXOP limit less that charge.
+This race is open and untested (Marmolada-CAE design review, Weaknesses found after RTL freeze).
 
 Sweep and contexts
 ------------------
@@ -387,7 +398,10 @@ Each link keeps a 64-bit context for each of its 1,024 stations.
    * - 15:0
      - trigger timer, in slots
 
-A slot boundary event on link N starts a sweep of the link's 1,024 contexts if no sweep of the link is running; otherwise it is counted in ``SWEEP_SKIP``.
+A slot boundary event on link N starts a sweep of the link's 1,024 contexts if no sweep of the link is running or waiting to start; otherwise it is counted in ``SWEEP_SKIP``.
+The sweep starts once the lanes are between updates and no trigger reload is queued for the link.
+While it waits, the lanes keep applying their queues as long as a reload is queued.
+A reload that reaches the link while the sweep waits is therefore in the context that the sweep reads, and a station whose reload comes later stays out of that sweep's list as a pending station.
 The sweep reads and writes back every context once, in 512 ``clk_core`` cycles.
 For an active context it:
 
@@ -400,7 +414,7 @@ A due station with an unknown buffer status is counted for random access and is 
 The list holds the ``CANDIDATE_DEPTH`` candidates with the largest keys, ordered by key from largest, and by station number from lowest among equal keys.
 Inactive contexts are written back unchanged.
 
-Updates from the queue manager, trigger timer reloads and indirect accesses wait in the context's update queue during a sweep and are applied after it, in the order in which they arrived.
+Updates from the queue manager, trigger timer reloads and indirect accesses wait in the context's update queue during a sweep and are applied after it, in the order in which they arrived, apart from the reloads applied while a sweep waits to start.
 Updates that arrive in one cycle are ordered reload first, then software, then queue manager.
 A sweep therefore reads the context as it stood when the sweep began.
 
@@ -409,10 +423,12 @@ Registers
 
 The register port is AXI4-Lite with 16-bit addresses and 32-bit data, clocked by ``clk_cfg``.
 ``axi_awprot`` and ``axi_arprot`` are ignored.
-Each read or write takes one register; byte strobes apply to registers written whole.
+Each read or write reaches one register.
+Byte strobes select the bytes written, and a write of ``IND_CMD`` starts a command only if ``axi_wstrb[0]`` is set.
 Registers are decoded from address bits 15:2, so an access at byte offset 1, 2 or 3 of a word reaches the register of that word and is answered as the aligned access would be.
 If a read and a write are both ready in one cycle, the write is done first and the read returns the written value.
 An address that holds no register answers SLVERR, reads returning 0.
+A write to a read-only register is answered OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -590,8 +606,9 @@ Software reads or writes one context or one status word through ``IND_ADDR``, ``
 A command is taken when ``IND_CMD`` is written with bit 0 or 1 set while busy is 0; a command written while busy is 1 is ignored.
 Busy stays 1 until the access has been applied.
 A context write replaces the whole word.
-A status write replaces the status word of the station; a status read returns it in ``IND_RDATA0``.
-An indirect context access to a link that is stopping, stopped or refilling completes at once with error bit 30 set, and the write of ``IND_CMD`` that started it is answered with SLVERR.
+A status write replaces the status word of the station from ``IND_WDATA0``, and a status read returns it in ``IND_RDATA0`` with ``IND_RDATA1`` at 0.
+An indirect context access to a link that is stopping, stopped or refilling, or to link 3, completes at once with error bit 30 set, and the write of ``IND_CMD`` that started it is answered with SLVERR.
+Every command that is started sets or clears bit 30.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -614,15 +631,17 @@ Power save
 
 Writing 1 to ``PS_REQ`` bit N stops link N.
 The stop request takes effect in the cycle in which the link's stopping bit rises.
-The engine stops issuing to the link first: the link's indirect accesses answer SLVERR, queue-manager updates skip it and the builder sends no new set for it.
+The engine stops issuing to the link first: the link's indirect context accesses answer SLVERR, queue-manager updates skip it, its EDCA engine arms no new transmission and the builder sends no new set for it.
 Once every issued request has been applied, the link's sweep and queues are idle, no arm is outstanding, no TX is in progress and no cancel of the link waits, its clock stops and ``PS_STATUS`` bit N becomes 1.
-While it is stopped its PHY port keeps the medium state and the last TX outcome, and raises no TX request.
+While it is stopped, its PHY port takes events without delivering them, keeps the medium state (busy or idle) and raises no TX request.
+On restart it delivers one medium idle event (type 3) if the medium is idle.
 
 Writing 0 restarts the link.
 Its clock starts and every context is refilled from the status memory.
 A station whose status word has the link's bit set becomes active with the word's queue size, access category and known flag, and its timers lose the time spent stopped (below).
 A station without the bit becomes inactive on the link.
-Then the producers resume and the stopping bit clears.
+Queue-manager updates, trigger reloads, arms and new sets resume when the refill begins, and slot events start sweeps again from then on.
+Indirect context accesses are refused until the refill is done and the stopping bit clears.
 Queue-manager updates keep reaching a refilling link in order with the refill, so an update that follows a station's refill copy stays in its context.
 The refill reads each status bank ahead of queue-manager updates and software accesses, so while it runs an update or an indirect status access can wait, and ``qm_ready`` can fall for updates of every link.
 The common region stops when all three links are stopped, the builder holds no list, ``desc_valid`` is 0, no TXOP is open and no cancel waits.
@@ -632,7 +651,7 @@ Slot events and ticks during a stop
 
 A slot event that reached the link before the stop request is swept as usual.
 A sweep that is waiting to start at the stop request still runs, and the link does not stop before it is done.
-From the stop request until the link has restarted, slot events start no sweep.
+From the stop request until the refill begins, slot events start no sweep.
 Each one is counted, up to 65,535, and the refill subtracts the count from every trigger timer, stopping at 0.
 An 8 TU tick that comes while the link is stopping is applied by the first sweep after the restart.
 The ticks while it is stopped are counted, up to 255, and the refill subtracts them from every MU-EDCA timer.
@@ -647,6 +666,8 @@ Outcomes of requests that meet
      - outcome
    * - a sweep and queued updates of one context
      - the sweep reads the value from before the updates; the updates are applied after the sweep in arrival order
+   * - a trigger reload queued while a sweep waits to start
+     - the lanes apply their queues up to the last reload before the sweep starts, so the sweep reads the reloaded timer
    * - software access, queue-manager update and trigger reload of one context in one cycle
      - applied in the order reload, software, queue manager
    * - queue-manager write and builder read of one status word in one cycle
@@ -657,7 +678,7 @@ Outcomes of requests that meet
      - round-robin by set, starting after the link served last
    * - AXI4-Lite read and write of one register in one cycle
      - the write is done first; the read returns the written value
-   * - indirect access to a stopping, stopped or refilling link
+   * - indirect context access to a stopping, stopped or refilling link
      - SLVERR, nothing is applied
    * - a new list while the buffered list of that link is being sent
      - the new list is dropped and counted in ``LIST_DROP``

@@ -3,7 +3,7 @@ Marmolada-CAE specification
 
 The channel access engine ``cae`` serves the three links of a tri-band Wi-Fi 7 access point (2.4, 5 and 6 GHz).
 For each link it runs EDCA contention for four access categories, keeps a 64-bit context for each of 1,024 stations, sweeps those contexts once per slot, sorts the due stations into a candidate list, and builds trigger and grant descriptors for the TX builder while a TXOP ledger charges every grant.
-It is implemented flat in ASAP7 at 800 MHz as one level, ``cae``, with about 48,000 standard cells and 16 SRAM macros, in an L-shaped outline around the TX builder.
+It is implemented flat in ASAP7 at 800 MHz as one level, ``cae``, with about 87,000 standard cells at a list depth of 4 (48,000 were planned) and 16 SRAM macros, in an L-shaped outline around the TX builder.
 
 What is seen at the ports and registers is given in the interface note (Marmolada-CAE interface).
 This note gives the structure, the timing that the structure fixes, the clocks, the floorplan and the derived sizes.
@@ -74,7 +74,8 @@ The sweep also ORs, per AC, whether any active context had a nonzero MU-EDCA tim
 Outside a sweep, a lane applies the head of its update queue by the same read and write pair.
 The queue holds ``CANDIDATE_DEPTH + 8`` entries: ``CANDIDATE_DEPTH`` are kept for reloads, one for software, and the rest are the credits of ``u_status``.
 Each entry holds a kind, a bank address and 15 bits of data.
-A push port for each producer has its own ready; pushes of one cycle are ordered reload, software, status.
+The reload port has its own ready, software has at most one access outstanding, and ``u_status`` pushes against credits.
+Pushes of one cycle are ordered reload, software, status.
 
 .. list-table:: Update kinds from ``u_status`` (``upd_kind``)
    :header-rows: 1
@@ -116,9 +117,10 @@ The PHY side counts busy events (4 bits), drops types 0 and 7 to 15, tags each e
 The core side reads one event per ``clk_core`` cycle and presents it for one cycle on ``ev_*``.
 
 An arm crosses to ``clk_phyN`` by a toggle and held data.
-At the next slot event the PHY side raises ``tx_request`` for one ``clk_phyN`` cycle if the count matches, and otherwise discards the arm and writes an event of type 7 (arm discarded) into the FIFO.
-A busy event also discards a waiting arm with a type 7 event.
-The request is registered from the port register of the slot event, so it leaves two ``clk_phyN`` edges after the event is sampled.
+At the next slot event the PHY side raises ``tx_request`` for one ``clk_phyN`` cycle if the count matches, and otherwise discards the arm.
+A busy event also discards a waiting arm.
+A discard travels as a flag on the slot or busy event that caused it, so the FIFO still takes one write per ``clk_phyN`` cycle, and the core side delivers an event of type 7 (arm discarded) ahead of that event.
+The request is registered from the port register of the slot event, so it rises at the next ``clk_phyN`` edge after the one that sampled the event and is seen by the PHY one edge later.
 
 Each delivered event carries ``ev_sweep``, which is 1 when the core side took it from the FIFO while ``link_stop`` was 0.
 Every slot event taken while ``link_stop`` is 1 is counted in ``stopped_slots`` instead, which is cleared at the rise of ``link_stop`` and saturates at 0xFFFF.
@@ -133,7 +135,7 @@ Candidate sorter
 ``u_sorter`` keeps a list of ``CANDIDATE_DEPTH`` entries per link, each a 12-bit key, a 10-bit station and a 2-bit AC, ordered by key from largest and by station from lowest among equal keys.
 Candidates are registered again at its input.
 Up to four candidates of a link arrive every second cycle, and two are inserted per cycle.
-A new key is compared with every entry, and each entry selects from itself, its neighbour above, or one of the two new keys.
+A new key is compared with every entry, and each entry selects from itself, the entry one or two places above it, or one of the two new keys.
 ``sweep_start`` clears the link's list; ``sweep_done`` hands it to the builder once every held candidate has been inserted.
 
 Ledger and builder
@@ -172,10 +174,13 @@ The power-save sequencer treats it as work of the link.
 Queue-manager interface
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_status`` takes an update into a two-entry skid buffer, writes the status word (queue size, AC, links, known) into its bank, and pushes the update to lane ``station[9:8]`` of each link whose bit is set and that is not stopped or stopping (``link_stop``).
+``u_status`` takes an update into a two-entry skid buffer, writes the status word (queue size, AC, links, known) into its bank, and pushes the update to lane ``station[9:8]`` of each link that is not stopped or stopping (``link_stop``).
+A report goes to the links whose bit is set, and an association goes to all of them, as kind 1 where the bit is set and kind 2 where it is clear.
 It keeps a credit counter per lane and holds an update while a lane that it must reach has none.
 Each bank has a fixed arbiter: a builder read goes first, then a refill read, a software access and a queue-manager write.
-On ``link_refill`` it reads all 1,024 status words and pushes a refill for each to the link's lanes, through the same ordered path as updates, which continue to reach a refilling link; ``refill_done`` rises when the last refill has been pushed.
+On ``link_refill`` it reads all 1,024 status words and pushes a refill for each to the link's lanes, through the same ordered path as updates, which continue to reach a refilling link.
+``refill_done`` rises once every credit that the lanes owed when the last refill left has come back, so the lanes have applied the refill and not only received it.
+Links that restart together are refilled one at a time.
 
 Registers
 ~~~~~~~~~
@@ -193,14 +198,16 @@ Clocks and resets
 ``cfg_take`` is a ``clk_core`` register that is 1 in each cycle that ends with a ``clk_cfg`` rising edge; ``cfg_phase`` is a copy of it at the port.
 The core reset is synchronized by two ``clk_core`` stages (``core_rst_n``), and ``cfg_rst_n`` by two ``clk_cfg`` stages from ``core_rst_n``.
 Each PHY domain's reset (``phy_rst_n``) is the AND of ``rst_phyN_n`` and ``rst_core_n`` synchronized by three ``clk_phyN`` stages, and ``phy_core_rst_n`` is the same AND synchronized by two ``clk_core`` stages.
+Registers take their reset synchronously from these outputs, and the reset synchronizers have no reset input, so a reset is asserted as well as released through them and the clocks must run while it is held.
 In ``test_mode`` every gate is open and each ``clk_phyN`` is replaced by ``clk_core``.
+The 16 scan chains, stitched after global placement, shift at 100 MHz on ``clk_core`` with ``test_mode`` and ``scan_en`` at 1.
 
 The power-save sequencer runs per link: running, stopping (``link_stop`` 1), stopped (gate closed), refilling (``link_refill``), then running.
 Stopping ends when ``link_idle`` is 1 and ``link_hold`` is 0 for the link (sweep and queues idle, no indirect access pending, no arm and no TX in progress, no cancel owed).
 A slot event with ``ev_sweep`` set that reaches the link counts as work for ``link_idle``.
 The ``link_idle`` seen in the first stopping cycle was registered before the stop request, while such an event could still be leaving the FIFO, so the sequencer ignores it.
 Once the sequencer leaves stopping, no slot event that can start a sweep is left.
-Refilling ends when ``refill_done`` and ``link_idle`` are both 1.
+Refilling ends when ``refill_done`` and ``link_idle`` are both 1 and ``link_hold`` is 0.
 ``ps_ticks`` counts 8 TU ticks while the link is stopped, saturating at 255, and is cleared at the next stop.
 The common gate closes when all three links are stopped and ``common_idle`` is 1.
 A core reset opens every gate.
@@ -245,7 +252,7 @@ For this reason the lane is placed at its bank's pin edge, and hold buffers for 
 TX request
 ~~~~~~~~~~
 
-The slot-boundary event is registered at the port and the armed request is registered at the next ``clk_phyN`` edge, so ``phyN_tx_request`` rises two ``clk_phyN`` cycles (4.2 ns, 3.4 core cycles) after the event is sampled.
+The slot-boundary event is registered at the port and the armed request is registered at the next ``clk_phyN`` edge, so the PHY sees ``phyN_tx_request`` two ``clk_phyN`` cycles (4.2 ns, 3.3 core cycles) after the edge that sampled the event.
 The limit is 12 core cycles (15 ns).
 The arm itself is computed one slot earlier and only needs to cross into ``clk_phyN`` within that slot.
 
@@ -392,6 +399,7 @@ Its synthesis at depth 4 gives 86,895 cells (64,589 logic, 11,212 flops, 11,072 
      - 53.0%
 
 After the freeze, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit.
+The two reload fixes made since (Marmolada-CAE design review, Weaknesses found after RTL freeze) synthesize to 86,872 cells on the same outline (place-8 in runs, Implementation runs).
 The die is the bounding box, with a hard placement blockage and routing obstructions over the notch.
 Link0's banks stand at the north edge and link1's at the south edge as facing pairs (one MY with pins east, one R0 with pins west) with a lane channel between them, link2's pairs are stacked against the east edge, and the status banks sit at the south edge between link1 and link2.
 The common region is the west band between link0 and link1, because the placer takes a region as its bounding box; ``u_status``, ``u_registers``, ``u_phyN`` and ``u_clocks`` stay outside every region.

@@ -230,3 +230,45 @@ The router took every changed net and the 184 cut ones without a stop: no DRT-12
 Its database was then lost. ``flow/eco.tcl`` had been edited while the run was going (the ``scan_en`` change below), OpenROAD went on reading the changed file at the old offset, and the session stopped on its last lines with ``invalid command name "r_placement"`` before ``write_db``, so make deleted ``eco_routed.odb``.
 No script that a running stage reads may be changed until the stage has ended.
 The next ECO (with ``scan_en``'s case lifted for the slew repair) has to run again from route-5, which make keeps, and the check on its extraction, the final stage and the GDS have not run on the new layout.
+
+eco-11 on route-5
+-----------------
+
+eco-11 ran the ECO of commit ``2ca08dc`` on route-5, with ``scan_en``'s case analysis lifted for the slew repair as well as ``test_mode``'s.
+Its repair matched eco-10's (175 tie cells, 28 slew buffers, 56 hold buffers, shift hold from -11.9 ps to +10.2 ps), and it still left 60 pins over the limit, every one an SE pin of the ``scan_en`` tree:
+
+::
+
+   u_registers/g_link[0].g_edca[5].fields[13]$_SDFFE_PN0P_/SE  320.00  368.99  -48.99 (VIOLATED)
+   u_registers/g_link[1].grant_us[6]$_SDFFE_PN1P_/SE  320.00  367.70  -47.70 (VIOLATED)
+
+A session at SS on route-5's extraction found the cause.
+The repair judges each net by its own estimate of the wires, and it read those nets under the limit, while their extraction gives 340 ps at SS.
+The worst net is one BUFx24 (``wire3645``) with 61 SE loads and 81 fF, whose output edge is 26 ps and whose far loads see 340 ps after 113 ps of wire delay.
+Lifting a case changes nothing there.
+The same session also measured the clock pins of route-5 at TT: 18 over the 60 ps limit and 33 over 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin, TT, route-5
+     - slew
+     - leaf or trunk
+   * - ``u_clocks/u_gate_link2.u_icg/CLK``
+     - 90.2 ps
+     - trunk net of 100 um, since the gate moved one level up
+   * - ``u_registers/g_link[0].g_edca[3].fields[18]`` and 5 more
+     - 65.5 to 66.3 ps
+     - ``clkbuf_leaf_60_clk_cfg``, 30 um west of all 6 sinks
+   * - ``u_phy0/tx_count_reg[6]``, ``slot_count_reg[5:7,12]``
+     - 60.1 to 61.2 ps
+     - ``clkbuf_leaf_26_clk_core_regs``, 30 um from its sinks
+
+The clk_cfg leaf buffers of ``u_registers`` stand in one column at x = 88.7 um, with the tree builder's dummy loads beside them, and their sinks lie between x = 115 and 124 um.
+Since neither cause is met by the repair, eco-11 was stopped during its router's first pass, and the ECO got two steps ahead of the repair (commit ``810fa63``):
+
+- clock pins above 50 ps at the worst corner are mended where they sit: a leaf buffer whose sinks all lie beyond half the farthest one's distance moves among them with its dummy loads, a leaf with a near and a far group gets a copy of its buffer for the far group, and any other clock pin gets a buffer beside it;
+- every net with a pin above 85% of the limit on the extraction gets a BUFx12f among the farther half of its loads, or a repeater halfway to a single load.
+
+A session on route-5 at SS with those steps moved 7 leaf buffers, added 2 clock buffers (link2's gate and one clk_cfg flop on a trunk net) and split 53 nets that had 248 pins over 272 ps, for 255 changed cells and 311 nets to route.
+The legalizer had left the moved cells off the site grid (DPL-0033), because it locked every cell whose master had not changed, so it now frees cells that an edit moved as well.

@@ -156,9 +156,27 @@ The ungated group's latest sink moved from 352.6 ps at the tree stage to 366.3 p
 route-5 then routed groute-6 to 0 markers after 18 passes (34,658 after the first), in 1 h 47 min at 12 threads with a 34.2 GB peak, and the router warned of no port pin off its grid.
 Fourteen pins stayed over the 320 ps slew limit: all are loads of one tie cell (``bs_rd_data[18]``, 71 loads), a net that slew repair leaves alone, and the ECO now gives each tie load a cell of its own.
 
+On route-5's extraction the tree came out faster than on the global routes.
+The project's clock check (``flow/checks/clock_tree.tcl`` at SS with route-5's SPEF) read:
+
+::
+
+   SS clk_core link0   2240 flops  4 SRAMs   latency   289.4 to   314.3 ps   skew   24.9 ps
+   SS clk_core link1   2240 flops  4 SRAMs   latency   300.5 to   321.7 ps   skew   21.2 ps
+   SS clk_core link2   2240 flops  4 SRAMs   latency   284.1 to   320.3 ps   skew   36.2 ps
+   SS clk_core common  2070 flops  0 SRAMs   latency   277.4 to   302.9 ps   skew   25.4 ps
+   SS clk_core rest     983 flops  4 SRAMs   latency   292.5 to   336.7 ps   skew   44.3 ps
+   SS clk_core insertion delay ps                      336.7   limit <= 350.0     pass
+   SS clk_core skew ps                                  59.3   limit <= 80.0      pass
+   SS clk_cfg insertion delay ps                       376.9   limit <= 420.0     pass
+   SS clk_cfg skew ps                                   78.3   limit <= 80.0      pass
+
+So the global routes' estimate put the latest sink 29.6 ps too late, and the insertion limit holds on route-5 with 13.3 ps to spare.
+``clk_cfg``'s skew has 1.7 ps to spare, and its latest sinks are the ``u_registers`` banks whose leaf buffers stand 30 um away (ECO on the routed database, section eco-11 on route-5).
+
 What was not done
 -----------------
 
 - The trials read the placement estimate only. None of them was routed.
-- cts-5's latest ``clk_core`` sinks (348 to 353 ps on the estimate) are the core-side registers of ``u_phy0`` and ``u_clocks`` in the north-west corner, at x = 6 to 9 um and y = 176 to 189 um, on three leaves of the ungated tree about 100 um from its root; its earliest (302 ps) are ``u_status`` registers near the status banks. A trial on cts-5's placement that moved the six ungated leaves latest above 345 ps one level up, onto their parent's input net, made the group worse (299.3 to 367.3 ps), because that net then drove six more buffers about 100 um away. A branch buffer of their own, placed near them and fed from higher in the trunk, is the next step for the insertion limit, and was not tried.
+- cts-5's latest ``clk_core`` sinks (348 to 353 ps on the estimate, 336.7 ps on route-5's extraction) are the core-side registers of ``u_phy0`` and ``u_clocks`` in the north-west corner, at x = 6 to 9 um and y = 176 to 189 um, on three leaves of the ungated tree about 100 um from its root; its earliest (302 ps) are ``u_status`` registers near the status banks. A trial on cts-5's placement that moved the six ungated leaves latest above 345 ps one level up, onto their parent's input net, made the group worse (299.3 to 367.3 ps), because that net then drove six more buffers about 100 um away. A branch buffer of their own, placed near them and fed from higher in the trunk, is the next step for the insertion limit, and was not tried.
 - k2's lost link1 clock was not looked into.
