@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 include flow/config.mk
 include flow/config_route.mk
 include flow/config_eco.mk
+include flow/config_vt.mk
 
 B := $(BUILD)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -51,7 +52,7 @@ $(B)/lib/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib flow/icg_libert
 
 # Every OpenROAD stage reads them, and only their presence is required here.
 $(B)/floorplan.odb $(B)/scan.odb $(B)/global_place.odb $(B)/place.odb $(B)/cts.odb $(B)/hold_func_ff.odb \
-  $(B)/hold_func_tt.odb $(B)/hold.odb $(B)/global_route.odb $(B)/route.odb $(B)/route.spef $(B)/eco_routed.odb $(B)/eco_routed.spef $(B)/eco.odb $(B)/final.odb: | $(RUNTIME_LIBS)
+  $(B)/hold_func_tt.odb $(B)/hold.odb $(B)/global_route.odb $(B)/route.odb $(B)/route.spef $(B)/eco_routed.odb $(B)/eco_routed.spef $(B)/eco_vt.odb $(B)/eco.odb $(B)/final.odb: | $(RUNTIME_LIBS)
 
 # SYNTHESIS
 
@@ -179,23 +180,32 @@ $(B)/eco_spef.stamp: $(B)/eco_routed.odb FORCE
 $(B)/eco_routed.spef: $(B)/eco_spef.stamp
 	EXTRACT_DB=$(B)/eco_routed.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco.log flow/extract.tcl
 
+# Vt swap on failing setup paths, which leaves the wires and their extraction as they are
+$(B)/eco_vt.stamp: $(B)/eco_routed.odb $(B)/eco_routed.spef FORCE
+	$(call stamp,$(B)/eco_routed.odb $(B)/eco_routed.spef flow/eco_vt.tcl flow/slvt.tcl flow/common.tcl \
+	  flow/config.mk flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc)
+
+$(B)/eco_vt.odb: $(B)/eco_vt.stamp
+	$(OPENROAD) -log $(B)/logs/eco_vt.log flow/eco_vt.tcl
+
 # The ECO's database becomes eco.odb only when every mode and corner meets setup and hold on a
 # fresh extraction of it.
-$(B)/eco_check.stamp: $(B)/eco_routed.odb $(B)/eco_routed.spef FORCE
-	$(call stamp,$(B)/eco_routed.odb $(B)/eco_routed.spef flow/eco_check.tcl flow/common.tcl flow/config.mk \
-	  flow/config_route.mk constraints/cae_func.sdc constraints/cae_shift.sdc)
+$(B)/eco_check.stamp: $(B)/eco_vt.odb $(B)/eco_routed.spef FORCE
+	$(call stamp,$(B)/eco_vt.odb $(B)/eco_routed.spef flow/eco_check.tcl flow/slvt.tcl flow/common.tcl flow/config.mk \
+	  flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc constraints/cae_shift.sdc)
 
 $(B)/eco.odb: $(B)/eco_check.stamp
 	CHECK_MODE=func CHECK_CORNERS=SS $(OPENROAD) -log $(B)/logs/eco_check_func_ss.log flow/eco_check.tcl
 	CHECK_MODE=func CHECK_CORNERS=TT $(OPENROAD) -log $(B)/logs/eco_check_func_tt.log flow/eco_check.tcl
 	CHECK_MODE=func CHECK_CORNERS=FF $(OPENROAD) -log $(B)/logs/eco_check_func_ff.log flow/eco_check.tcl
 	CHECK_MODE=shift CHECK_CORNERS="SS TT FF" $(OPENROAD) -log $(B)/logs/eco_check_shift.log flow/eco_check.tcl
-	cp $(B)/eco_routed.odb $@
+	cp $(B)/eco_vt.odb $@
 
 # FINAL VIEWS AND GDS
 
 $(B)/final.stamp: $(B)/eco.odb $(B)/route.odb FORCE
-	$(call stamp,$(B)/eco.odb $(B)/route.odb flow/finish.tcl flow/port_wires.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc)
+	$(call stamp,$(B)/eco.odb $(B)/route.odb flow/finish.tcl flow/port_wires.tcl flow/slvt.tcl flow/common.tcl flow/config.mk \
+	  flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc)
 
 # One recipe writes all three, so that a new final database remakes the GDS in the same run.
 $(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/final.stamp

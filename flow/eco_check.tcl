@@ -3,8 +3,10 @@
 # stage, so that no database with a miss that the ECO could see is written.
 set corners $::env(CHECK_CORNERS)
 source flow/common.tcl
+source flow/slvt.tcl
+read_slvt_liberty
 
-read_db $build/eco_routed.odb
+read_db $build/eco_vt.odb
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/cae_$::env(CHECK_MODE).sdc

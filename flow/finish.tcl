@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/slvt.tcl
+read_slvt_liberty
 
 read_db $build/eco.odb
 source flow/port_wires.tcl

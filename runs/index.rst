@@ -296,3 +296,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers after the 11th pass, no DRT-1231 (51 minutes, 8 threads, 36.5 GB)
      - n/a
      - ``eco.rst``
+   * - eco-11
+     - ECO of ``2ca08dc`` on route-5 with ``scan_en``'s case lifted for slew repair; stopped in the router's first pass, because its repair still left the 60 SE pins over the limit on the extraction
+     - n/a
+     - n/a
+     - -11.9 before, +10.2 after repair (shift, SS TT FF, before routing)
+     - n/a
+     - n/a
+     - n/a
+     - ``eco.rst``
