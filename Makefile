@@ -185,8 +185,17 @@ $(B)/eco_vt.stamp: $(B)/eco_routed.odb $(B)/eco_routed.spef FORCE
 	$(call stamp,$(B)/eco_routed.odb $(B)/eco_routed.spef flow/eco_vt.tcl flow/slvt.tcl flow/common.tcl \
 	  flow/config.mk flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc)
 
+# Setup at SS, hold in functional mode at TT and at FF one corner a session, hold in shift mode,
+# and setup again after the hold swaps.
+vt_step = VT_STEP=$(1) VT_MODE=$(2) VT_CORNERS="$(3)" VT_IN=$(4) VT_OUT=$(5) \
+  $(OPENROAD) -log $(B)/logs/$(basename $(5)).log flow/eco_vt.tcl
+
 $(B)/eco_vt.odb: $(B)/eco_vt.stamp
-	$(OPENROAD) -log $(B)/logs/eco_vt.log flow/eco_vt.tcl
+	$(call vt_step,setup,func,SS,eco_routed.odb,eco_vt_1.odb)
+	$(call vt_step,hold,func,TT,eco_vt_1.odb,eco_vt_2.odb)
+	$(call vt_step,hold,func,FF,eco_vt_2.odb,eco_vt_3.odb)
+	$(call vt_step,hold,shift,SS TT FF,eco_vt_3.odb,eco_vt_4.odb)
+	$(call vt_step,setup,func,SS,eco_vt_4.odb,eco_vt.odb)
 
 # The ECO's database becomes eco.odb only when every mode and corner meets setup and hold on a
 # fresh extraction of it.

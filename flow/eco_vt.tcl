@@ -1,68 +1,93 @@
-# Setup in functional mode at SS on the ECO's extraction. Cells on failing paths move from LVT to
-# SLVT, which keeps their footprint and pins, so no wire changes and the extraction stays valid.
-set corners SS
+# Vt swaps on the ECO's routed database, one mode and corner set a session. Setup: LVT cells of
+# paths under the margin become SLVT. Hold: the LVT flop that launches a path under the margin
+# becomes RVT, which delays its output by a few ps. Either keeps every footprint and pin, so no
+# wire changes and the extraction stays valid.
+set corners $::env(VT_CORNERS)
 source flow/common.tcl
 source flow/slvt.tcl
 read_slvt_liberty
 
-read_db $build/eco_routed.odb
-read_lef $::env(SLVT_LEF)
+read_db $build/$::env(VT_IN)
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $::env(SLVT_LEF)
+}
 set_parasitics
 set ::clock_tree_built 1
-read_constraints constraints/cae_func.sdc
-read_spef $build/eco_routed.spef
+read_constraints constraints/cae_$::env(VT_MODE).sdc
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/eco_routed.spef
+  }
+} else {
+  read_spef $build/eco_routed.spef
+}
 
 set block [ord::get_db_block]
-set margin $::env(VT_SETUP_MARGIN)
-set reports $build/reports
-report_checks -path_delay max -group_path_count 3 -format summary > $reports/eco_vt_before.txt
+set step $::env(VT_STEP)
+set name eco_vt_${step}_$::env(VT_MODE)_[join $corners _]
+set delay [expr {$step eq "setup" ? "max" : "min"}]
+set margin [expr {$step eq "setup" ? $::env(VT_SETUP_MARGIN) : $::env(VT_HOLD_MARGIN)}]
+set flavour [expr {$step eq "setup" ? "SL" : "R"}]
+
+proc db_inst {pin} {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 32 "no cell $name in the database"
+  }
+  return $inst
+}
 
 # SWAP
 set swapped 0
 for {set round 1} {$round <= 10} {incr round} {
-  set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-  utl::report [format "eco_vt: round %d, worst setup slack %.1f ps" $round $worst]
+  set worst [expr {[sta::worst_slack_cmd $delay] * 1e12}]
+  utl::report [format "%s: round %d, worst slack %.1f ps" $name $round $worst]
   if {$worst >= $margin} {
     break
   }
   set cells [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} {
-        continue
+    if {$step eq "setup"} {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+          dict set cells [db_inst $pin] 1
+        }
       }
-      set name [get_full_name [get_cells -of_objects $pin]]
-      dict set cells $name 1
+    } else {
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        dict set cells [db_inst $start] 1
+      }
     }
   }
   set count 0
-  foreach name [dict keys $cells] {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 32 "no cell $name in the database"
-    }
+  foreach inst [dict keys $cells] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(SDF|DFF|DLL|ICG|TIE)} $master]} {
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
       continue
     }
-    set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    if {$fast eq "NULL"} {
+    set sequential [regexp {^(SDF|DFF)} $master]
+    if {[regexp {^(DLL|ICG|TIE)} $master] || ($step eq "setup" && $sequential)
+        || ($step eq "hold" && !$sequential)} {
       continue
     }
-    $inst swapMaster $fast
-    incr count
+    set other [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+    if {$other ne "NULL"} {
+      $inst swapMaster $other
+      incr count
+    }
   }
-  utl::report "eco_vt: $count cells to SLVT"
+  utl::report "$name: $count cells to the ${flavour} flavour"
   incr swapped $count
   if {!$count} {
     break
   }
 }
-set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-utl::report [format "eco_vt: %d cells to SLVT; setup %.1f ps, hold %.1f ps at SS" $swapped $worst $hold]
-report_checks -path_delay max -group_path_count 3 -format summary > $reports/eco_vt_after.txt
+utl::report [format "%s: %d cells swapped; setup %.1f ps, hold %.1f ps" $name $swapped $setup $hold]
 
-write_db $build/eco_vt.odb
+write_db $build/$::env(VT_OUT)

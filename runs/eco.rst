@@ -272,3 +272,32 @@ Since neither cause is met by the repair, eco-11 was stopped during its router's
 
 A session on route-5 at SS with those steps moved 7 leaf buffers, added 2 clock buffers (link2's gate and one clk_cfg flop on a trunk net) and split 53 nets that had 248 pins over 272 ps, for 255 changed cells and 311 nets to route.
 The legalizer had left the moved cells off the site grid (DPL-0033), because it locked every cell whose master had not changed, so it now frees cells that an edit moved as well.
+
+eco-12 on route-5, and the Vt swap
+----------------------------------
+
+eco-12 is the ECO of commit ``810fa63`` on route-5.
+Before routing it moved 7 leaf buffers among their sinks, added a buffer beside link2's gate and one beside a clk_cfg flop on a trunk net, split 55 nets that had 286 pins over 272 ps on the extraction, and repaired hold in shift mode with 63 buffers (+10.2 ps at SS, TT and FF).
+317 cells changed, and 431 nets plus the 184 cut on GCell lines were routed again: 4,478 markers after the first pass and 0 after the twelfth, in 56 minutes at 8 threads with a 36.9 GB peak, and no DRT-1231.
+
+The check on eco-12's extraction stopped the stage in functional mode at SS:
+
+::
+
+   func SS: setup -22.6 ps, hold 13.8 ps
+   [ERROR FLW-0026] func at SS: setup -22.6 ps, hold 13.8 ps on the ECO's extraction
+
+The failing paths run from the core reset synchronizer (``u_clocks/u_sync_core_rst.stage[1]``, launched at 311.6 ps) through 17 buffers of the reset's fan-out into ``u_link0/u_edca.lfsr`` (captured at 259.4 ps).
+The ECO did not touch them: route-5's own extraction read the same path at -21.5 ps, while the global routes had it at 0, so the closure's routing took the 6.7 ps that signoff-2 had left there.
+A new stage between the ECO's routing and its check (``flow/eco_vt.tcl``) moves the LVT cells of paths under 10 ps at SS to SLVT, which keeps every footprint and pin, so the wires and their extraction stay valid.
+On eco-12 it took one round and 57 cells:
+
+::
+
+   eco_vt: round 1, worst setup slack -22.6 ps
+   eco_vt: 57 cells to SLVT
+   eco_vt: 57 cells to SLVT; setup 42.6 ps, hold 13.8 ps at SS
+
+The split nets did not all come out as intended.
+The check's slew report lists pins up to 633 ps at SS, most of them the inputs of the new split buffers (``u_registers/slew_eco_288791/A`` on ``sweep_skip[31]``, driven by an INVx1 67 um away) and loads of the same weak drivers.
+Splitting a net moves load from a weak driver but leaves it the long wire to the new buffer, so nets whose driver is small need that driver sized up, which is a change of footprint and of routing, and was not made in this session.
