@@ -1,7 +1,7 @@
-# Vt swaps on the ECO's routed database, one mode and corner set a session. Setup: LVT cells of
-# paths under the margin become SLVT. Hold: the LVT flop that launches a path under the margin
-# becomes RVT, which delays its output by a few ps. Either keeps every footprint and pin, so no
-# wire changes and the extraction stays valid.
+# Vt swaps on the ECO's routed database, one mode and corner set a session. Setup: the LVT gates
+# of paths under the margin become SLVT. Hold: the LVT flop and gates of paths under the margin
+# become RVT, which delays them by a few ps. Either keeps every footprint and pin, so no wire
+# changes and the extraction stays valid.
 set corners $::env(VT_CORNERS)
 source flow/common.tcl
 source flow/slvt.tcl
@@ -49,17 +49,10 @@ for {set round 1} {$round <= 10} {incr round} {
   set cells [dict create]
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $margin] {
-    if {$step eq "setup"} {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {![get_property $pin is_port]} {
-          dict set cells [db_inst $pin] 1
-        }
-      }
-    } else {
-      set start [get_property $path startpoint]
-      if {![get_property $start is_port]} {
-        dict set cells [db_inst $start] 1
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        dict set cells [db_inst $pin] 1
       }
     }
   }
@@ -69,9 +62,7 @@ for {set round 1} {$round <= 10} {incr round} {
     if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
       continue
     }
-    set sequential [regexp {^(SDF|DFF)} $master]
-    if {[regexp {^(DLL|ICG|TIE)} $master] || ($step eq "setup" && $sequential)
-        || ($step eq "hold" && !$sequential)} {
+    if {[regexp {^(DLL|ICG|TIE)} $master] || ($step eq "setup" && [regexp {^(SDF|DFF)} $master])} {
       continue
     }
     set other [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
