@@ -1,7 +1,8 @@
 # Vt swaps on the ECO's routed database, one mode and corner set a session. Setup: the LVT gates
-# of paths under the margin become SLVT. Hold: the LVT flop and gates of paths under the margin
-# become RVT, which delays them by a few ps. Either keeps every footprint and pin, so no wire
-# changes and the extraction stays valid.
+# of paths under the margin become SLVT. Hold: the LVT launching flop and gates of paths under the
+# margin become RVT, which delays them by a few ps, and where none is left the capturing flop's
+# leaf buffer becomes SLVT. Every swap keeps footprint and pins, so no wire changes and the
+# extraction stays valid.
 set corners $::env(VT_CORNERS)
 source flow/common.tcl
 source flow/slvt.tcl
@@ -47,9 +48,16 @@ for {set round 1} {$round <= 10} {incr round} {
     break
   }
   set cells [dict create]
+  set captures [dict create]
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $margin] {
-    foreach point [get_property $path points] {
+    set points [get_property $path points]
+    if {$step eq "hold"} {
+      # A slower capturing flop would need a longer hold time.
+      dict set captures [db_inst [get_property $path endpoint]] 1
+      set points [lrange $points 0 end-1]
+    }
+    foreach point $points {
       set pin [get_property $point pin]
       if {![get_property $pin is_port]} {
         dict set cells [db_inst $pin] 1
@@ -73,6 +81,23 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   utl::report "$name: $count cells to the ${flavour} flavour"
   incr swapped $count
+
+  # Paths with nothing left to slow down take the clock of their capturing flop earlier, by an
+  # SLVT leaf buffer.
+  if {!$count && $step eq "hold"} {
+    foreach inst [dict keys $captures] {
+      set clock [[$inst findITerm CLK] getNet]
+      foreach iterm [$clock getITerms] {
+        set leaf [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF.*)_ASAP7_75t_L$} [[$leaf getMaster] getName] -> base]} {
+          $leaf swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+          utl::report "$name: [$leaf getName] to SLVT for [$inst getName]"
+          incr count
+        }
+      }
+    }
+    incr swapped $count
+  }
   if {!$count} {
     break
   }
