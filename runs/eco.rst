@@ -1,5 +1,5 @@
-ECO on the routed database (eco-1 to eco-9)
-============================================
+ECO on the routed database (eco-1 to eco-12)
+=============================================
 
 signoff-1 left hold, slew and capacitance misses on route-4 (``runs/route_pass.rst``).
 Layout-2 timed the same routes again (``signoff run -D build=build/flow2 --only timing``, 19 minutes at 6 cores) with the same figures: hold -7.6 ps at FF in ``func``, -397.5 ps at SS in ``shift``, 256 slew misses at SS, one capacitance miss at FF, clock pin slew 83.2 ps at TT.
@@ -301,3 +301,39 @@ On eco-12 it took one round and 57 cells:
 The split nets did not all come out as intended.
 The check's slew report lists pins up to 633 ps at SS, most of them the inputs of the new split buffers (``u_registers/slew_eco_288791/A`` on ``sweep_skip[31]``, driven by an INVx1 67 um away) and loads of the same weak drivers.
 Splitting a net moves load from a weak driver but leaves it the long wire to the new buffer, so nets whose driver is small need that driver sized up, which is a change of footprint and of routing, and was not made in this session.
+
+The check then stopped at func TT on hold, -4.1 ps on scan paths between ``u_registers`` banks:
+
+::
+
+   func TT: setup 266.1 ps, hold -4.1 ps
+   u_registers/g_link[1].grant_us[15]/QN  u_registers/g_link[0].interval[13]/SI  -4.11
+
+The capturing flops sit on the clk_cfg leaves that the ECO had moved among their sinks, and the ECO's shift-mode hold repair had judged those moved clock nets on estimates.
+The Vt stage therefore also repairs hold, in functional mode at TT and at FF one corner a session and in shift mode at SS, TT and FF, before it takes setup at SS once more.
+A hold path under 3 ps has its LVT launching flop and gates moved to RVT, and where nothing is left to slow down, its capturing flop's leaf buffer goes to SLVT.
+Two earlier forms of the rule fell short at func FF: moving the launching flop alone left -3.8 ps, and moving every cell of the path left -1.6 ps, because a capturing flop in RVT needs a longer hold time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - swaps
+     - after
+   * - setup, func, SS
+     - -22.6 ps
+     - 57 gates to SLVT
+     - +42.6 ps
+   * - hold, func, TT
+     - -4.1 ps
+     - 14 cells to RVT
+     - +4.0 ps
+   * - hold, func, FF
+     - -7.7 ps
+     - 30 cells to RVT, leaf buffers 70 and 71 of clk_cfg to SLVT
+     - +3.2 ps
+   * - hold, shift, SS TT FF
+     - +3.2 ps
+     - none
+     - +3.2 ps
