@@ -220,15 +220,19 @@ $(B)/final.stamp: $(B)/eco.odb $(B)/route.odb FORCE
 $(B)/final.odb $(B)/final.def $(B)/final.v &: $(B)/final.stamp
 	$(OPENROAD) -log $(B)/logs/finish.log flow/finish.tcl
 
-# The technology file's LEF paths count from the DEF's folder.
+# The technology file's LEF paths count from the DEF's folder, and the Vt stage's SLVT cells need
+# their LEF and GDS here as well.
+SLVT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
 $(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_UTIL)/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) --reference-dir $(B)
 
 $(B)/cae.gds: $(B)/final.def $(B)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cae -rd in_def=$(B)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
+	  -rd in_files="$(CELL_GDS) $(SLVT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_UTIL)/def2stream.py 2>&1 | tee $(B)/logs/gds.log
+	@if grep -q '^\[ERROR\]' $(B)/logs/gds.log; then rm -f $@; echo "GDS: errors in $(B)/logs/gds.log"; exit 1; fi
 
 # Picture of the routed layout (runs/final.png is a copy of it)
 $(B)/final.png: $(B)/final.def flow/layout_picture.py
