@@ -305,3 +305,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - n/a
      - ``eco.rst``
+   * - eco-12
+     - ECO of ``810fa63`` on route-5 (clock pin slew mended, nets split by their extracted slew, shift-mode hold at SS TT FF), then the Vt stage of ``a79f7bb``; final stage and GDS
+     - +42.6 (func, SS, after 57 gates to SLVT; -22.6 before)
+     - n/a
+     - +3.2 (func FF and shift, after 44 cells to RVT and two clk_cfg leaf buffers to SLVT; -7.7 before)
+     - n/a
+     - 0 markers after the 12th pass, no DRT-1231 (56 minutes, 8 threads, 36.9 GB)
+     - n/a
+     - ``eco.rst``
