@@ -1,16 +1,16 @@
 name,figure,value
 cae,bench_sweep_cycles,512
 cae,bench_tx_latency_cycles,4
-cae,cell_area_um2,11668.5
+cae,cell_area_um2,12113.1
 cae,core_area_um2,54671.8
 cae,die_area_um2,54924.6
-cae,excepted_endpoints,12958
+cae,excepted_endpoints,13093
 cae,exceptions,12
-cae,hold_slack_ns,-0.024514
+cae,hold_slack_ns,0.003151
 cae,max_delays_ns,18.3333
 cae,period_ns,1.25
-cae,power_mw,132.335
-cae,setup_slack_ns,0.006744
-cae,synth_cells,86873
-cae,timed_endpoints,58318
-cae,wire_length_um,618908
+cae,power_mw,132.957
+cae,setup_slack_ns,0.04263
+cae,synth_cells,86850
+cae,timed_endpoints,58993
+cae,wire_length_um,630061
