@@ -17,7 +17,7 @@ suppress_message ORD 2011
 
 # The abstract is read after linking, so that its macro is not taken for the netlist's top.
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+foreach lef [concat $::env(CELL_LEFS) $::env(SLVT_LEF) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_verilog $netlist
