@@ -164,3 +164,32 @@ Not run or not checked
 - The shift mode has no timing model. Its constraints are written and checked only for loading.
 - The SPEF corners are nominal, as at sign-off. No RC corner was extracted.
 - ``cae_pg.v`` was loaded by OpenROAD and its pins compared, but no LVS ran against the GDS.
+
+Views of the closure layout (views of signoff-3)
+------------------------------------------------
+
+``make signoff`` of signoff-3 built the views again from the final database of the flow of commit ``a79f7bb`` (route-5, eco-12 and the Vt stage).
+Every view was written, and ``views-check`` ended in ``views-check: FAIL``:
+
+- The LEF check could not run, ``ORD-2013`` at the first SLVT cell (``clkbuf_leaf_70_clk_cfg``), because it read only the LVT and RVT cell LEFs. With the SLVT LEF read as well (commit ``a09a0b1``), ``make views`` on the same views gave ``views_lef: PASS`` with both netlists, and no pin off its track.
+- The models failed on the outputs' earliest arrivals only, as in views-1, though each corner was written in a session of its own from an SDC without the port driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - outputs over 10 ps
+     - model minus flat, earliest output arrival
+   * - SS
+     - 122
+     - 18.3 to 57.2 ps
+   * - TT
+     - 122
+     - 12.6 to 34.2 ps
+   * - FF
+     - 115
+     - 10.0 to 24.8 ps
+
+- The GDS, SPEF and both SDCs passed, and ``views-check-bad`` passed on these views, each check failing on its bad input.
+
+The model row stays in ``signoff/pending`` as a tool row, and the LEF row is closed.
