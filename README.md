@@ -9,7 +9,7 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 ## Release 1.0
 
 Release 1.0 is the commit tagged `release-1.0`. Its layout is the one that the flow of commit `a79f7bb` builds (route-5, eco-12 and the Vt stage); the commits after it change documents and pending rows only. Release 1.0 is not signed off.
-signoff-3, `make signoff` from a clean clone of that commit, ended `SIGNOFF FAIL`: slack and clocks failed only on three pending rows that no longer matched a miss, and electrical is open on 56 pins over the slew limit. With those rows removed, `signoff run --only slack,clocks,electrical` on the same layout gave slack and clocks `PASS` and electrical `OPEN`. The project's own clock check misses `clk_core` insertion and skew and `clk_cfg` skew at SS. `signoff run --release` was not run, because the verdict is not `SIGNOFF PASS`. The hand-off views were built from this layout (`doc/integration.rst`).
+signoff-3, `make signoff` from a clean clone of that commit, ended `SIGNOFF FAIL`: slack and clocks failed only on three pending rows that no longer matched a miss, and electrical is open on 56 pins over the slew limit. With those rows removed, `signoff run --only slack,clocks,electrical` on the same layout gave slack and clocks `PASS` and electrical `OPEN`. The project's own clock check misses `clk_core` insertion and skew and `clk_cfg` skew at SS. `signoff run --release` was not run, because the verdict is not `SIGNOFF PASS`. The hand-off views were built from this layout by signoff-3's `make views`, and every read-back check passes but that of the timing models, whose earliest output arrivals come 10 to 57 ps late (a `tool:` row); the integration notes give the figures (`doc/integration.rst`).
 
 ## Targets and results
 
