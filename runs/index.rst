@@ -314,3 +314,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers after the 12th pass, no DRT-1231 (56 minutes, 8 threads, 36.9 GB)
      - n/a
      - ``eco.rst``
+   * - signoff-3
+     - ``make signoff`` from a clean clone of ``a79f7bb``: full sign-off of eco-12 with the Vt stage, both modes, SS TT FF, extracted; SIGNOFF FAIL on three stale pending rows alone (slack and clocks pass without them), electrical open
+     - +42.6 (setup, func, SS)
+     - 0
+     - +3.2 (FF, both modes)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,113.1 (cell area), 54,924.6 um2 die
+     - ``signoff_3.rst``, ``signoff.csv``
