@@ -49,7 +49,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - Clock pin slew went from 89.8 to 43.2 ps at TT, because the ECO moved far leaf buffers among their sinks and buffered link2's gate. Those moves made the trunk wires into the leaves longer and the gate later, so `clk_core` insertion and skew and `clk_cfg` skew now miss at SS, where route-5's extraction had met them (336.7 ps, 59.3 ps and 78.3 ps). The fix (copies of leaf buffers from the same parent, and a trunk buffer for the gate, checked on the estimate first) needs another ECO round with routing.
 - Open in `signoff/pending`, each with its figure and cause: the 56 slew pins (20 of them inputs of the ECO's own split buffers at the end of weak drivers' long wires, the rest 18 small drivers that need sizing up), the three clock-check misses, the timing model's earliest output arrivals (a `tool:` row) and the router's DRT-1231 on untouched pins (a `tool:` row, met by taking up the cut wires).
 - `make signoff` exits 1 while those rows are open, as its Makefile intends.
-- CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `167a705` passed in 23 min 16 s beside signoff-3 on the same machine.
+- CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `f9efab9` passed in 21 min 52 s, the placement part taking 19 of them; one on `167a705` passed in 23 min 16 s beside signoff-3 on the same machine.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
 - The design is not signed off.
 
