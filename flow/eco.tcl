@@ -22,17 +22,18 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # CLOCK PIN SLEW
-eco_clock_pin_slew $::env(ECO_CLOCK_SLEW_TRIGGER) [lindex $::env(CTS_BUFFERS) end]
+eco_clock_pin_slew $::env(ECO_CLOCK_SLEW_TRIGGER) $::env(ECO_CLOCK_LEAF) $::env(ECO_CLOCK_BUFFER) \
+  $::env(ECO_CLOCK_FRACTION)
 
 # SLEW AND CAPACITANCE
 # The routed wires are longer than the estimates that the earlier repairs saw. Every corner's
 # limits count. Shift mode holds scan_en at 1, and eco-10 left 60 of its SE pins over the limit
 # with only test_mode lifted, so both are lifted. eco-11, whose repair judged nets by their
 # estimates alone, still left those SE pins at 340 ps on route-5's extraction, so nets over a
-# fraction of the limit on the extraction are split first.
+# fraction of the limit on the extraction are mended first.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-eco_split_slow_nets $::env(ECO_SPLIT_FRACTION) $::env(ECO_SPLIT_BUFFER)
+eco_split_slow_nets $::env(ECO_SPLIT_FRACTION) $::env(ECO_SPLIT_BUFFER) $::env(ECO_DRIVER_STRENGTH)
 set_case_analysis 1 [get_ports test_mode]
 repair_slew_and_cap $::env(ECO_SLEW_MARGIN) $::env(ECO_CAP_MARGIN) 1
 set_case_analysis 1 [get_ports scan_en]

@@ -336,19 +336,39 @@ proc eco_sta_pin {iterm} {
 # route-5's extraction gave 18 clock pins over the sign-off limit of 60 ps at TT (33 over 50). The
 # clk_cfg leaf buffers of u_registers and some clk_core leaves stand 30 to 40 um from all their
 # sinks, with the tree builder's dummy loads (clkload*) beside them, and link2's gate hangs on a
-# 100 um trunk net since it was moved one level up. A clock pin over the trigger (the worst
-# corner, SS, which reads about 1.1 times TT) is mended where it sits. On a leaf net whose sinks
-# all lie beyond half the farthest one's distance, the leaf buffer and its dummy loads move among
-# the sinks; on another leaf net, the far sinks move to a copy of the leaf buffer that is fed like
-# it and placed among them. Neither adds a level. A gate, or a sink on a trunk net, gets a buffer
-# of its own beside it.
+# 141 um trunk net since it was moved one level up. A clock pin over the trigger (the worst
+# corner, SS, which reads 1.05 to 1.1 times TT) is mended where it sits.
+#
+# eco-12 moved such a leaf buffer all the way to its sinks and gave the gate a buffer beside it.
+# That mended the slew, but the extraction of its result put leaf 26 of clk_core_regs 32 ps later
+# (its input then ended a 92 um branch of its parent's net) and link2's gate 29.6 ps later, and
+# clk_core's insertion and skew and clk_cfg's skew missed the tree's limits. On route-5's SPEF, a
+# BUFx16f in place of the BUFx8 leaves made their sinks 3 to 9 ps earlier but left leaf 60's far
+# sinks at 60.2 ps at TT; on the placement estimate, moving them half way cost leaf 26 1.8 ps
+# where the full move cost 6.6, and a BUFx16f half way to the gate put its output 7.2 ps later
+# where a BUFx12 beside it put it 25 ps later (runs: eco section of the run records).
+#
+# So a leaf buffer whose sinks all lie beyond half the farthest one's distance becomes LEAF_MASTER
+# and moves, with its dummy loads, FRACTION of the way to its sinks' centroid; on another leaf
+# net, the far sinks move to a copy of the leaf buffer that is fed like it and placed FRACTION of
+# the way to them. Neither adds a level. A gate, or a sink on a trunk net, gets a BUFFER_MASTER
+# FRACTION of the way from its net's driver to it.
 proc eco_is_dummy {iterm} {
   return [string match clkload* [[$iterm getInst] getName]]
 }
 
-proc eco_clock_pin_slew {trigger buffer_master} {
+proc eco_toward {from to fraction} {
+  return [list [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
+    [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
+}
+
+proc eco_clock_pin_slew {trigger leaf_master buffer_master fraction} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set leaf_cell [[ord::get_db] findMaster $leaf_master]
+  if {$leaf_cell eq "NULL"} {
+    utl::error FLW 31 "no cell $leaf_master"
+  }
   set over [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -397,8 +417,8 @@ proc eco_clock_pin_slew {trigger buffer_master} {
         set is_leaf 0
       }
     }
+    set origin [eco_xy $driver]
     if {$is_leaf} {
-      set origin [eco_xy $driver]
       set farthest 0
       foreach iterm $sinks {
         set farthest [expr {max($farthest, [eco_distance $origin [eco_xy $iterm]])}]
@@ -409,17 +429,19 @@ proc eco_clock_pin_slew {trigger buffer_master} {
           lappend far $iterm
         }
       }
-      lassign [eco_centroid $far] x y
+      lassign [eco_toward [$leaf getLocation] [eco_centroid $far] $fraction] x y
       if {[llength $far] == [llength $sinks]} {
+        set before [[$leaf getMaster] getName]
+        $leaf swapMaster $leaf_cell
         foreach inst [concat [list $leaf] $dummies] {
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED
         }
-        utl::report "eco: $name: [$leaf getName] and [llength $dummies] dummy loads move to its [llength $sinks] sinks"
+        utl::report "eco: $name: [$leaf getName] ($before to $leaf_master) and [llength $dummies] dummy loads move [expr {round($fraction * 100)}]% of the way to its [llength $sinks] sinks"
         incr moved
         continue
       }
-      set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_eco_$cloned]
+      set copy [odb::dbInst_create $block $leaf_cell clkbuf_eco_$cloned]
       set output [odb::dbNet_create $block clknet_eco_$cloned]
       $output setSigType CLOCK
       [$copy findITerm A] connect [[$leaf findITerm A] getNet]
@@ -430,11 +452,11 @@ proc eco_clock_pin_slew {trigger buffer_master} {
       }
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
-      utl::report "eco: $name: [llength $far] of [llength $sinks] sinks to a copy of [$leaf getName]"
+      utl::report "eco: $name: [llength $far] of [llength $sinks] sinks to a $leaf_master copy of [$leaf getName]"
       incr cloned
       continue
     }
-    lassign [eco_centroid $over_sinks] x y
+    lassign [eco_toward $origin [eco_centroid $over_sinks] $fraction] x y
     set pins {}
     foreach iterm $over_sinks {
       lappend pins [eco_sta_pin $iterm]
@@ -449,18 +471,26 @@ proc eco_clock_pin_slew {trigger buffer_master} {
       utl::error FLW 29 "insert_buffer left [[[lindex $over_sinks 0] getInst] getName] on $name"
     }
     $new setSigType CLOCK
-    utl::report "eco: $name: a buffer beside [llength $over_sinks] clock pins ([[[lindex $over_sinks 0] getInst] getName])"
+    utl::report "eco: $name: a $buffer_master [expr {round($fraction * 100)}]% of the way from [[$driver getInst] getName] to [llength $over_sinks] clock pins ([[[lindex $over_sinks 0] getInst] getName])"
     incr inserted
   }
-  utl::report "eco: clock pins over $trigger ps on [dict size $over] nets; $moved leaf buffers moved, $cloned copied, $inserted buffers added"
+  utl::report "eco: clock pins over $trigger ps on [dict size $over] nets; $moved leaf buffers sized up and moved, $cloned copied, $inserted buffers added"
 }
 
 # SLEW ON THE EXTRACTED WIRES
 # The repair judges a net by its estimate, which read the scan_en tree's long nets (61 SE pins on
 # one BUFx24 of route-5) under the limit while their extraction gave 340 ps at SS. Every net with
-# a pin above FRACTION of the 320 ps limit at any corner on the extraction gets a buffer, placed
-# among the farther half of its loads, that drives them, or a repeater halfway to a single load.
-proc eco_split_slow_nets {fraction buffer_master} {
+# a pin above FRACTION of the 320 ps limit at any corner on the extraction is mended by its
+# driver's kind.
+#
+# eco-12 gave each such net a buffer among the farther half of its loads. Of route-5's 55 nets, 39
+# were driven by an INVx1 (a register bit's inverter after a QN-only scan flop) over 40 to 100 um,
+# and that buffer then stood at the end of the INVx1's long wire: 21 nets stayed over the limit on
+# signoff-3 (u_registers/slew_eco_288791/A at 633 ps). So an inverter or buffer below
+# STRENGTH is sized up to STRENGTH in its own Vt and keeps its loads; another cell gets a
+# BUFFER_MASTER beside it that takes all its loads; a strong driver or a port gets a
+# BUFFER_MASTER among the farther half of the loads, or a repeater halfway to a single load.
+proc eco_split_slow_nets {fraction buffer_master strength} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit 320.0
@@ -495,6 +525,9 @@ proc eco_split_slow_nets {fraction buffer_master} {
     }
     dict set nets [$net getName] $net
   }
+  set sized 0
+  set beside 0
+  set split 0
   set count 0
   dict for {name net} $nets {
     set driver [eco_driver $net]
@@ -513,25 +546,56 @@ proc eco_split_slow_nets {fraction buffer_master} {
     if {![llength $loads]} {
       continue
     }
-    # A net of one load gets a repeater halfway along.
-    set far {}
-    foreach entry [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
-      lappend far [lindex $entry 1]
+    set strong 1
+    if {$driver ne "NULL"} {
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^(INV|BUF)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> kind drive suffix]} {
+        if {$drive < $strength} {
+          set bigger [[ord::get_db] findMaster ${kind}x${strength}_$suffix]
+          if {$bigger eq "NULL"} {
+            utl::error FLW 32 "no cell ${kind}x${strength}_$suffix for [$cell getName]"
+          }
+          $cell swapMaster $bigger
+          utl::report "eco: $name: [$cell getName] $master to [$bigger getName]"
+          incr sized
+          continue
+        }
+      } elseif {![[$cell getMaster] isBlock]} {
+        set strong 0
+      }
     }
-    lassign [eco_centroid $far] x y
-    if {[llength $loads] == 1} {
-      set x [expr {($x + [lindex $origin 0]) / 2}]
-      set y [expr {($y + [lindex $origin 1]) / 2}]
-    }
-    set load_pins {}
-    foreach iterm $far {
-      lappend load_pins [eco_sta_pin $iterm]
+    if {!$strong} {
+      set load_pins {}
+      foreach entry $loads {
+        lappend load_pins [eco_sta_pin [lindex $entry 1]]
+      }
+      lassign $origin x y
+      set label beside
+      incr beside
+    } else {
+      # A net of one load gets a repeater halfway along.
+      set far {}
+      foreach entry [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
+        lappend far [lindex $entry 1]
+      }
+      lassign [eco_centroid $far] x y
+      if {[llength $loads] == 1} {
+        set x [expr {($x + [lindex $origin 0]) / 2}]
+        set y [expr {($y + [lindex $origin 1]) / 2}]
+      }
+      set load_pins {}
+      foreach iterm $far {
+        lappend load_pins [eco_sta_pin $iterm]
+      }
+      set label split
+      incr split
     }
     set on_net [expr {[llength $load_pins] > 1 ? [list -net [get_nets -quiet $name]] : {}}]
     insert_buffer -buffer_cell $buffer_master {*}$on_net -load_pins $load_pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name slew_eco_$count -net_name slew_eco_net_$count
+      -buffer_name slew_eco_${label}_$count -net_name slew_eco_${label}_net_$count
     incr count
   }
-  utl::report "eco: $pins pins over [expr {$fraction * $limit}] ps on the extraction; [dict size $nets] nets, $count split"
+  utl::report "eco: $pins pins over [expr {$fraction * $limit}] ps on the extraction; [dict size $nets] nets: $sized drivers sized up, $beside buffered at the driver, $split split"
 }
