@@ -52,7 +52,7 @@ $(B)/lib/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib flow/icg_libert
 
 # Every OpenROAD stage reads them, and only their presence is required here.
 $(B)/floorplan.odb $(B)/scan.odb $(B)/global_place.odb $(B)/place.odb $(B)/cts.odb $(B)/hold_func_ff.odb \
-  $(B)/hold_func_tt.odb $(B)/hold.odb $(B)/global_route.odb $(B)/route.odb $(B)/route.spef $(B)/eco_routed.odb $(B)/eco_routed.spef $(B)/eco_vt.odb $(B)/eco.odb $(B)/final.odb: | $(RUNTIME_LIBS)
+  $(B)/hold_func_tt.odb $(B)/hold.odb $(B)/global_route.odb $(B)/route.odb $(B)/route.spef $(B)/eco_routed.odb $(B)/eco_routed.spef $(B)/eco_slew.odb $(B)/eco_slew.spef $(B)/eco_vt.odb $(B)/eco.odb $(B)/final.odb: | $(RUNTIME_LIBS)
 
 # SYNTHESIS
 
@@ -180,9 +180,29 @@ $(B)/eco_spef.stamp: $(B)/eco_routed.odb FORCE
 $(B)/eco_routed.spef: $(B)/eco_spef.stamp
 	EXTRACT_DB=$(B)/eco_routed.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco.log flow/extract.tcl
 
+# A second round for the nets whose extraction still reads a pin near the slew limit: far loads
+# gathered onto a buffer at their centroid. It keeps the clock nets' wires, so a run that stops on
+# DRT-1231 moves the listed cell in the next one, as in the first round; three runs at most.
+$(B)/eco_slew.stamp: $(B)/eco_routed.odb $(B)/eco_routed.spef FORCE
+	$(call stamp,$(B)/eco_routed.odb $(B)/eco_routed.spef flow/eco_slew.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
+
+$(B)/eco_slew.odb: $(B)/eco_slew.stamp
+	@rm -f $(B)/eco_access.txt
+	@for attempt in 1 2 3; do \
+	  echo "eco_slew: run $$attempt"; \
+	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_slew.$$attempt.log flow/eco_slew.tcl > $(B)/logs/eco_slew.$$attempt.out && exit 0; \
+	  grep -q 'DRT-1231' $(B)/logs/eco_slew.$$attempt.out || exit 1; \
+	done; exit 1
+
+$(B)/eco_slew_spef.stamp: $(B)/eco_slew.odb FORCE
+	$(call stamp,$(B)/eco_slew.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+
+$(B)/eco_slew.spef: $(B)/eco_slew_spef.stamp
+	EXTRACT_DB=$(B)/eco_slew.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_slew.log flow/extract.tcl
+
 # Vt swap on failing setup paths, which leaves the wires and their extraction as they are
-$(B)/eco_vt.stamp: $(B)/eco_routed.odb $(B)/eco_routed.spef FORCE
-	$(call stamp,$(B)/eco_routed.odb $(B)/eco_routed.spef flow/eco_vt.tcl flow/slvt.tcl flow/common.tcl \
+$(B)/eco_vt.stamp: $(B)/eco_slew.odb $(B)/eco_slew.spef FORCE
+	$(call stamp,$(B)/eco_slew.odb $(B)/eco_slew.spef flow/eco_vt.tcl flow/slvt.tcl flow/common.tcl \
 	  flow/config.mk flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc)
 
 # Setup at SS, hold in functional mode at TT and at FF one corner a session, hold in shift mode,
@@ -191,7 +211,7 @@ vt_step = VT_STEP=$(1) VT_MODE=$(2) VT_CORNERS="$(3)" VT_IN=$(4) VT_OUT=$(5) \
   $(OPENROAD) -log $(B)/logs/$(basename $(5)).log flow/eco_vt.tcl
 
 $(B)/eco_vt.odb: $(B)/eco_vt.stamp
-	$(call vt_step,setup,func,SS,eco_routed.odb,eco_vt_1.odb)
+	$(call vt_step,setup,func,SS,eco_slew.odb,eco_vt_1.odb)
 	$(call vt_step,hold,func,TT,eco_vt_1.odb,eco_vt_2.odb)
 	$(call vt_step,hold,func,FF,eco_vt_2.odb,eco_vt_3.odb)
 	$(call vt_step,hold,shift,SS TT FF,eco_vt_3.odb,eco_vt_4.odb)
@@ -199,8 +219,8 @@ $(B)/eco_vt.odb: $(B)/eco_vt.stamp
 
 # The ECO's database becomes eco.odb only when every mode and corner meets setup and hold on a
 # fresh extraction of it.
-$(B)/eco_check.stamp: $(B)/eco_vt.odb $(B)/eco_routed.spef FORCE
-	$(call stamp,$(B)/eco_vt.odb $(B)/eco_routed.spef flow/eco_check.tcl flow/slvt.tcl flow/common.tcl flow/config.mk \
+$(B)/eco_check.stamp: $(B)/eco_vt.odb $(B)/eco_slew.spef FORCE
+	$(call stamp,$(B)/eco_vt.odb $(B)/eco_slew.spef flow/eco_check.tcl flow/slvt.tcl flow/common.tcl flow/config.mk \
 	  flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc constraints/cae_shift.sdc)
 
 $(B)/eco.odb: $(B)/eco_check.stamp

@@ -17,10 +17,10 @@ set ::clock_tree_built 1
 read_constraints constraints/cae_$::env(VT_MODE).sdc
 if {[llength $corners] > 1} {
   foreach corner $corners {
-    read_spef -corner $corner $build/eco_routed.spef
+    read_spef -corner $corner $build/eco_slew.spef
   }
 } else {
-  read_spef $build/eco_routed.spef
+  read_spef $build/eco_slew.spef
 }
 
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ proc db_inst {pin} {
   set name [get_full_name [get_cells -of_objects $pin]]
   set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
-    utl::error FLW 32 "no cell $name in the database"
+    utl::error FLW 35 "no cell $name in the database"
   }
   return $inst
 }
