@@ -1,4 +1,4 @@
-ECO on the routed database (eco-1 to eco-12)
+ECO on the routed database (eco-1 to eco-13)
 =============================================
 
 signoff-1 left hold, slew and capacitance misses on route-4 (``runs/route_pass.rst``).
@@ -337,3 +337,74 @@ Two earlier forms of the rule fell short at func FF: moving the launching flop a
      - +3.2 ps
      - none
      - +3.2 ps
+
+eco-13 on route-5
+-----------------
+
+eco-13 is the ECO of commit ``42ab089`` on route-5, run by ``make signoff`` from a clean clone of that commit; that run passed the ECO check and the final stage and was stopped early in the sign-off command, once the second round below was written.
+signoff-3's own clock check had missed ``clk_core`` insertion (369.0 ps) and skew (91.2 ps) and ``clk_cfg`` skew (92.0 ps) at SS, and 21 nets that eco-12 had split stayed over the slew limit.
+
+Trials on route-5 before the run (scratch sessions, SS, functional constraints):
+
+- On route-5's SPEF, with the leaf buffers left in place and made BUFx16f in place of BUFx8, the sinks of leaves 26 (``clk_core_regs``) and 59 to 71 (``clk_cfg``) came 3 to 9 ps earlier (``clk_core`` 336.7 to 328.0 ps, ``clk_cfg`` skew 78.3 to 70.9 ps), but leaf 60's far sinks still read 60.2 ps at TT. BUFx24 read 59.1 ps.
+- On the placement estimate (``set_wire_rc -clock -layers {M4 M5}``), moving those leaves all the way to their sinks cost ``clk_core``'s latest sink 6.6 ps, half way 1.8 ps (eco-12's extraction had read 32 ps for the full move). A BUFx12 beside link2's gate put its output 25 ps later, a BUFx16f half way along its 141 um trunk net 7.2 ps.
+- The 55 nets over 272 ps on route-5's extraction: 39 were driven by an INVx1, 4 by an INVx2 or INVx3.
+
+So eco-13 sizes each leaf buffer with clock pins over 50 ps at SS up to BUFx16f and moves it half way to its sinks' centroid, gives a gate or a trunk sink a BUFx16f half way from its net's driver, sizes weak inverters and buffers of slow nets up to x8, buffers other weak drivers beside themselves, and splits only the nets of strong drivers.
+Before routing it changed 7 leaves and added 2 clock buffers, mended 55 nets (286 pins over 272 ps: 43 drivers sized up, 5 buffered at the driver, 7 split), and repaired hold in shift mode with 68 buffers (-15.2 to +10.0 ps at SS, TT and FF).
+313 cells changed, and 428 nets plus the 184 cut on GCell lines were routed again: 4,259 markers after the first pass and 0 after the fifteenth, in 51 minutes at 8 threads with a 36.0 GB peak, and no DRT-1231.
+
+On eco-13's own extraction (the project's clock check run on the routed database before the Vt stage):
+
+::
+
+   SS clk_core link2   2240 flops  4 SRAMs   latency   309.9 to   346.1 ps   skew   36.2 ps
+   SS clk_core rest     983 flops  4 SRAMs   latency   293.4 to   323.2 ps   skew   29.8 ps
+   SS clk_core insertion delay ps                      346.1   limit <= 350.0     pass
+   SS clk_core skew ps                                  68.4   limit <= 80.0      pass
+   SS clk_cfg insertion delay ps                       408.7   limit <= 420.0     pass
+   SS clk_cfg skew ps                                  111.1   limit <= 80.0      MISS
+
+No clock pin read over 50 ps at SS.
+The resized leaves came 8 to 28 ps earlier (leaf 60 376.9 to 349.7 ps), but other ``clk_cfg`` leaves that eco-13 never edited came later: ``clkbuf_far_1`` 367.9 to 408.7 ps, leaves 66 and 68 by 12 ps.
+The first round's cut-wire workaround had taken up 31 clock nets with a wire end on a GCell line inside a pin, among them the ``clk_cfg`` trunk nets ``clknet_1_1_0`` and ``clknet_2_2_0``, and routed them again; the resized leaves' parent nets were routed again as well.
+The clock check's figures therefore move with every routed ECO, by more than the edits themselves explain.
+
+One net stayed over the slew limit: scan_en's ``net3520``, whose BUFx24 stands at x = 105 um with 28 of its 30 loads at x = 126 to 133 um.
+The split had taken the farther half by rank, so 15 SE pins stayed 21 to 28 um from the driver and read 320 to 336 ps at SS while the driver's output read 18 ps.
+
+The Vt stage on eco-13 (sessions as for eco-12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - swaps
+     - after
+   * - setup, func, SS
+     - -22.5 ps
+     - 57 gates to SLVT
+     - +43.0 ps
+   * - hold, func, TT
+     - -4.4 ps
+     - 11 cells to RVT
+     - +4.0 ps
+   * - hold, func, FF
+     - -2.1 ps
+     - 8 cells to RVT, ``clkbuf_far_1`` to SLVT
+     - +2.8 ps
+   * - hold, shift, SS TT FF
+     - +2.8 ps
+     - none
+     - +2.8 ps
+
+The ECO check then passed in every mode and corner (func SS setup +43.0 ps, hold +23.9; func TT hold +12.8; func FF hold +2.8; shift hold +2.8).
+
+Second round (eco_slew)
+-----------------------
+
+``flow/eco_slew.tcl`` runs between the first round's routing and the Vt stage, on the first round's database and extraction.
+Every load beyond half the farthest load's distance moves to one buffer at those loads' centroid, and a weak inverter or buffer is sized up as in the first round.
+Clock nets keep their wires: its own form of the cut-wire workaround takes up only signal nets (88 of eco-13's 113), so the clock tree's arrivals stay those of eco-13's routing, and a run that stops on DRT-1231 moves the listed cell in the next run.
+A scratch run of its edits on eco-13 (SS alone) mended 8 nets with 49 pins over 272 ps: scan_en's ``net3520`` and ``net3526`` and one ``u_status`` net gathered onto a buffer each, and 5 INVx1 drivers sized up to INVx8.

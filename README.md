@@ -77,7 +77,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make check` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
-| `make cts`, `make hold`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF and TT (func) and at SS, TT and FF (shift), global routing with repair, detailed routing and fill, the ECO on the routed database (`flow/eco.tcl`), the Vt stage (`flow/eco_vt.tcl`) and the check on a fresh extraction (`flow/eco_check.tcl`), final database, GDS |
+| `make cts`, `make hold`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF and TT (func) and at SS, TT and FF (shift), global routing with repair, detailed routing and fill, the ECO on the routed database (`flow/eco.tcl`), its second round for nets still near the slew limit (`flow/eco_slew.tcl`), the Vt stage (`flow/eco_vt.tcl`) and the check on a fresh extraction (`flow/eco_check.tcl`), final database, GDS |
 | `make views`, `make views-check-bad` | hand-off views into `build/views` and their read-back checks, and each check on its bad input |
 | `make picture` | layout picture from the final DEF (`runs/final.png` is a copy) |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/cae.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
