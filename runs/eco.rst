@@ -1,4 +1,4 @@
-ECO on the routed database (eco-1 to eco-13)
+ECO on the routed database (eco-1 to eco-14)
 =============================================
 
 signoff-1 left hold, slew and capacitance misses on route-4 (``runs/route_pass.rst``).
@@ -401,10 +401,46 @@ The Vt stage on eco-13 (sessions as for eco-12):
 
 The ECO check then passed in every mode and corner (func SS setup +43.0 ps, hold +23.9; func TT hold +12.8; func FF hold +2.8; shift hold +2.8).
 
-Second round (eco_slew)
------------------------
+eco-14: the second round on eco-13
+----------------------------------
 
-``flow/eco_slew.tcl`` runs between the first round's routing and the Vt stage, on the first round's database and extraction.
+``flow/eco_slew.tcl`` (commit ``715f1e5``) runs between the first round's routing and the Vt stage, on the first round's database and extraction; eco-14 is its run on eco-13, made by ``make signoff`` from a clean clone of ``715f1e5`` (signoff-5).
 Every load beyond half the farthest load's distance moves to one buffer at those loads' centroid, and a weak inverter or buffer is sized up as in the first round.
-Clock nets keep their wires: its own form of the cut-wire workaround takes up only signal nets (88 of eco-13's 113), so the clock tree's arrivals stay those of eco-13's routing, and a run that stops on DRT-1231 moves the listed cell in the next run.
-A scratch run of its edits on eco-13 (SS alone) mended 8 nets with 49 pins over 272 ps: scan_en's ``net3520`` and ``net3526`` and one ``u_status`` net gathered onto a buffer each, and 5 INVx1 drivers sized up to INVx8.
+Clock nets keep their wires: its own form of the cut-wire workaround takes up signal nets alone, so the clock tree's arrivals stay those of eco-13's routing, and a run that stops on DRT-1231 moves the listed cell in the next run.
+
+Before routing it found 64 pins over 272 ps on eco-13's extraction, on 9 nets: scan_en's ``net3520`` and ``net3526``, ``u_registers/net2526`` and one ``u_status`` net got a buffer at their far loads' centroid, and 5 INVx1 drivers became INVx8.
+With the 88 signal nets cut on GCell lines (25 clock nets kept their wires), it routed to 1,258 markers after the first pass and 0 after the twelfth, in 53 minutes at 8 threads with a 36.5 GB peak, and no DRT-1231.
+
+On eco-14's extraction no pin read over 320 ps at SS, and no clock pin over 50 ps at SS (scratch probe of the extraction, SS and TT loaded).
+The project's clock check on the routed database, before the Vt stage, read ``clk_core`` 346.3 ps and 68.7 ps of skew at SS (266.2 ps and 62.9 ps at TT) and ``clk_cfg`` 407.4 ps and 110.8 ps.
+
+The Vt stage on eco-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - swaps
+     - after
+   * - setup, func, SS
+     - -22.0 ps
+     - 57 gates to SLVT
+     - +43.4 ps
+   * - hold, func, TT
+     - -4.1 ps
+     - 11 cells to RVT
+     - +4.1 ps
+   * - hold, func, FF
+     - -2.1 ps
+     - 10 cells to RVT, ``clkbuf_far_1`` to SLVT
+     - +3.0 ps
+   * - hold, shift, SS TT FF
+     - +3.0 ps
+     - none
+     - +3.0 ps
+
+The ECO check passed in every mode and corner: func SS setup +43.4 ps and hold +23.9 ps, func TT hold +12.8 ps, func FF hold +3.0 ps, shift hold +3.0 ps.
+``clkbuf_far_1`` in SLVT took ``clk_cfg``'s latest sinks from 407.4 to 394.9 ps; its earliest stayed at 296.7 ps, so the clock check on the final database and eco-14's extraction read 98.3 ps of ``clk_cfg`` skew at SS.
+
+The session that measures the nets before the edits (``reports/eco_slew_before.txt``, shift mode, SS TT FF in one session) read hold at -16.9 ps, where the Vt stage's shift-mode session on the same extraction read +3.0 ps before any swap; the difference was not traced.

@@ -323,3 +323,48 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 (routing, DRC deck, LVS pass)
      - 12,113.1 (cell area), 54,924.6 um2 die
      - ``signoff_3.rst``, ``signoff.csv``
+   * - eco-13
+     - ECO of ``42ab089`` on route-5 (clock-pin leaves sized up and moved half way, a gate fed half way along its trunk net, weak drivers of slow nets sized up), then the Vt stage
+     - +43.0 (func, SS, after 57 gates to SLVT; -22.5 before)
+     - n/a
+     - +2.8 (func FF and shift, after 19 cells to RVT and ``clkbuf_far_1`` to SLVT)
+     - n/a
+     - 0 markers after the 15th pass, no DRT-1231 (51 minutes, 8 threads, 36.0 GB)
+     - n/a
+     - ``eco.rst``
+   * - signoff-4
+     - ``make signoff`` from a clean clone of ``42ab089``: ran eco-13, its Vt stage, check and final stage, and was stopped early in the sign-off command once eco-13's extraction showed 16 SE pins of one net over the slew limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``eco.rst``
+   * - eco-14
+     - second ECO round of ``715f1e5`` on eco-13 (far loads gathered onto one buffer, weak drivers sized up, clock nets keep their wires), then the Vt stage
+     - +43.4 (func, SS, after 57 gates to SLVT; -22.0 before)
+     - n/a
+     - +3.0 (func FF and shift, after 21 cells to RVT and ``clkbuf_far_1`` to SLVT)
+     - n/a
+     - 0 markers after the 12th pass, no DRT-1231 (53 minutes, 8 threads, 36.5 GB)
+     - n/a
+     - ``eco.rst``
+   * - signoff-5
+     - ``make signoff`` from a clean clone of ``715f1e5``: ran eco-14, its Vt stage, check and final stage; the sign-off command, stopped after 20 of its groups, had failed electrical only on the pending row of the slew misses that no longer existed, and passed the other 19
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_6.rst``
+   * - signoff-6
+     - ``make signoff`` from a clean clone of ``9295304``: full sign-off of eco-13, eco-14 and the Vt stage, both modes, SS TT FF, extracted; SIGNOFF PASS; the project's clock check misses ``clk_cfg`` skew at SS and TT
+     - +43.4 (setup, func, SS)
+     - 0
+     - +3.0 (FF, both modes)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,108.3 (cell area), 54,924.6 um2 die
+     - ``signoff_6.rst``, ``signoff.csv``

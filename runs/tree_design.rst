@@ -174,6 +174,44 @@ The project's clock check (``flow/checks/clock_tree.tcl`` at SS with route-5's S
 So the global routes' estimate put the latest sink 29.6 ps too late, and the insertion limit holds on route-5 with 13.3 ps to spare.
 ``clk_cfg``'s skew has 1.7 ps to spare, and its latest sinks are the ``u_registers`` banks whose leaf buffers stand 30 um away (ECO on the routed database, section eco-11 on route-5).
 
+The final layout (signoff-6)
+----------------------------
+
+The final layout is route-5 with the ECO's two rounds (eco-13 and eco-14) and the Vt stage.
+The project's clock check on the sign-off run's SPEF (signoff-6, ``flow/checks/clock_tree.tcl``):
+
+::
+
+   SS gate output u_clocks/u_gate_cfg.u_icg ps         149.3
+   SS gate output u_clocks/u_gate_common.u_icg ps        140.6
+   SS gate output u_clocks/u_gate_link0.u_icg ps        147.5
+   SS gate output u_clocks/u_gate_link1.u_icg ps        157.3
+   SS gate output u_clocks/u_gate_link2.u_icg ps        172.1
+   SS clk_core link0   2240 flops  4 SRAMs   latency   289.4 to   314.3 ps   skew   24.8 ps
+   SS clk_core link1   2240 flops  4 SRAMs   latency   298.0 to   319.4 ps   skew   21.3 ps
+   SS clk_core link2   2240 flops  4 SRAMs   latency   310.1 to   346.3 ps   skew   36.2 ps
+   SS clk_core common  2070 flops  0 SRAMs   latency   277.7 to   303.2 ps   skew   25.6 ps
+   SS clk_core rest     983 flops  4 SRAMs   latency   292.6 to   322.7 ps   skew   30.1 ps
+   SS clk_core insertion delay ps                      346.3   limit <= 350.0     pass
+   SS clk_core skew ps                                  68.7   limit <= 80.0      pass
+   SS clk_cfg  rest    1157 flops  0 SRAMs   latency   296.7 to   394.9 ps   skew   98.3 ps
+   SS clk_cfg insertion delay ps                       394.9   limit <= 420.0     pass
+   SS clk_cfg skew ps                                   98.3   limit <= 80.0      MISS
+   SS clk_phy0 rest     139 flops  0 SRAMs   latency   101.6 to   105.0 ps   skew    3.4 ps
+   SS clk_phy1 rest     139 flops  0 SRAMs   latency   122.8 to   126.9 ps   skew    4.2 ps
+   SS clk_phy2 rest     139 flops  0 SRAMs   latency   193.8 to   201.7 ps   skew    7.9 ps
+   TT clk_core insertion delay ps                      266.2   limit <= 350.0     pass
+   TT clk_core skew ps                                  62.9   limit <= 80.0      pass
+   TT clk_cfg  rest    1157 flops  0 SRAMs   latency   222.4 to   305.9 ps   skew   83.5 ps
+   TT clk_cfg skew ps                                   83.5   limit <= 80.0      MISS
+
+``clk_core`` meets both limits at SS, with link2 latest: its gate output is 172.1 ps, 24.6 ps after link0's, since the gate's clock input now takes a BUFx16f half way along its 141 um trunk net (eco-13).
+``clk_cfg`` misses its skew limit at SS and TT.
+Its two earliest sinks, one on a far buffer of a single sink and one on a trunk net, arrive at 296.7 and 300.8 ps at SS, and the next at 325 ps; its latest are leaves of ``u_registers`` whose parent nets the ECO's first round routed again.
+That round's cut-wire workaround took up 31 clock nets with a wire end on a GCell line inside a pin, ``clk_cfg``'s trunk nets ``clknet_1_1_0`` and ``clknet_2_2_0`` among them, and its resized leaves' parent nets lost their wires too; after routing, ``clkbuf_far_1``, which the ECO never edited, read 408.7 ps where route-5 had 367.9 ps (ECO on the routed database, eco-13 on route-5).
+The Vt stage's SLVT ``clkbuf_far_1`` brought it to 394.9 ps.
+A ``clk_cfg`` tree with room under 80 ps at the tree stage, and a first ECO round that keeps clock nets' wires as the second round does, are the next steps; neither was run.
+
 What was not done
 -----------------
 

@@ -193,3 +193,32 @@ Every view was written, and ``views-check`` ended in ``views-check: FAIL``:
 - The GDS, SPEF and both SDCs passed, and ``views-check-bad`` passed on these views, each check failing on its bad input.
 
 The model row stays in ``signoff/pending`` as a tool row, and the LEF row is closed.
+
+Views of the final layout (views-6)
+-----------------------------------
+
+The views of the layout of signoff-6 (route-5, eco-13, eco-14 and the Vt stage, as the flow of commit ``715f1e5`` builds it) were built by ``make VIEWS=<scratch folder> -o build/flow/final.odb -o build/flow/cae.gds views`` from a clean clone of ``9295304``, beside signoff-6's own run and from the same final database, so that their figures were at hand before that run's ``make views`` ended.
+``views-check`` ended in ``views-check: FAIL`` on the models alone:
+
+- LEF: ``views_lef: PASS`` with both netlists, no pin off its track; its md5 (``3ac159beaf8dc71f773ed9e54ce32e48``) equals that of the views of signoff-3, since neither ECO round moved a pin or the outline.
+- GDS, SPEF (three corners, no loaded net without parasitics, 1,461 drivers of unloaded nets left out) and both SDCs (5 clocks in func, 1 in shift): PASS.
+- Models: the outputs' earliest arrivals are late, as before; the latest arrivals agree within 9.3 ps at SS, 6.0 at TT and 4.3 at FF, against the 10 ps tolerance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - outputs over 10 ps
+     - model minus flat, earliest output arrival
+   * - SS
+     - 122
+     - 18.4 to 57.3 ps
+   * - TT
+     - 122
+     - 12.7 to 34.4 ps
+   * - FF
+     - 115
+     - 10.0 to 24.5 ps
+
+``views-check-bad`` was not run on these views; it passed on the views of signoff-3, and its bad inputs do not depend on the layout.
+The model row stays in ``signoff/pending`` as a tool row.
