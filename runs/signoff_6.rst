@@ -77,10 +77,12 @@ Own checks
    clock_slew: PASS (no limit in mode func), PASS (no limit in mode shift)
    pin_tracks: PASS
 
-These figures come from ``make own-checks`` on the same database and SPEF with its output in a scratch folder, run while the command was still on its last groups; signoff-6's own ``make own-checks`` ran after the command on the same inputs.
+These figures come first from ``make own-checks`` on the same database and SPEF with its output in a scratch folder, run while the command was still on its last groups; signoff-6's own ``make own-checks``, after the command, gave the same results and figures.
+
+``make views`` of signoff-6 was still running when these records were written. The views' figures in the records are those of views-6, built by ``make views`` from the same final database (Hand-off views, Views of the final layout).
 
 Release run
 -----------
 
-``signoff run signoff/cae.toml --release --out build/signoff/release`` was started on the same clone after the verdict.
-Its result is not part of this record.
+``signoff run signoff/cae.toml --release --out build/signoff/release -j 8`` was started on the same clone at 07:12, after the verdict, beside signoff-6's own checks and views.
+It had passed its first groups (lock, size, placement, structure, design, slack, corners, macros, coverage) when these records were written, and its verdict is not recorded: a full run takes about as long as signoff-6's command, and it would have ended after this state had to be written.
