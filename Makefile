@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 include flow/config.mk
 include flow/config_route.mk
 include flow/config_eco.mk
+include flow/config_clock_eco.mk
 include flow/config_vt.mk
 
 B := $(BUILD)
@@ -52,7 +53,7 @@ $(B)/lib/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib flow/icg_libert
 
 # Every OpenROAD stage reads them, and only their presence is required here.
 $(B)/floorplan.odb $(B)/scan.odb $(B)/global_place.odb $(B)/place.odb $(B)/cts.odb $(B)/hold_func_ff.odb \
-  $(B)/hold_func_tt.odb $(B)/hold.odb $(B)/global_route.odb $(B)/route.odb $(B)/route.spef $(B)/eco_routed.odb $(B)/eco_routed.spef $(B)/eco_slew.odb $(B)/eco_slew.spef $(B)/eco_vt.odb $(B)/eco.odb $(B)/final.odb: | $(RUNTIME_LIBS)
+  $(B)/hold_func_tt.odb $(B)/hold.odb $(B)/global_route.odb $(B)/route.odb $(B)/route.spef $(B)/eco_routed.odb $(B)/eco_routed.spef $(B)/eco_slew.odb $(B)/eco_slew.spef $(B)/eco_clock.odb $(B)/eco_clock.spef $(B)/eco_vt.odb $(B)/eco.odb $(B)/final.odb: | $(RUNTIME_LIBS)
 
 # SYNTHESIS
 
@@ -200,9 +201,30 @@ $(B)/eco_slew_spef.stamp: $(B)/eco_slew.odb FORCE
 $(B)/eco_slew.spef: $(B)/eco_slew_spef.stamp
 	EXTRACT_DB=$(B)/eco_slew.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_slew.log flow/extract.tcl
 
+# A third round moves clock sinks that lie far from the rest of their domain onto a leaf near
+# them. It reroutes only the nets that lose or gain a pin, keeps the clock nets' wires otherwise,
+# and reruns on DRT-1231 as the rounds before it; three runs at most.
+$(B)/eco_clock.stamp: $(B)/eco_slew.odb $(B)/eco_slew.spef FORCE
+	$(call stamp,$(B)/eco_slew.odb $(B)/eco_slew.spef flow/eco_clock.tcl flow/eco_slew.tcl $(ECO_INPUTS) \
+	  flow/config_clock_eco.mk constraints/cae_func.sdc)
+
+$(B)/eco_clock.odb: $(B)/eco_clock.stamp
+	@rm -f $(B)/eco_access.txt
+	@for attempt in 1 2 3; do \
+	  echo "eco_clock: run $$attempt"; \
+	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_clock.$$attempt.log flow/eco_clock.tcl > $(B)/logs/eco_clock.$$attempt.out && exit 0; \
+	  grep -q 'DRT-1231' $(B)/logs/eco_clock.$$attempt.out || exit 1; \
+	done; exit 1
+
+$(B)/eco_clock_spef.stamp: $(B)/eco_clock.odb FORCE
+	$(call stamp,$(B)/eco_clock.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+
+$(B)/eco_clock.spef: $(B)/eco_clock_spef.stamp
+	EXTRACT_DB=$(B)/eco_clock.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_clock.log flow/extract.tcl
+
 # Vt swap on failing setup paths, which leaves the wires and their extraction as they are
-$(B)/eco_vt.stamp: $(B)/eco_slew.odb $(B)/eco_slew.spef FORCE
-	$(call stamp,$(B)/eco_slew.odb $(B)/eco_slew.spef flow/eco_vt.tcl flow/slvt.tcl flow/common.tcl \
+$(B)/eco_vt.stamp: $(B)/eco_clock.odb $(B)/eco_clock.spef FORCE
+	$(call stamp,$(B)/eco_clock.odb $(B)/eco_clock.spef flow/eco_vt.tcl flow/slvt.tcl flow/common.tcl \
 	  flow/config.mk flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc)
 
 # Setup at SS, hold in functional mode at TT and at FF one corner a session, hold in shift mode,
@@ -211,7 +233,7 @@ vt_step = VT_STEP=$(1) VT_MODE=$(2) VT_CORNERS="$(3)" VT_IN=$(4) VT_OUT=$(5) \
   $(OPENROAD) -log $(B)/logs/$(basename $(5)).log flow/eco_vt.tcl
 
 $(B)/eco_vt.odb: $(B)/eco_vt.stamp
-	$(call vt_step,setup,func,SS,eco_slew.odb,eco_vt_1.odb)
+	$(call vt_step,setup,func,SS,eco_clock.odb,eco_vt_1.odb)
 	$(call vt_step,hold,func,TT,eco_vt_1.odb,eco_vt_2.odb)
 	$(call vt_step,hold,func,FF,eco_vt_2.odb,eco_vt_3.odb)
 	$(call vt_step,hold,shift,SS TT FF,eco_vt_3.odb,eco_vt_4.odb)
@@ -219,8 +241,8 @@ $(B)/eco_vt.odb: $(B)/eco_vt.stamp
 
 # The ECO's database becomes eco.odb only when every mode and corner meets setup and hold on a
 # fresh extraction of it.
-$(B)/eco_check.stamp: $(B)/eco_vt.odb $(B)/eco_slew.spef FORCE
-	$(call stamp,$(B)/eco_vt.odb $(B)/eco_slew.spef flow/eco_check.tcl flow/slvt.tcl flow/common.tcl flow/config.mk \
+$(B)/eco_check.stamp: $(B)/eco_vt.odb $(B)/eco_clock.spef FORCE
+	$(call stamp,$(B)/eco_vt.odb $(B)/eco_clock.spef flow/eco_check.tcl flow/slvt.tcl flow/common.tcl flow/config.mk \
 	  flow/config_route.mk flow/config_vt.mk constraints/cae_func.sdc constraints/cae_shift.sdc)
 
 $(B)/eco.odb: $(B)/eco_check.stamp

@@ -17,10 +17,10 @@ set ::clock_tree_built 1
 read_constraints constraints/cae_$::env(VT_MODE).sdc
 if {[llength $corners] > 1} {
   foreach corner $corners {
-    read_spef -corner $corner $build/eco_slew.spef
+    read_spef -corner $corner $build/eco_clock.spef
   }
 } else {
-  read_spef $build/eco_slew.spef
+  read_spef $build/eco_clock.spef
 }
 
 set block [ord::get_db_block]
