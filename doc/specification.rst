@@ -289,6 +289,9 @@ The estimate was optimistic against the extraction by 10.8 ps at FF and 16.3 ps 
 A margin of 25 ps asked for 8,800 buffers at FF, so the tail is left to the ECO on the routed database, which repairs and then times every mode and corner again on its own extraction.
 Slew and capacitance are repaired at placement and after global routing with 20% of each limit kept free.
 
+Of the ECO's rounds on the routed database, the first sizes up far leaf buffers and moves them half way to their sinks, and feeds link2's gate from a buffer half way along its trunk net; the second leaves the clock network as it is; the third moves each sink whose arrival at SS lies outside the 55 ps window that holds most of its domain onto the nearest leaf of the same gate inside that window, within 30 um, and removes the buffers that it leaves without a load.
+It acts only on a domain that spreads over 75 ps, and routes again only the nets that lose or gain a pin.
+
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 

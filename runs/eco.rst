@@ -1,4 +1,4 @@
-ECO on the routed database (eco-1 to eco-14)
+ECO on the routed database (eco-1 to eco-15)
 =============================================
 
 signoff-1 left hold, slew and capacitance misses on route-4 (``runs/route_pass.rst``).
@@ -444,3 +444,41 @@ The ECO check passed in every mode and corner: func SS setup +43.4 ps and hold +
 ``clkbuf_far_1`` in SLVT took ``clk_cfg``'s latest sinks from 407.4 to 394.9 ps; its earliest stayed at 296.7 ps, so the clock check on the final database and eco-14's extraction read 98.3 ps of ``clk_cfg`` skew at SS.
 
 The session that measures the nets before the edits (``reports/eco_slew_before.txt``, shift mode, SS TT FF in one session) read hold at -16.9 ps, where the Vt stage's shift-mode session on the same extraction read +3.0 ps before any swap; the difference was not traced.
+
+eco-15: the third round on eco-14, clock sinks balanced by leaf
+---------------------------------------------------------------
+
+``flow/eco_clock.tcl`` (commit ``5830039``) runs between the second round and the Vt stage, on the second round's database and extraction, in functional mode at SS.
+For each clock whose sinks spread over more than 75 ps, it finds the 55 ps window that holds the most sinks and moves each sink outside it to the nearest leaf of the same clock gate whose sinks all lie inside the window by 3 ps, within 30 um of the leaf's driver and up to 10 loads.
+A clock buffer left with no load but the tree's dummy loads is removed with them.
+Only the nets that lose or gain a pin are routed again, with the second round's signal-only take-up of wires cut on GCell lines; clock nets keep their wires otherwise.
+
+On eco-14's extraction only ``clk_cfg`` spread over 75 ps (296.7 to 407.4 ps before the Vt stage); ``clk_core`` read 277.7 to 346.3 ps and stayed as it was.
+The window from 324.4 ps held 1,150 of its 1,157 sinks, and the seven others moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - arrival, net
+     - new leaf, distance from its driver
+   * - ``u_registers/g_link[0].g_edca[1].fields[21]``
+     - 296.7 ps, ``clknet_far_0`` (its only sink)
+     - ``clknet_leaf_17_clk_cfg``, 22.4 um
+   * - ``u_registers/indirect_rdata[26]``
+     - 299.8 ps, the trunk net ``clknet_4_12_0_clk_cfg``
+     - ``clknet_leaf_78_clk_cfg``, 20.4 um
+   * - ``u_registers/g_link[0].g_edca[1].fields[14]``
+     - 381.5 ps, ``clknet_leaf_61_clk_cfg`` (its only sink)
+     - ``clknet_far_2``, 3.5 um
+   * - ``u_registers/g_link[0].g_edca[2].fields[9]``
+     - 407.3 ps, ``clknet_far_1``
+     - ``clknet_far_16``, 4.7 um
+   * - ``u_registers/g_link[0].g_edca[1].fields[13]``, ``g_edca[2].fields[12]``, ``g_edca[3].fields[13]``
+     - 407.4 ps, ``clknet_far_1``
+     - ``clknet_far_2``, 1.2 to 3.9 um
+
+``clkbuf_far_0``, ``clkbuf_far_1`` and ``clkbuf_leaf_32_clk_cfg`` (whose only load was ``clkbuf_far_1``) lost every load and were removed, as were ``clkbuf_leaf_61_clk_cfg`` and seven more ``clk_cfg`` leaves (``clkbuf_leaf_24``, ``28``, ``29``, ``30``, ``31``, ``50`` and ``62``) which drove nothing but their dummy load on eco-14, each with its dummy load: 19 cells in all (11 buffers and 8 dummy loads).
+11 nets lost or gained a pin, and 80 signal nets had a wire cut on a GCell line inside a pin (23 clock nets with such a cut kept their wires).
+
+The first run of the stage was ended by the kernel's out-of-memory killer 7 minutes into the router's first pass (34.2 GB), because release-1 (``release.rst``) ran beside it; the stage was run again once release-1 had ended.

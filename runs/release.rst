@@ -1,0 +1,55 @@
+Release runs of the sign-off command
+====================================
+
+``signoff run signoff/cae.toml --release`` applies the release bars, under which nothing may be open.
+Each run below read the database, GDS and synthesized netlist of a signed-off layout, copied into the ``build/flow`` folder of a clean clone, so that no stage of the flow could write them during the run.
+
+release-1: signoff-6's layout
+-----------------------------
+
+``signoff run signoff/cae.toml --release --out build/signoff/release -j 6`` in a clean clone of commit ``d043ffe`` (the release-1.0 tag of that state), whose ``build/flow`` held copies of ``synth.v``, ``final.odb`` and ``cae.gds`` from the build cache, with the same MD5 sums as the files that signoff-6 read.
+It ran from 08:28 to 09:51 on 2026-12-26; the RTL comparison took 4,947 s of it.
+
+Verdict::
+
+   SIGNOFF PASS cae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group that signoff-6 passed passed again, with the same figures (setup +43.4 ps, hold +3.0 ps, 132.97 mW, 12,108 um2 of cells), and the ``record`` group, which only a release run judges, passed its 17 items.
+The project's own clock check is not part of the command, so this verdict leaves ``clk_cfg`` skew (98.3 ps at SS) as signoff-6 left it: missed, and in ``signoff/pending``.
+
+The command's group lines, in the order they ended::
+
+   PASS  lock         2 of 2 items passed
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  power        6 of 6 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed
