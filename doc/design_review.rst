@@ -47,7 +47,7 @@ Findings of the first review
      - The ``clk_cfg`` phase after reset was left to chance, so an AXI4-Lite master on the other phase loses 1.25 ns.
      - high
      - The divider runs during core reset, ``cfg_rst_n`` follows ``core_rst_n``, and ``cfg_phase`` leaves the block.
-     - bench ``+test=resets``, case ``review6_cfg_phase``, and signoff-6, which times the AXI4-Lite ports against ``clk_cfg`` in both modes at SS, TT and FF and passes (runs, Full sign-off of the final layout)
+     - bench ``+test=resets``, case ``review6_cfg_phase``, and signoff-7, which times the AXI4-Lite ports against ``clk_cfg`` in both modes at SS, TT and FF and passes (runs, Full sign-off of the final layout)
    * - 7
      - A stopped link stalls ``qm_ready`` or loses updates, and a TX outcome for it is dropped.
      - high
@@ -72,12 +72,12 @@ Findings of the first review
      - A stock-like M8 and M9 mesh reads 4.6 to 9% of static drop against the whole 3%.
      - high
      - M8 and M9 sized for at most 0.5 ohm from a pad to the farthest point it feeds, bumps fed over a 16 um pad footprint, the densest mesh over the banks.
-     - The run record Static IR drop on the floorplan grid gives the drop per layer over the link0 bank row and the status banks on a legalized copy of a global placement, and 7.1 mV (1.02%) on VDD and 9.8 mV (1.39%) on VSS at an activity of 0.3 with the M8 and M9 mesh at 1.9 um every 6 um. The record has no run on a placed database from the flow. signoff-2, signoff-3 and signoff-6 read 1.10% on VDD and 1.00% on VSS on their final layouts (runs, Full sign-off of the final layout).
+     - The run record Static IR drop on the floorplan grid gives the drop per layer over the link0 bank row and the status banks on a legalized copy of a global placement, and 7.1 mV (1.02%) on VDD and 9.8 mV (1.39%) on VSS at an activity of 0.3 with the M8 and M9 mesh at 1.9 um every 6 um. The record has no run on a placed database from the flow. signoff-2, signoff-3, signoff-6 and signoff-7 read 1.10% on VDD and 1.00% on VSS on their final layouts (runs, Full sign-off of the final layout).
    * - 12
      - Enable registers on an early root branch break the 80 ps skew limit.
      - high
      - Enable registers beside the gates but balanced with the leaves.
-     - signoff-1 (runs, Second clock tree and routing pass), timed again on its extracted SPEF with ``flow/review_timing.tcl`` one corner a session and with the project's clock check. Enable and divider registers lie with the other ungated sinks at 272 to 350 ps at SS, gate outputs at 138 to 170 ps. Gating setup slack 698 to 779 ps at SS, hold slack 297 to 389 ps at SS and 165 to 227 ps at FF. No run record holds these gating figures. Skew across every region of ``clk_core`` 80.3 ps at SS (68 at TT, 60 at FF) against 80 ps, and insertion 352.7 ps against 350 ps at SS (runs, ECO on the routed database). signoff-2 read 80.4 ps and 353.2 ps. Route-5's extraction met both (59.3 ps, 336.7 ps), signoff-3 missed them again at SS (91.2 ps, 369.0 ps) after the ECO moved leaf buffers to mend clock pin slew (runs, Full sign-off of the closure layout), and signoff-6, with the leaves sized up and moved half way, meets both (68.7 ps, 346.3 ps; runs, Full sign-off of the final layout). ``clk_cfg`` skew stays open at 98.3 ps at SS.
+     - signoff-1 (runs, Second clock tree and routing pass), timed again on its extracted SPEF with ``flow/review_timing.tcl`` one corner a session and with the project's clock check. Enable and divider registers lie with the other ungated sinks at 272 to 350 ps at SS, gate outputs at 138 to 170 ps. Gating setup slack 698 to 779 ps at SS, hold slack 297 to 389 ps at SS and 165 to 227 ps at FF. No run record holds these gating figures. Skew across every region of ``clk_core`` 80.3 ps at SS (68 at TT, 60 at FF) against 80 ps, and insertion 352.7 ps against 350 ps at SS (runs, ECO on the routed database). signoff-2 read 80.4 ps and 353.2 ps. Route-5's extraction met both (59.3 ps, 336.7 ps), signoff-3 missed them again at SS (91.2 ps, 369.0 ps) after the ECO moved leaf buffers to mend clock pin slew (runs, Full sign-off of the closure layout), and signoff-6, with the leaves sized up and moved half way, met both (68.7 ps, 346.3 ps). signoff-6 missed ``clk_cfg`` skew (98.3 ps at SS); after the ECO's third round moved its seven outlying sinks (eco-15), signoff-7 meets every clock target: ``clk_core`` 68.9 ps and 346.8 ps, ``clk_cfg`` 40.2 ps and 363.8 ps at SS (runs, Full sign-off of the final layout).
    * - 13
      - Hold buffers on the shared ``wd_in`` nets eat the read-modify-write margin.
      - medium

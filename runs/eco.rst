@@ -482,3 +482,38 @@ The window from 324.4 ps held 1,150 of its 1,157 sinks, and the seven others mov
 11 nets lost or gained a pin, and 80 signal nets had a wire cut on a GCell line inside a pin (23 clock nets with such a cut kept their wires).
 
 The first run of the stage was ended by the kernel's out-of-memory killer 7 minutes into the router's first pass (34.2 GB), because release-1 (``release.rst``) ran beside it; the stage was run again once release-1 had ended.
+In the second run the router took 940 markers after its first pass, 170, 101 and 0 after the next three, in 42 minutes at 8 threads with a 34.7 GB peak, and stopped on no pin (no DRT-1231).
+
+On eco-15's extraction, before the Vt stage, ``clk_cfg``'s sinks lay between 323.6 and 363.8 ps at SS, 40.2 ps of skew (scratch probe of the extraction, which eco-14's read as 110.8 ps).
+The Vt stage on eco-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - before
+     - swaps
+     - after
+   * - setup, func, SS
+     - -22.5 ps
+     - 57 gates to SLVT
+     - +42.9 ps
+   * - hold, func, TT
+     - +6.3 ps
+     - none
+     - +6.3 ps
+   * - hold, func, FF
+     - -2.5 ps
+     - 10 cells to RVT
+     - +3.1 ps
+   * - hold, shift, SS TT FF
+     - +3.1 ps
+     - none
+     - +3.1 ps
+   * - setup, func, SS
+     - +42.9 ps
+     - none
+     - +42.9 ps
+
+The ECO check passed in every mode and corner on eco-15's extraction: func SS setup +42.9 ps and hold +22.9 ps, func TT hold +12.8 ps, func FF hold +3.1 ps, shift hold +3.1 ps.
+The project's clock check on the final database and a fresh extraction of it, before sign-off, read ``clk_cfg`` 363.8 ps and 40.2 ps of skew at SS (33.5 ps at TT, 33.4 ps at FF) and ``clk_core`` 346.8 ps and 68.9 ps.

@@ -368,3 +368,39 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 (routing, DRC deck, LVS pass)
      - 12,108.3 (cell area), 54,924.6 um2 die
      - ``signoff_6.rst``, ``signoff.csv``
+   * - release-1
+     - ``signoff run --release`` on signoff-6's layout, in a clean clone of ``d043ffe`` with copies of its database, GDS and netlist; SIGNOFF PASS, 29 groups passed
+     - +43.4 (setup, func, SS)
+     - 0
+     - +3.0 (FF, both modes)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,108 (cell area)
+     - ``release.rst``
+   * - eco-15
+     - third ECO round of ``5830039`` on eco-14 (7 ``clk_cfg`` sinks outside the 55 ps window moved onto leaves near them, 11 unloaded clock buffers removed), then the Vt stage; first run ended by the out-of-memory killer beside release-1
+     - +42.9 (func, SS, after 57 gates to SLVT; -22.5 before)
+     - n/a
+     - +3.1 (func FF and shift, after 10 cells to RVT)
+     - n/a
+     - 0 markers after the 4th pass, no DRT-1231 (42 minutes, 8 threads, 34.7 GB)
+     - n/a
+     - ``eco.rst``
+   * - signoff-7
+     - ``make signoff`` from a clean clone of ``f56e7cf``: full sign-off of eco-13, eco-14, eco-15 and the Vt stage, both modes, SS TT FF, extracted; SIGNOFF PASS; every own check passes (``clk_cfg`` 40.2 ps of skew at SS)
+     - +42.9 (setup, func, SS)
+     - 0
+     - +3.1 (FF, both modes)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,105.1 (cell area), 54,924.6 um2 die
+     - ``signoff_7.rst``, ``signoff.csv``
+   * - release-2
+     - ``signoff run --release`` on signoff-7's layout, in a clean clone of ``f56e7cf`` with copies of its database, GDS and netlist, beside signoff-7; SIGNOFF PASS, 29 groups passed
+     - +42.9 (setup, func, SS)
+     - 0
+     - +3.1 (FF, both modes)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,105 (cell area)
+     - ``release.rst``

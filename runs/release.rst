@@ -53,3 +53,16 @@ The command's group lines, in the order they ended::
    PASS  goals        4 of 4 items passed
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed
+
+release-2: signoff-7's layout
+-----------------------------
+
+``signoff run signoff/cae.toml --release --out build/signoff/release -j 7`` in a clean clone of commit ``f56e7cf``, whose ``build/flow`` held copies of ``synth.v``, ``final.odb`` and ``cae.gds`` from the build cache (the MD5 sums of each copy and its source agreed), the files that signoff-7 read.
+It ran from about 11:26 to 12:48 on 2026-12-26, side by side with signoff-7's ``make signoff`` on the same machine, and not after it: both read the same three files, and the release run was started early so that its verdict could be recorded in this state.
+
+Verdict::
+
+   SIGNOFF PASS cae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal signoff-7's (setup +42.9 ps, hold +3.1 ps, 132.93 mW, 12,105 um2 of cells, 627,640 um of wire), and the ``record`` group passed its 17 items.
+Together with signoff-7's own checks, which all passed, nothing is open on this layout among the targets that the command and the own checks measure.

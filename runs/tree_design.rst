@@ -174,10 +174,10 @@ The project's clock check (``flow/checks/clock_tree.tcl`` at SS with route-5's S
 So the global routes' estimate put the latest sink 29.6 ps too late, and the insertion limit holds on route-5 with 13.3 ps to spare.
 ``clk_cfg``'s skew has 1.7 ps to spare, and its latest sinks are the ``u_registers`` banks whose leaf buffers stand 30 um away (ECO on the routed database, section eco-11 on route-5).
 
-The final layout (signoff-6)
-----------------------------
+The layout of signoff-6
+-----------------------
 
-The final layout is route-5 with the ECO's two rounds (eco-13 and eco-14) and the Vt stage.
+The layout of signoff-6 is route-5 with the ECO's first two rounds (eco-13 and eco-14) and the Vt stage.
 The project's clock check on the sign-off run's SPEF (signoff-6, ``flow/checks/clock_tree.tcl``):
 
 ::
@@ -210,7 +210,57 @@ The project's clock check on the sign-off run's SPEF (signoff-6, ``flow/checks/c
 Its two earliest sinks, one on a far buffer of a single sink and one on a trunk net, arrive at 296.7 and 300.8 ps at SS, and the next at 325 ps; its latest are leaves of ``u_registers`` whose parent nets the ECO's first round routed again.
 That round's cut-wire workaround took up 31 clock nets with a wire end on a GCell line inside a pin, ``clk_cfg``'s trunk nets ``clknet_1_1_0`` and ``clknet_2_2_0`` among them, and its resized leaves' parent nets lost their wires too; after routing, ``clkbuf_far_1``, which the ECO never edited, read 408.7 ps where route-5 had 367.9 ps (ECO on the routed database, eco-13 on route-5).
 The Vt stage's SLVT ``clkbuf_far_1`` brought it to 394.9 ps.
-A ``clk_cfg`` tree with room under 80 ps at the tree stage, and a first ECO round that keeps clock nets' wires as the second round does, are the next steps; neither was run.
+A ``clk_cfg`` tree with room under 80 ps at the tree stage, and a first ECO round that keeps clock nets' wires as the second round does, were the next steps named here; neither was run. A third ECO round that moves the outlying sinks was run instead (next section).
+
+The final layout (signoff-7)
+----------------------------
+
+The final layout is route-5 with the ECO's three rounds (eco-13, eco-14 and eco-15) and the Vt stage.
+eco-15 moved the seven ``clk_cfg`` sinks that lay outside the 55 ps window holding the rest onto leaves near them and removed the clock buffers that this and the tree stage's far buffers had left without a load (ECO on the routed database, eco-15).
+The project's clock check on the sign-off run's SPEF (signoff-7, ``flow/checks/clock_tree.tcl``):
+
+::
+
+   SS gate output u_clocks/u_gate_cfg.u_icg ps         149.6
+   SS gate output u_clocks/u_gate_common.u_icg ps        140.7
+   SS gate output u_clocks/u_gate_link0.u_icg ps        147.6
+   SS gate output u_clocks/u_gate_link1.u_icg ps        157.5
+   SS gate output u_clocks/u_gate_link2.u_icg ps        172.6
+   SS clk_core link0   2240 flops  4 SRAMs   latency   289.5 to   314.4 ps   skew   24.8 ps
+   SS clk_core link1   2240 flops  4 SRAMs   latency   298.2 to   319.6 ps   skew   21.3 ps
+   SS clk_core link2   2240 flops  4 SRAMs   latency   310.6 to   346.8 ps   skew   36.2 ps
+   SS clk_core common  2070 flops  0 SRAMs   latency   277.9 to   303.5 ps   skew   25.6 ps
+   SS clk_core rest     983 flops  4 SRAMs   latency   293.6 to   323.4 ps   skew   29.8 ps
+   SS clk_core insertion delay ps                      346.8   limit <= 350.0     pass
+   SS clk_core skew ps                                  68.9   limit <= 80.0      pass
+   SS clk_cfg  rest    1157 flops  0 SRAMs   latency   323.6 to   363.8 ps   skew   40.2 ps
+   SS clk_cfg insertion delay ps                       363.8   limit <= 420.0     pass
+   SS clk_cfg skew ps                                   40.2   limit <= 80.0      pass
+   SS clk_phy0 rest     139 flops  0 SRAMs   latency   101.6 to   105.0 ps   skew    3.4 ps
+   SS clk_phy1 rest     139 flops  0 SRAMs   latency   122.3 to   126.8 ps   skew    4.5 ps
+   SS clk_phy2 rest     139 flops  0 SRAMs   latency   193.9 to   201.7 ps   skew    7.9 ps
+   TT clk_core link0   2240 flops  4 SRAMs   latency   213.7 to   232.3 ps   skew   18.6 ps
+   TT clk_core link1   2240 flops  4 SRAMs   latency   221.3 to   238.7 ps   skew   17.4 ps
+   TT clk_core link2   2240 flops  4 SRAMs   latency   236.3 to   266.5 ps   skew   30.3 ps
+   TT clk_core common  2070 flops  0 SRAMs   latency   203.4 to   224.8 ps   skew   21.3 ps
+   TT clk_core rest     983 flops  4 SRAMs   latency   217.5 to   243.0 ps   skew   25.5 ps
+   TT clk_core insertion delay ps                      266.5   limit <= 350.0     pass
+   TT clk_core skew ps                                  63.1   limit <= 80.0      pass
+   TT clk_cfg  rest    1157 flops  0 SRAMs   latency   241.4 to   274.8 ps   skew   33.5 ps
+   TT clk_cfg skew ps                                   33.5   limit <= 80.0      pass
+   FF clk_core link0   2240 flops  4 SRAMs   latency   170.8 to   186.5 ps   skew   15.7 ps
+   FF clk_core link1   2240 flops  4 SRAMs   latency   178.5 to   194.0 ps   skew   15.5 ps
+   FF clk_core link2   2240 flops  4 SRAMs   latency   193.9 to   221.7 ps   skew   27.8 ps
+   FF clk_core common  2070 flops  0 SRAMs   latency   161.5 to   180.9 ps   skew   19.4 ps
+   FF clk_core rest     983 flops  4 SRAMs   latency   174.9 to   198.6 ps   skew   23.7 ps
+   FF clk_core insertion delay ps                      221.7   limit <= 350.0     pass
+   FF clk_core skew ps                                  60.2   limit <= 80.0      pass
+   FF clk_cfg  rest    1157 flops  0 SRAMs   latency   194.1 to   227.4 ps   skew   33.4 ps
+   FF clk_cfg skew ps                                   33.4   limit <= 80.0      pass
+
+Both domains meet their limits at every corner.
+``clk_core`` has 3.2 ps of its insertion limit to spare at SS, with link2 latest: its gate output is 172.6 ps, 25.0 ps after link0's, since the gate's clock input takes a BUFx16f half way along its 141 um trunk net (eco-13).
+``clk_cfg``'s latest sink is now the single sink of ``clkbuf_far_3`` at 363.8 ps, and its earliest the single sink of ``clkbuf_eco_near_18762``, a buffer of the first ECO round, at 323.6 ps (scratch probe of eco-15's extraction, whose range equals the check's).
 
 What was not done
 -----------------

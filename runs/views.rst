@@ -222,3 +222,32 @@ The views of the layout of signoff-6 (route-5, eco-13, eco-14 and the Vt stage, 
 
 ``views-check-bad`` was not run on these views; it passed on the views of signoff-3, and its bad inputs do not depend on the layout.
 The model row stays in ``signoff/pending`` as a tool row.
+
+Views of the final layout (views-7)
+-----------------------------------
+
+The views of the layout of signoff-7 (route-5, eco-13, eco-14, eco-15 and the Vt stage, as the flow of commit ``5830039`` builds it) are those that signoff-7's own ``make signoff`` built with ``make views`` after the command and the own checks, from the signed-off final database.
+``views-check`` ended in ``views-check: FAIL`` on the models alone, so ``make signoff`` exited 1 after ``SIGNOFF PASS`` and the passing own checks:
+
+- LEF: ``views_lef: PASS`` with both netlists, no pin off its track; its md5 (``3ac159beaf8dc71f773ed9e54ce32e48``) equals that of views-6 and of the views of signoff-3, since no ECO round moved a pin or the outline.
+- GDS, SPEF (three corners, no loaded net without parasitics) and both SDCs (5 clocks in func, 1 in shift): PASS.
+- Models: inputs agree with the flat block within 0.01 ps, and the outputs' latest arrivals within 9.3 ps at SS, 6.0 at TT and 4.3 at FF, against the 10 ps tolerance; the outputs' earliest arrivals are late, as in views-6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - outputs over 10 ps
+     - model minus flat, earliest output arrival
+   * - SS
+     - 122
+     - 18.3 to 57.3 ps
+   * - TT
+     - 122
+     - 12.6 to 34.5 ps
+   * - FF
+     - 115
+     - 10.0 to 25.0 ps
+
+The model row stays in ``signoff/pending`` as a tool row.
+``make views-check-bad``, run on these views after signoff-7 in the same clone, ended in ``views-check-bad: PASS``: each check failed on its bad input (a LEF without the pin ``qm_valid``, a model whose ``qm_valid`` setup is 20 ps later, a SPEF without one net, a GDS box of 234.36 by 200 um, and an SDC naming the port ``qm_vaild``), the model check with 123 misses, the 122 of the good views and the one put in.
