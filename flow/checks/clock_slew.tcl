@@ -27,8 +27,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 if {![llength $limits]} {
-  puts "$mode: $sdc sets no clock-path slew limit (set_max_transition -clock_path), so there is nothing to judge"
-  puts "$check: PASS (no limit in mode $mode)"
+  puts "$check: NOT CHECKED in mode $mode: $sdc sets no clock-path slew limit (set_max_transition -clock_path), so no clock pin was measured"
   exit 0
 }
 set limit [dict create]
