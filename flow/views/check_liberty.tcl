@@ -1,15 +1,31 @@
-set check views_liberty
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "views_liberty"}]
 source flow/checks/common.tcl
+source flow/views/sta.tcl
 source flow/views/ports.tcl
 
 set liberty [env_or_fail LIBERTY]
+set early [expr {[info exists ::env(EARLY_LIBERTY)] ? $::env(EARLY_LIBERTY) : ""}]
 set flat_file [env_or_fail TIMING]
 set corner [env_or_fail CORNER]
-set tolerances [dict create setup [env_or_fail INPUT_TOLERANCE] hold [env_or_fail INPUT_TOLERANCE] \
-  output_max [env_or_fail OUTPUT_TOLERANCE] output_min [env_or_fail OUTPUT_TOLERANCE]]
+set input_tolerance [env_or_fail INPUT_TOLERANCE]
+set output_tolerance [env_or_fail OUTPUT_TOLERANCE]
+set tolerances {}
+foreach figure [env_or_fail FIGURES] {
+  switch -- $figure {
+    setup - hold {
+      dict set tolerances $figure $input_tolerance
+    }
+    output_max - output_min - through_max - through_min {
+      dict set tolerances $figure $output_tolerance
+    }
+    default {
+      cannot_run "unknown figure $figure"
+    }
+  }
+}
 set load [env_or_fail PORT_LOAD]
 set work [env_or_fail WORK]
-foreach file [list $liberty $flat_file [env_or_fail NETLIST]] {
+foreach file [concat $liberty $early $flat_file [env_or_fail NETLIST]] {
   if {![file isfile $file]} {
     cannot_run "no file $file"
   }
@@ -17,14 +33,24 @@ foreach file [list $liberty $flat_file [env_or_fail NETLIST]] {
 
 # MODEL IN A WRAPPER
 
-if {[catch {read_liberty $liberty} message]} {
-  cannot_run "$liberty does not load: $message"
+# With an early model, the late one is read for max only and the early one for min only, as
+# the SoC reads them. Every warning while they load or link counts, since a cell or arc of
+# one that the other lacks is dropped from the pair with a warning.
+if {$early eq ""} {
+  set reads [list [list read_liberty $liberty]]
+} else {
+  set reads [list [list read_liberty -max $liberty] [list read_liberty -min $early]]
+}
+foreach read $reads {
+  foreach warning [warnings_of $read] {
+    miss "[lindex $read end]: $warning"
+  }
 }
 set cells [get_lib_cells -quiet */cae]
-if {[llength $cells] != 1} {
-  cannot_run "$liberty holds no single cell cae"
+if {[llength $cells] != [llength $reads]} {
+  cannot_run "[llength $cells] cells cae in [llength $reads] libraries"
 }
-figure "library" [get_full_name [lindex $cells 0]]
+figure "libraries" [join [lmap cell $cells {get_full_name $cell}] " "]
 
 # The wrapper has the netlist's ports and passes each to the model's pin of the same name.
 set netlist [open $::env(NETLIST)]
@@ -44,7 +70,7 @@ if {[llength $names] == 0} {
   cannot_run "no port declarations in $::env(NETLIST)"
 }
 file mkdir $work
-set wrapper $work/wrapper_$corner.v
+set wrapper $work/wrapper_${check}_$corner.v
 set out [open $wrapper w]
 puts $out "module cae_top ([join $names {, }]);"
 foreach declaration $declarations {
@@ -54,8 +80,11 @@ puts $out "  cae u_cae ([join [lmap name $names {string cat .$name ( $name )}] {
 puts $out "endmodule"
 close $out
 read_verilog $wrapper
-if {[catch {link_design cae_top} message] || [llength [get_cells -quiet u_cae]] != 1} {
-  cannot_run "the model does not link in the wrapper: $message"
+foreach warning [warnings_of {link_design cae_top}] {
+  miss "link: $warning"
+}
+if {[llength [get_cells -quiet u_cae]] != 1} {
+  cannot_run "the model does not link in the wrapper"
 }
 
 # CLOCKS AND PORTS
@@ -63,7 +92,8 @@ if {[catch {link_design cae_top} message] || [llength [get_cells -quiet u_cae]] 
 # Every clock pin of the model gets a clock at its port, all of one period so that any launch
 # and capture pair is timed. The clocks must be propagated: with ideal clocks the timer takes
 # the model's clock tree path out of every clock-to-output arc. Inputs arrive at each clock's
-# edge, and outputs see the functional SDC's load.
+# edge, and outputs see the functional SDC's load. The output delay only makes the paths
+# through the block end at the outputs, as they do in the flat block.
 set clocks {}
 foreach pin [get_lib_pins [get_full_name [lindex $cells 0]]/*] {
   if {[get_property $pin is_clock]} {
@@ -78,13 +108,15 @@ foreach clock $clocks {
   set_input_delay 0 -clock $clock -add_delay [all_inputs -no_clocks]
 }
 set_load $load [all_outputs]
+set_output_delay 0 -clock [lindex $clocks 0] [all_outputs]
 
-set model_file $work/model_$corner.tsv
+set model_file $work/${check}_$corner.tsv
 set count [write_port_timing $model_file]
 figure "model port figures" $count
 
 # COMPARISON WITH THE FLAT BLOCK
 
+# Only the figures that this check compares are kept from either side.
 proc read_figures {file} {
   set figures {}
   set handle [open $file]
@@ -93,7 +125,9 @@ proc read_figures {file} {
     if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
       cannot_run "unreadable line in $file: $line"
     }
-    dict set figures [lrange $fields 0 1] [lindex $fields 2]
+    if {[dict exists $::tolerances [lindex $fields 1]]} {
+      dict set figures [lrange $fields 0 1] [lindex $fields 2]
+    }
   }
   close $handle
   return $figures
@@ -101,8 +135,10 @@ proc read_figures {file} {
 
 set flat [read_figures $flat_file]
 set model [read_figures $model_file]
-if {[dict size $flat] == 0} {
-  cannot_run "no figures in $flat_file"
+foreach figure [dict keys $tolerances] {
+  if {[llength [dict filter $flat key [list * $figure]]] == 0} {
+    cannot_run "no $figure figures in $flat_file"
+  }
 }
 
 # Worst difference per port group (a bus or a single port) and figure

@@ -3,24 +3,36 @@
 # Each figure is what write_timing_model puts on an arc, in ps. For an input, the setup margin
 # (data delay from the port, less the capture clock's latency, plus the register's setup time)
 # and the hold margin (latency less data delay plus hold time), the worst over the registers it
-# reaches. Output delays are no part of a model, so ends at output ports are left out. For an
-# output, the latest and earliest arrival after the launching edge at its clock port. Measured
-# alike on the flat block and on the model in a wrapper, the figures can be compared.
+# reaches. Output delays are no part of a model, so ends at output ports count only as the
+# latest and earliest delay through the block from an input (through_max, through_min, keyed
+# input>output). For an output, the latest and earliest arrival after the launching edge at its
+# clock port. Measured alike on the flat block and on the model in a wrapper, the figures can
+# be compared.
 
 proc ps {seconds} {
   return [format %.2f [expr {$seconds * 1e12}]]
 }
 
-proc input_margins {port side} {
+# Worst margin and the delays to output ports, as {margin {output delay ...}}
+proc input_paths {port side} {
   set worst ""
+  set through {}
   set role [expr {$side eq "max" ? "setup" : "hold"}]
   foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1000000 \
                  -endpoint_path_count 4] {
-    if {[$end target_clk_edge] eq "NULL" || [$end check_role] ne $role || [[$end pin] is_top_level_port]} {
-      continue
-    }
     set path [$end path]
     set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+    if {[[$end pin] is_top_level_port]} {
+      set output [get_full_name [$end pin]]
+      if {![dict exists $through $output] || ($side eq "max" && $delay > [dict get $through $output])
+          || ($side eq "min" && $delay < [dict get $through $output])} {
+        dict set through $output $delay
+      }
+      continue
+    }
+    if {[$end target_clk_edge] eq "NULL" || [$end check_role] ne $role} {
+      continue
+    }
     if {$side eq "max"} {
       set margin [expr {$delay - [$end target_clk_delay] + [$end margin]}]
     } else {
@@ -30,7 +42,7 @@ proc input_margins {port side} {
       set worst $margin
     }
   }
-  return $worst
+  return [list $worst $through]
 }
 
 # Arrivals are read from the port's own paths, tagged with the launching clock and its edge.
@@ -65,9 +77,13 @@ proc write_port_timing {file} {
   foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
                   [all_inputs -no_clocks]] {
     foreach {side figure} {max setup min hold} {
-      set margin [input_margins $port $side]
+      lassign [input_paths $port $side] margin through
       if {$margin ne ""} {
         puts $out "[get_full_name $port]\t$figure\t[ps $margin]"
+        incr count
+      }
+      foreach output [lsort [dict keys $through]] {
+        puts $out "[get_full_name $port]>$output\tthrough_$side\t[ps [dict get $through $output]]"
         incr count
       }
     }

@@ -37,6 +37,28 @@ body = re.sub(r'values\("([-0-9.]+)"\)', lambda value: f'values("{float(value.gr
 (args.out / "cae_SS.lib").write_text(liberty[:arc.start(2)] + body + liberty[arc.end(2):])
 print("cae_SS.lib: setup of qm_valid to clk_core moved 20 ps later")
 
+# EARLY LIBERTY WITH ONE OUTPUT 20 PS LATER, AND WITHOUT ONE HOLD ARC
+
+early = (args.views / "cae_SS_early.lib").read_text()
+arc = re.search(r'pin\("(qm_ready)"\)(?:(?!pin\().)*?timing_type : rising_edge;(.*?)\n      \}', early, re.S)
+if not arc:
+    fail("no clock-to-output arc on qm_ready in the SS early model")
+
+
+def later(table):
+    return table.group(1) + ",".join(f"{float(value) + 20:.5f}" for value in table.group(2).split(","))
+
+
+body = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)', later, arc.group(2))
+(args.out / "cae_SS_early.lib").write_text(early[:arc.start(2)] + body + early[arc.end(2):])
+print("cae_SS_early.lib: earliest arrival of qm_ready 20 ps later")
+
+arc = re.search(r'pin\("qm_valid"\) \{(?:(?!pin\().)*?\n(      timing\(\) \{\n[^}]*?timing_type : hold_rising;.*?\n      \}\n)', early, re.S)
+if not arc:
+    fail("no hold arc on qm_valid in the SS early model")
+(args.out / "cae_SS_early_arc.lib").write_text(early[:arc.start(1)] + early[arc.end(1):])
+print("cae_SS_early_arc.lib: hold arc of qm_valid removed")
+
 # SPEF WITHOUT ITS FIRST NET
 
 dropped = None
