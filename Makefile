@@ -297,3 +297,5 @@ clean:
 
 include flow/project.mk
 include flow/views.mk
+include flow/ledger.mk
+include tests/cases/mutants/proofs.mk

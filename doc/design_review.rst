@@ -169,3 +169,53 @@ A failing test is the reason for the RTL change that followed it.
      - not covered by a test. The bench's other checks did not reach the race.
 
 The sign-off command allows at most 12 bench runs, so ``+test=`` takes a comma-separated list that runs in order, and two older runs carry a new test each.
+
+Surviving mutants
+-----------------
+
+The mutant check draws 30 mutants over all modules and 20 more in control logic.
+On release 1.0 the bench catches 26 of 30 and 20 of 20, against bars of 26 and 14 (mutant runs of the release 1.0 bench, before and after the review below, gave the same draw and the same four survivors).
+We traced each survivor through the RTL.
+Three change no output under any input sequence from reset, and the fourth reaches an output only through the ledger race of row 5 above.
+None of them can be caught by a bench run that passes on release 1.0, so the release 1.0 bench is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 12 58
+
+   * - no.
+     - place and change
+     - verdict
+     - reason
+   * - 1
+     - ``rtl/cae_lane.v`` line 159, ``u_link0.u_lane1``: ``head_kind[2]`` stuck at 0 in ``head_kind == KIND_REFILL`` (logic of ``op_set_status``)
+     - equivalent
+     - The compare then matches kind 7 as well as kind 3, and no queue entry ever holds kind 7.
+       Reload and software entries are written with kinds 4, 5 and 6, and a status entry has a 0 above its 2-bit kind, so it holds kinds 0 to 3.
+       The head is decoded only under ``start_pair``, which needs a nonzero fill, so every decoded slot was written after reset.
+       A k-induction proof of the lane from a start of zeros shows that no slot holds kind 7 and that ``start_pair`` never sees it, and a control copy that lets status entries carry kind 7 fails it (``make mutant-proofs``).
+   * - 2
+     - ``rtl/cae_registers.v`` line 108: ``read_addr[1]`` stuck at 0 in ``word[5:0] <= LFSR_SEED_WORD`` (logic of ``rresp``)
+     - equivalent
+     - ``LFSR_SEED_WORD`` is 11 (binary 001011).
+       Clearing bit 1 could only move an offset of 12 or 13 under the limit, and neither has bit 1 set, so the compare gives the same result for all 64 offsets, and ``rresp`` and ``rdata`` are unchanged for every read address.
+   * - 3
+     - ``rtl/cae_link.v`` line 109, ``u_link0``: ``reload_station[4]`` stuck at 0 on the hold input of ``reload_station <= rl_station``
+     - equivalent in RTL and in zero-delay gate simulation
+     - The mutant clears bit 4 in every cycle with ``rl_valid`` low.
+       ``reload_station`` is read only while ``reload_valid`` is high, and ``reload_ahead`` uses only bits 9:8.
+       ``reload_valid`` rises only at an edge with ``rl_valid`` high, and that edge also loads ``reload_station``, so the held value is never read.
+       The two registers can disagree only through a timing failure, such as a hold violation at the load enable of ``reload_station``.
+       A miter of the reload input register and its readers, original against mutant, passes an unbounded proof, and a control that reads the register without the ``reload_valid`` gate fails (``make mutant-proofs``).
+   * - 4
+     - ``rtl/cae_ledger.v`` line 103, ``g_link[1]``: bit 3 of ``remaining - charge_us`` stuck at 1
+     - not caught by a passing bench on release 1.0
+     - The builder reads a remaining time only when a set starts, and every set starts before its own first charge, because charges follow its trigger and ``arm_used`` holds back another set until the next arm.
+       A charged remaining time is therefore read only when the last descriptor of a set is accepted in the same cycle as the next arm of its link, which is the race of row 5.
+       A test that drives the race fails on release 1.0, because the reference model expects the whole limit in the next trigger, and a test that expected the reduced limit would write the fault into the bench.
+       Release 1.1 no longer charges that descriptor, so no remaining time is read after a charge, and the mutant changes no output there either.
+
+26 of 30 is exactly the bar, so one more survivor in a new draw would fail the check.
+The check's own proof runs over the whole design and does not decide rows 1 to 3 within its time limit.
+On release 1.1 the remaining time after a charge has no reader, so the 16-bit subtraction of each link is dead logic, and its mutants will survive or be proved equivalent.
+At the next RTL change it should be removed, or made readable in a link register so that the bench can check it.

@@ -23,15 +23,16 @@ ir: $(B)/place.odb
 
 # The function checks run beside the flow, and the counts below keep the parts within the
 # machine's 15 cores. While the flow runs to placement on its THREADS (4), the depth-16 bench
-# and the mutants take 4 jobs each, and bench and coverage take 3, one after the other. The
-# floorplan check then takes the flow's threads, and the early run takes 6 jobs once the
-# mutants and coverage are done.
+# and the mutants take 4 jobs each, and the bench takes 3. Coverage and the ledger ECO's bench
+# follow the bench, 3 jobs each, for a short while one more than the cores. The floorplan check
+# then takes the flow's threads, and the early run takes 6 jobs once the mutants and coverage
+# are done.
 CI_LOGS := build/ci
 CI_BENCH_JOBS := 3
 CI_MUTANT_JOBS := 4
 CI_DEPTH16_JOBS := 4
 CI_EARLY_JOBS := 6
-CI_PARTS := bench coverage bench-depth16 mutants place check early
+CI_PARTS := bench coverage ledger-bench mutant-proofs bench-depth16 mutants place check early
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -73,6 +74,12 @@ ci-bench:
 ci-coverage: | ci-bench
 	$(call ci_part,coverage,coverage SIGNOFF_JOBS=$(CI_BENCH_JOBS))
 
+ci-mutant-proofs:
+	$(call ci_part,mutant-proofs,mutant-proofs)
+
+ci-ledger-bench: | ci-bench
+	$(call ci_part,ledger-bench,ledger-bench SIGNOFF_JOBS=$(CI_BENCH_JOBS))
+
 # The depth-16 bench starts at once, because most of its time goes into compiling one C++
 # file of about 12 MB on one core. Verilator groups its C++ files by its job count, and with
 # fewer than 4 jobs that file is compiled together with others, which makes the build longer.
@@ -98,14 +105,20 @@ ci-early: | ci-place ci-mutants ci-coverage
 
 # FULL SIGN-OFF
 
-# The command, the project's own checks and the hand-off views all run, and any one failing fails
-# the target.
+# Release 1.0 is built first, since the ledger ECO (release 1.1) starts from its final database;
+# the two are then judged side by side. For each, the command, the project's own checks and the
+# hand-off views all run, and any one failing fails the target.
 -include flow/checks.mk
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; give it to one of the two
+# targets at a time, since both write that file.
 SIGNOFF_FLAGS ?=
 
-signoff: $(B)/cae.gds $(B)/final.odb $(B)/final.v
+signoff:
+	$(MAKE) --no-print-directory $(B)/cae.gds $(B)/final.odb $(B)/final.v
+	$(MAKE) --no-print-directory --output-sync=target -k -j 2 signoff-release ledger-signoff
+
+signoff-release: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	signoff run signoff/cae.toml --out build/signoff/cae -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	  command_status=$$?; \
 	  $(MAKE) own-checks; \
@@ -114,4 +127,4 @@ signoff: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	  views_status=$$?; \
 	  test $$command_status -eq 0 -a $$checks_status -eq 0 -a $$views_status -eq 0
 
-.PHONY: bench mutants coverage ir ci signoff
+.PHONY: bench mutants coverage ir ci signoff signoff-release
