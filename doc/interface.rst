@@ -365,9 +365,12 @@ A descriptor accepted after the TXOP has closed is not charged.
 It closes on TX ended, and is refunded and closed on TX not started, a discarded arm or a PHY reset of the link.
 ``LEDGER_LAST`` shows the charge of the last closed TXOP of each link, 0 after a refund.
 
-The charges of a set stop one cycle after the link arms again.
-A descriptor accepted in the same cycle as the next arm is therefore charged to the new TXOP, and the next trigger carries the TXOP limit less that charge.
-This race is open and untested (Marmolada-CAE design review, Weaknesses found after RTL freeze).
+The charges of a set stop when its link arms again.
+A descriptor accepted in the same cycle as the next arm belongs to the TXOP that has closed and is not charged.
+The new TXOP therefore opens with its whole limit, its trigger carries that limit, and its ``LEDGER_LAST`` shows only the charges of its own set.
+
+Release 1.0 charges such a descriptor to the new TXOP, whose trigger then carries the TXOP limit less that grant.
+Release 1.1 corrects this (Marmolada-CAE design review, Weaknesses found after RTL freeze).
 
 Sweep and contexts
 ------------------

@@ -9,8 +9,7 @@ LEDGER_PATCHES := eco/ledger_rtl.patch eco/ledger_bench.patch
 LEDGER_RTL := $(addprefix $(LEDGER_SRC)/,$(wildcard rtl/*.v))
 LEDGER_CORNERS := SS TT FF
 
-# New cells take the place of fill within this distance of the charge register, in um
-export LEDGER_REACH := 10
+include flow/config_ledger.mk
 
 LEDGER_ENV := BUILD=$(LEDGER) LEDGER_START=$(B)/final.odb
 
@@ -54,7 +53,7 @@ ledger-synth: $(LEDGER_SRC)/patched
 
 $(LEDGER)/eco.stamp: $(B)/final.odb FORCE
 	$(call ledger_stamp,$(B)/final.odb flow/ledger/eco.tcl flow/eco_common.tcl flow/common.tcl \
-	  flow/eco_slew.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk flow/config_eco.mk flow/ledger.mk \
+	  flow/eco_slew.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk flow/config_eco.mk flow/config_ledger.mk \
 	  constraints/cae_func.sdc)
 
 # A run that stops on DRT-1231 is not repeated: moving a cell that the change never touched, as
@@ -116,6 +115,7 @@ $(LEDGER)/final.png: $(LEDGER)/final.def flow/layout_picture.py
 # The ECO's configuration, and the project's own checks and views on its layout, each in folders
 # of its own.
 LEDGER_SIGNOFF := build/signoff/cae_ledger
+LEDGER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LEDGER_CHECK_VARIABLES := FINAL_DB=$(LEDGER)/final.odb FINAL_V=$(LEDGER)/final.v CHECKS=build/checks_ledger \
   SIGNOFF_SPEF_DIR=$(LEDGER_SIGNOFF)/parasitics RTL="$(LEDGER_RTL)"
 
@@ -123,7 +123,7 @@ ledger-signoff: $(B)/final.odb
 	$(MAKE) --no-print-directory ledger-src
 	$(MAKE) --no-print-directory ledger-synth
 	$(MAKE) --no-print-directory $(LEDGER)/cae.gds $(LEDGER)/final.v
-	signoff run signoff/cae_ledger.toml --out $(LEDGER_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	signoff run signoff/cae_ledger.toml --out $(LEDGER_SIGNOFF) -j $(SIGNOFF_JOBS) $(LEDGER_SIGNOFF_FLAGS); \
 	  command_status=$$?; \
 	  $(MAKE) ledger-checks; \
 	  checks_status=$$?; \

@@ -110,8 +110,8 @@ ci-early: | ci-place ci-mutants ci-coverage
 # hand-off views all run, and any one failing fails the target.
 -include flow/checks.mk
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; give it to one of the two
-# targets at a time, since both write that file.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Both runs write that file,
+# so give LEDGER_SIGNOFF_FLAGS or the release's flags alone to record one of them.
 SIGNOFF_FLAGS ?=
 
 signoff:
