@@ -136,8 +136,9 @@ Each row says how the design stands and names the bench test that covers the cas
 Weaknesses found after RTL freeze
 ---------------------------------
 
-Each weakness but the last got a directed bench test, which was run on the frozen RTL of commit ``0734875`` first.
+Each weakness got a directed bench test, which was run on the RTL as it then stood first.
 A failing test is the reason for the RTL change that followed it.
+The first four were run on the frozen RTL of commit ``0734875``, and the fifth on release 1.0, whose fix is release 1.1's ECO.
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +166,15 @@ A failing test is the reason for the RTL change that followed it.
      - bench ``+test=mutimer_stop`` (run ``+test=mutimer,mutimer_stop``): passes on the frozen RTL and on the fix.
    * - 5
      - The last descriptor of a set, accepted in the same cycle as the next arm, is charged to the new TXOP, because the charge enable clears one cycle after the arm, so the next trigger would carry the TXOP limit less that grant.
-     - Open, found by reasoning from the RTL while a surviving mutant of the ledger's subtract was traced, and not simulated. The interface note describes the race (Marmolada-CAE interface, TXOP ledger).
-     - not covered by a test. The bench's other checks did not reach the race.
+     - Fixed in release 1.1. A descriptor accepted in the arm cycle of its link belongs to the closed TXOP and is not charged, so the new TXOP keeps its whole limit (Marmolada-CAE interface, TXOP ledger). The fix is a patch of the builder's charge register, made as an ECO on release 1.0's layout (runs, Functional ECO of release 1.1).
+     - bench ``+test=ledger_race`` (run ``+test=ledger,ledger_race``), in the bench patch of release 1.1: failed on release 1.0's RTL on every trial of all three links (30 errors: the next trigger carried TXOP 1850 for a limit of 2000, and ``LEDGER_LAST`` read 490 for 340), passes on the fix. Each link's trial holds the last user of a set on ``desc_`` while the TX of its arm starts and ends, lets the next slot event arm the link inside the running sweep, and raises ``desc_ready`` for exactly the predicted arm cycle. A hit counts only when the held user is accepted at that edge, every link must hit, and each hit is checked against the reference model for the closed TXOP's ``LEDGER_LAST``, the next trigger's TXOP and the new TXOP's ``LEDGER_LAST``.
 
-The sign-off command allows at most 12 bench runs, so ``+test=`` takes a comma-separated list that runs in order, and two older runs carry a new test each.
+The sign-off command allows at most 12 bench runs, so ``+test=`` takes a comma-separated list that runs in order, and three older runs carry a new test each.
+
+The race test sees the block only at its ports, so it predicts the arm cycle from the edge that samples the slot event (one ``clk_phyN`` edge into the event FIFO, two synchronizer edges, the event register and the arm register in ``clk_core``).
+In a debug build that was not kept, all nine arms landed in the predicted cycle, 6 or 7 cycles after the event depending on the clock phase.
+If the depth of the event crossing changes, the test must be run on release 1.0's RTL again, because a one-cycle miss would still pass on the fix.
+A TXOP closed by TX not started, a discarded arm or a PHY reset ahead of the race is not tested.
 
 Surviving mutants
 -----------------

@@ -404,3 +404,30 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 (routing, DRC deck, LVS pass)
      - 12,105 (cell area)
      - ``release.rst``
+   * - ledger-1
+     - release 1.1's ECO on release 1.0's final database (five gates, 11 nets taken up); stopped by DRT-1231 on an untouched SE pin in the first pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 98 violations at the stop (14 minutes)
+     - n/a
+     - ``ledger_eco.rst``
+   * - ledger-2
+     - the same ECO with the release flow's take-up of 79 cut signal nets; routed, extracted and timed in every mode at SS, TT and FF
+     - +42.8 (func, SS)
+     - 0
+     - +3.5 (func FF and shift)
+     - n/a
+     - 0 after the 6th pass (51 minutes, 8 threads, 35.8 GB)
+     - n/a
+     - ``ledger_eco.rst``
+   * - signoff-8
+     - ``make signoff`` from a clean clone of ``c09a7e4``, release 1.0 (``cae``) and release 1.1 (``cae_ledger``) side by side, with their own checks and views; SIGNOFF PASS for both (29 and 30 groups passed), every own check passes on both layouts
+     - +42.9 (release 1.0), +42.8 (release 1.1), func SS
+     - 0
+     - +3.1 (release 1.0), +3.5 (release 1.1), FF
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,105.1 (release 1.0), 12,105.5 (release 1.1)
+     - ``ledger_eco.rst``, ``signoff.csv``
