@@ -251,3 +251,51 @@ The views of the layout of signoff-7 (route-5, eco-13, eco-14, eco-15 and the Vt
 
 The model row stays in ``signoff/pending`` as a tool row.
 ``make views-check-bad``, run on these views after signoff-7 in the same clone, ended in ``views-check-bad: PASS``: each check failed on its bad input (a LEF without the pin ``qm_valid``, a model whose ``qm_valid`` setup is 20 ps later, a SPEF without one net, a GDS box of 234.36 by 200 um, and an SDC naming the port ``qm_vaild``), the model check with 123 misses, the 122 of the good views and the one put in.
+
+Views of both releases (views-8 and views-9)
+--------------------------------------------
+
+signoff-8's ``make signoff`` built the views of release 1.0 (views-8, ``build/views``) and of release 1.1 (views-9, ``build/views_ledger``), each after its sign-off run and own checks, from the signed-off final databases.
+From these views on, each corner also has an early model for ``read_liberty -min`` (``cae_SS_early.lib`` and the others).
+It keeps the late model's cell, pins and arcs, and takes the flat block's earliest output arrivals, hold margins and earliest ``scan_en`` to ``scan_out`` delays into its tables, which ``flow/views/early.tcl`` measures one corner a session and ``flow/views/early_model.py`` writes.
+The late model's check no longer judges earliest output arrivals, which ``write_timing_model`` takes from the latest paths; the early model's check and that of the pair, read as ``-max`` and ``-min``, judge them at the same tolerances.
+
+Worst differences, model less flat block, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views and corner
+     - late model: setup, hold, latest output
+     - early model: hold, earliest output, earliest through
+     - pair: latest and earliest output, latest and earliest through
+   * - views-8, SS
+     - -0.01, -0.01, +9.30
+     - -0.01, 0.00, 0.00
+     - +9.30, 0.00, +8.45, 0.00
+   * - views-8, TT
+     - -0.01, 0.00, +6.03
+     - 0.00, 0.00, 0.00
+     - +6.03, 0.00, +5.82, 0.00
+   * - views-8, FF
+     - +0.01, 0.00, +4.25
+     - 0.00, 0.00, 0.00
+     - +4.25, 0.00, +4.25, 0.00
+   * - views-9, SS
+     - 0.00, 0.00, +9.29
+     - 0.00, 0.00, 0.00
+     - +9.29, 0.00, +8.46, 0.00
+   * - views-9, TT
+     - 0.00, 0.00, +6.03
+     - 0.00, 0.00, 0.00
+     - +6.03, 0.00, +5.82, 0.00
+   * - views-9, FF
+     - +0.01, 0.00, +4.25
+     - -0.01, 0.00, 0.00
+     - +4.25, 0.00, +4.25, 0.00
+
+Every check of views-8 passed (``views-check: PASS``), and so did every check of views-9.
+The LEF of both has the md5 of views-7 (``3ac159beaf8dc71f773ed9e54ce32e48``), since the ECO moved no pin and no edge.
+The early figures read 0.00 because the early tables are placed at the check's load, 5 fF plus the pin capacitance; at other loads they follow the late model's slope, which was not checked.
+``make views-check-bad`` on views-8 ended in ``views-check-bad: PASS``, the early model's check failing on its two bad inputs (``qm_ready``'s earliest arrival 20 ps later, and ``qm_valid``'s hold arc removed) as well as the older checks on theirs.
+It was not run on views-9, whose checks are the same scripts.

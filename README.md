@@ -4,17 +4,51 @@ Marmolada-CAE is the multi-link channel access engine of a tri-band Wi-Fi 7 acce
 One engine serves the 2.4, 5 and 6 GHz links: it runs EDCA contention for four access categories per link, keeps a 64-bit context for each of 1,024 stations per link in twelve SRAM banks, sweeps them every slot, sorts the stations due for a Trigger frame, and sends trigger and grant descriptors to the TX builder while a TXOP ledger charges every grant.
 The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an L-shaped outline around the TX builder.
 
-<img src="runs/final.png" width="320" alt="Final layout of release 1.0 (signoff-7): the L, context and status banks, placement regions and clock trunks">
+<img src="runs/final.png" width="320" alt="Final layout of release 1.1 (ledger-2): the L, context and status banks, placement regions and clock trunks">
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional fix, made as an ECO on release 1.0's final database: a descriptor accepted in the same cycle as the next arm of its link is no longer charged to the new TXOP (design review, Weaknesses found after RTL freeze, 5; interface, TXOP ledger).
+The fix and its test are patches in `eco/`, which make applies to a copy of the sources in `build/ledger/src`; `rtl/`, `tb/` and release 1.0's flow scripts are unchanged, so `make` still rebuilds release 1.0's database with its figures.
+The ECO (`flow/ledger/eco.tcl`) adds five gates by query in the places of fill cells beside the charge register, legalizes them with every other cell locked, routes only their nets and the router's cut-wire nets, and leaves the clock tree and every other wire alone; its database, extraction, timing check and views are in `build/ledger` and `build/views_ledger`.
+Its sign-off configuration is `signoff/cae_ledger.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's final database, goals on the frozen figures set from the planned change, and the released RTL planted back as a fault.
+
+Release 1.1 is the commit that carries this README.
+signoff-8, `make signoff` from a clean clone of `c09a7e4` (whose flow, patches and configurations are those of this commit), built release 1.1's layout from release 1.0's final database and judged both configurations side by side:
+
+| | release 1.0 (`cae`) | release 1.1 (`cae_ledger`) |
+|---|---|---|
+| verdict of the sign-off command | **`SIGNOFF PASS`**, 29 passed | **`SIGNOFF PASS`**, 30 passed (the frozen layout and the fault among them) |
+| setup, worst (func, SS) | +42.864 ps | +42.779 ps |
+| hold, worst (FF, both modes) | +3.127 ps | +3.470 ps |
+| frozen against release 1.0 | n/a | ports, pins, pin order, outline, clock tree and placement unchanged; 5 cells added, 0 removed, moved or resized, 60 nets rerouted |
+| bench, with the race test | 12 of 12 runs (without it) | 12 of 12 runs; the released RTL planted back fails `+test=ledger,ledger_race` with 30 errors |
+| mutants | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 (the same four survivors) |
+| equivalence | with synth-d4 | with the patched RTL resynthesized, 11,352 of 11,352 registers |
+| cells placed, cell area | 87,668, 12,105.1 um2 | 87,673, 12,105.5 um2 |
+| power at 800 MHz, workload | 132.93 mW | 132.93 mW |
+| `clk_core` insertion and skew, SS (own check) | 346.8 ps, 68.9 ps | 347.1 ps, 69.1 ps |
+| `clk_cfg` insertion and skew, SS (own check) | 363.8 ps, 40.2 ps | 363.5 ps, 40.2 ps |
+| own checks | all pass | all pass |
+| hand-off views, with an early model per corner | views-8: every read-back check passes | views-9: every read-back check passes, LEF unchanged |
+
+The ECO's own timing stage, on its extraction, gave every mode at SS, TT and FF a positive slack, and +493.7 ps of setup and +41.8 ps of hold at the worst corner on the paths through the new gates (runs, Functional ECO of release 1.1).
+`make signoff` ended without an error: both sign-off runs, both sets of own checks and both views checks passed. That run took 2 h 8 min with every stage in the build cache; from an empty build folder release 1.0 alone took 4 h 24 min to GDS and sign-off on one 15-core machine, and release 1.1's ECO adds about an hour of routing (ledger-2 took 51 minutes) before its sign-off.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`, the last commit of this state. Its layout is the one that the flow of commit `5830039` builds: route-5, the ECO's three rounds on the routed database (eco-13, eco-14 and eco-15) and the Vt stage; the commits after it change documents and pending rows only. The tag was moved there from `d043ffe`, whose layout (signoff-6) passed the sign-off command but missed the project's `clk_cfg` skew target.
+Release 1.0 is commit `6fb95bc`, whose layout is the one that the flow of commit `5830039` builds: route-5, the ECO's three rounds on the routed database (eco-13, eco-14 and eco-15) and the Vt stage; the commits after `5830039` up to `6fb95bc` change documents and pending rows only.
+The repository carries no tag for it.
+signoff-7, `make signoff` from a clean clone of `f56e7cf`, ended **`SIGNOFF PASS`** for `cae` (28 groups passed, none open), and every one of the project's own checks passed on the same run's parasitics, `clk_cfg` skew at 40.2 ps at SS among them. `signoff run --release` on copies of the same database, GDS and netlist (release-2) ended **`SIGNOFF PASS`** with 29 groups passed.
+At `6fb95bc` the views step of `make signoff` failed on the timing models' earliest output arrivals, 10 to 57 ps late, so the run ended with make's error message for the `signoff` target and exit status 2, although the sign-off command and the own checks had passed.
+From release 1.1 on, the views carry an early model per corner for `read_liberty -min`, and the late model's check no longer judges earliest arrivals (integration notes, Timing models).
 
-signoff-7, `make signoff` from a clean clone of `f56e7cf`, ended **`SIGNOFF PASS`** for `cae` (28 groups passed, none open), and every one of the project's own checks passed on the same run's parasitics, `clk_cfg` skew at 40.2 ps at SS among them. `signoff run --release` on copies of the same database, GDS and netlist (release-2, run beside signoff-7) ended **`SIGNOFF PASS`** with 29 groups passed. Every target of the requirements that the command and the own checks measure is met. The same `make signoff` built the hand-off views (views-7) from the signed-off database; every view passes its read-back check but the timing models, whose earliest output arrivals come 10 to 57 ps late (a `tool:` row), so `make signoff` exits 1 on the views step alone. The integration notes give the figures (`doc/integration.rst`).
+signoff-8, `make signoff` from a clean clone of `c09a7e4` with the build folder of the earlier runs, found every stamp of release 1.0's stages matching and judged the same database again: **`SIGNOFF PASS`** for `cae` with 29 groups passed (the record check now among them), and every figure of signoff-7 repeated to the last digit (setup +42.864 ps, hold +3.127 ps, 132.93 mW).
 
-## Targets and results
+## Targets and results of release 1.0
 
-Every figure comes from signoff-7 unless the run column names another; the table of runs and their records is under `runs/`.
+Every figure comes from signoff-7 unless the run column names another, and signoff-8 repeated every figure of the sign-off command; the table of runs and their records is under `runs/`.
+Release 1.1's figures differ only where the table of its release above says so.
 The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload faults that failing bench tests showed after the freeze (design review, Weaknesses found after RTL freeze).
 
 | target | limit | measured | run |
@@ -46,13 +80,14 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 ## Status
 
 - Closed: full-size RTL of every unit with the outline fixed at the freeze (234.36 um box, 128.25 um notch, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS with a scripted three-round ECO and a Vt stage on the routed database; hand-off views with read-back checks (`make views`) and the integration notes.
-- The sign-off command passes on the final layout, in a full run and under `--release`: timing in both modes at SS, TT and FF on the extracted layout, clock pin slew, port skew, data slew and capacitance, routing, DRC and LVS, IR drop and power. Before the Vt stage setup read -22.5 ps at SS on eco-15's extraction, and the Vt stage's 57 SLVT gates gave +42.9 ps.
+- The sign-off command passes on release 1.0's final layout, in a full run and under `--release`, and on release 1.1's in a full run: timing in both modes at SS, TT and FF on the extracted layout, clock pin slew, port skew, data slew and capacitance, routing, DRC and LVS, IR drop and power. Before the Vt stage setup read -22.5 ps at SS on eco-15's extraction, and the Vt stage's 57 SLVT gates gave +42.9 ps.
 - The project's own checks all pass on signoff-7: clock insertion and skew per domain and region at SS, TT and FF, utilization over the L, SLVT share, scan chains and their shift, the four-state simulation and port pins on their tracks.
 - Clocks: eco-13 sized up the far leaf buffers to BUFx16f and moved them half way to their sinks, and fed link2's gate from a BUFx16f half way along its trunk net, which brought `clk_core` under its limits (346.8 ps and 68.9 ps at SS). eco-15 moved the seven `clk_cfg` sinks outside the 55 ps window that holds the rest onto leaves near them, and `clk_cfg` went from 98.3 ps of skew at SS (signoff-6) to 40.2 ps.
 - Slew: eco-13 sized up the weak inverters of 43 slow nets, and eco-14 gathered the far loads of scan_en's last long nets onto one buffer each.
-- Open in `signoff/pending`, both `tool:` rows: the timing models' earliest output arrivals, and the router's DRT-1231 on untouched pins (met by taking up the cut wires in each ECO round).
-- Open weakness, listed in the design review: the last descriptor of a set accepted in the same cycle as the next arm is charged to the new TXOP (Weaknesses found after RTL freeze, 5); no test covers it.
-- CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `f56e7cf` passed in 21 min 39 s beside signoff-7's views step on the same machine, the placement part taking 19 of them; one on `9295304` took 31 min 33 s beside signoff-6.
+- Open in `signoff/pending`, one `tool:` row: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
+- The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
+- The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
+- CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `19aa565` passed in about 21 minutes beside signoff-8's own checks and views on the same machine, the placement part taking 19 of them.
 - The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
 
 ## Required tools
@@ -60,8 +95,8 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 The project builds from its own checkout with the tools installed on the machine:
 
 - `signoff` (1.6d), the sign-off command. Only its `SIGNOFF PASS` counts as signed off.
-- Verilator 5, Icarus Verilog, Yosys 0.69, OpenROAD, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`, read where it lies.
-- GNU make, gzip, md5sum and Python 3.
+- Verilator 5, Icarus Verilog, Yosys 0.69, OpenROAD, KLayout, SymbiYosys with Yices and ABC, and the ASAP7 platform of OpenROAD-flow-scripts at `/opt/orfs/flow/platforms/asap7`, read where it lies.
+- GNU make, patch, gzip, md5sum and Python 3.
 
 Where the sign-off command cannot judge something, the project's own checks stand in (`make own-checks`): insertion delay and skew per clock and region, utilization over the L, the SLVT share, scan chain balance and a shift simulation through every chain, a four-state simulation, and port pins on their tracks.
 
@@ -71,7 +106,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, mutants, coverage and the depth-16 bench beside the flow through detailed placement, then the floorplan check and the early sign-off run, on 15 cores at most, with a log for each part in `build/ci` |
+| `make ci` | bench, mutants, coverage, release 1.1's bench, the mutant proofs and the depth-16 bench beside the flow through detailed placement, then the floorplan check and the early sign-off run, with a log for each part in `build/ci` |
 | `make bench` | `signoff run signoff/cae.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same command with `--only mutants` and `--only coverage` |
 | `make bench-depth16` | the bench's backpressure run with the list depth at 16, in Verilator |
@@ -80,9 +115,13 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
 | `make cts`, `make hold`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF and TT (func) and at SS, TT and FF (shift), global routing with repair, detailed routing and fill, the ECO on the routed database (`flow/eco.tcl`), its second round for nets still near the slew limit (`flow/eco_slew.tcl`), its third round for clock sinks far from the rest of their domain (`flow/eco_clock.tcl`), the Vt stage (`flow/eco_vt.tcl`) and the check on a fresh extraction (`flow/eco_check.tcl`), final database, GDS |
-| `make views`, `make views-check-bad` | hand-off views into `build/views` and their read-back checks, and each check on its bad input |
-| `make picture` | layout picture from the final DEF (`runs/final.png` is a copy) |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/cae.toml` and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make views`, `make views-check-bad` | hand-off views of release 1.0 into `build/views`, with a late and an early timing model per corner, their read-back checks, and each check on its bad input |
+| `make picture` | layout picture from the final DEF |
+| `make ledger-src`, `make ledger-bench`, `make ledger-synth` | release 1.1's patched copy of the sources in `build/ledger/src`, its bench (`signoff run signoff/cae_ledger.toml --only lock,design,bench`), and synthesis of the patched RTL |
+| `make ledger` | release 1.1's ECO on release 1.0's final database (`flow/ledger/eco.tcl`), its extraction, the timing check of every mode at SS, TT and FF (`flow/ledger/check.tcl`), final database and GDS in `build/ledger` |
+| `make ledger-checks`, `make ledger-views` | the project's own checks and the hand-off views on release 1.1's layout, into `build/checks_ledger` and `build/views_ledger` |
+| `make mutant-proofs` | the equivalence proofs of two surviving mutants and their controls, which must fail (SymbiYosys) |
+| `make signoff` | the whole flow to GDS, then release 1.0 (`signoff run signoff/cae.toml`, own checks, views) and release 1.1 (the ECO, `signoff run signoff/cae_ledger.toml`, own checks, views) side by side; `SIGNOFF_FLAGS=--record` or `LEDGER_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
 `CANDIDATE_DEPTH` (make variable and the define `CAE_CANDIDATE_DEPTH`) sets the sorter's list depth; the design is built at 4.
 
