@@ -33,7 +33,7 @@ signoff-8, `make signoff` from a clean clone of `c09a7e4` (whose flow, patches a
 | hand-off views, with an early model per corner | views-8: every read-back check passes | views-9: every read-back check passes, LEF unchanged |
 
 The ECO's own timing stage, on its extraction, gave every mode at SS, TT and FF a positive slack, and +493.7 ps of setup and +41.8 ps of hold at the worst corner on the paths through the new gates (runs, Functional ECO of release 1.1).
-`make signoff` ended without an error: both sign-off runs, both sets of own checks and both views checks passed. That run took 2 h 8 min with every stage in the build cache; from an empty build folder release 1.0 alone took 4 h 24 min to GDS and sign-off on one 15-core machine, and release 1.1's ECO adds about an hour of routing (ledger-2 took 51 minutes) before its sign-off.
+`make signoff` ended without an error: both sign-off runs, both sets of own checks and both views checks passed. That run took 2 h 8 min with every stage in the build cache; from an empty build folder the flow to release 1.0's GDS and the ECO's routing (51 minutes in ledger-2) run first.
 
 ## Release 1.0
 
@@ -43,7 +43,7 @@ signoff-7, `make signoff` from a clean clone of `f56e7cf`, ended **`SIGNOFF PASS
 At `6fb95bc` the views step of `make signoff` failed on the timing models' earliest output arrivals, 10 to 57 ps late, so the run ended with make's error message for the `signoff` target and exit status 2, although the sign-off command and the own checks had passed.
 From release 1.1 on, the views carry an early model per corner for `read_liberty -min`, and the late model's check no longer judges earliest arrivals (integration notes, Timing models).
 
-signoff-8, `make signoff` from a clean clone of `c09a7e4` with the build folder of the earlier runs, found every stamp of release 1.0's stages matching and judged the same database again: **`SIGNOFF PASS`** for `cae` with 29 groups passed (the record check now among them), and every figure of signoff-7 repeated to the last digit (setup +42.864 ps, hold +3.127 ps, 132.93 mW).
+signoff-8, `make signoff` from a clean clone of `c09a7e4` with the build folder of the earlier runs, found every stamp of release 1.0's stages matching and judged the same database again: **`SIGNOFF PASS`** for `cae` with 29 groups passed, and every figure of signoff-7 repeated to the last digit (setup +42.864 ps, hold +3.127 ps, 132.93 mW).
 
 ## Targets and results of release 1.0
 
