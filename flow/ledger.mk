@@ -134,5 +134,9 @@ ledger-signoff: $(B)/final.odb
 ledger-checks:
 	$(MAKE) own-checks $(LEDGER_CHECK_VARIABLES)
 
-ledger-views:
-	$(MAKE) views B=$(LEDGER) VIEWS=build/views_ledger -o $(LEDGER)/final.odb -o $(LEDGER)/cae.gds
+# make views gives release 1.1's views too, since that is the release that the SoC receives.
+views: ledger-views
+
+ledger-views: $(B)/final.odb
+	$(MAKE) --no-print-directory $(LEDGER)/cae.gds $(LEDGER)/final.v
+	$(MAKE) views-check B=$(LEDGER) VIEWS=build/views_ledger -o $(LEDGER)/final.odb -o $(LEDGER)/cae.gds

@@ -123,7 +123,7 @@ signoff-release: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	  command_status=$$?; \
 	  $(MAKE) own-checks; \
 	  checks_status=$$?; \
-	  $(MAKE) views; \
+	  $(MAKE) views-check; \
 	  views_status=$$?; \
 	  test $$command_status -eq 0 -a $$checks_status -eq 0 -a $$views_status -eq 0
 

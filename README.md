@@ -115,11 +115,11 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
 | `make cts`, `make hold`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF and TT (func) and at SS, TT and FF (shift), global routing with repair, detailed routing and fill, the ECO on the routed database (`flow/eco.tcl`), its second round for nets still near the slew limit (`flow/eco_slew.tcl`), its third round for clock sinks far from the rest of their domain (`flow/eco_clock.tcl`), the Vt stage (`flow/eco_vt.tcl`) and the check on a fresh extraction (`flow/eco_check.tcl`), final database, GDS |
-| `make views`, `make views-check-bad` | hand-off views of release 1.0 into `build/views`, with a late and an early timing model per corner, their read-back checks, and each check on its bad input |
+| `make views`, `make views-check-bad` | hand-off views of release 1.0 into `build/views` and of release 1.1 into `build/views_ledger`, with a late and an early timing model per corner, their read-back checks, and each check on its bad input (release 1.0's views) |
 | `make picture` | layout picture from the final DEF |
 | `make ledger-src`, `make ledger-bench`, `make ledger-synth` | release 1.1's patched copy of the sources in `build/ledger/src`, its bench (`signoff run signoff/cae_ledger.toml --only lock,design,bench`), and synthesis of the patched RTL |
 | `make ledger` | release 1.1's ECO on release 1.0's final database (`flow/ledger/eco.tcl`), its extraction, the timing check of every mode at SS, TT and FF (`flow/ledger/check.tcl`), final database and GDS in `build/ledger` |
-| `make ledger-checks`, `make ledger-views` | the project's own checks and the hand-off views on release 1.1's layout, into `build/checks_ledger` and `build/views_ledger` |
+| `make ledger-checks`, `make ledger-views` | the project's own checks and the hand-off views on release 1.1's layout alone, into `build/checks_ledger` and `build/views_ledger` |
 | `make mutant-proofs` | the equivalence proofs of two surviving mutants and their controls, which must fail (SymbiYosys) |
 | `make signoff` | the whole flow to GDS, then release 1.0 (`signoff run signoff/cae.toml`, own checks, views) and release 1.1 (the ECO, `signoff run signoff/cae_ledger.toml`, own checks, views) side by side; `SIGNOFF_FLAGS=--record` or `LEDGER_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 
