@@ -2,6 +2,13 @@ export BUILD := build/flow
 export RTL ?= $(wildcard rtl/*.v)
 export TMPDIR := /tmp
 
+# Every recipe line runs through flow/record/shell.py, which appends its wall time and the peak
+# memory of its largest process to the stage record (make run-record prints it as a table).
+SHELL := $(CURDIR)/flow/record/shell.py
+RECORD := build/record
+export STAGE_RECORD ?= $(CURDIR)/$(RECORD)/stages.txt
+export STAGE_TARGET = $@
+
 include flow/config.mk
 include flow/config_route.mk
 include flow/config_eco.mk

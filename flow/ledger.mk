@@ -19,7 +19,7 @@ define ledger_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ledger ledger-src ledger-bench ledger-synth ledger-signoff ledger-checks ledger-views
+.PHONY: ledger ledger-src ledger-bench ledger-synth ledger-databases ledger-signoff ledger-checks ledger-views
 
 ledger: $(LEDGER)/cae.gds
 
@@ -119,10 +119,14 @@ LEDGER_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LEDGER_CHECK_VARIABLES := FINAL_DB=$(LEDGER)/final.odb FINAL_V=$(LEDGER)/final.v CHECKS=build/checks_ledger \
   SIGNOFF_SPEF_DIR=$(LEDGER_SIGNOFF)/parasitics RTL="$(LEDGER_RTL)"
 
-ledger-signoff: $(B)/final.odb
+# Everything that the sign-off run of release 1.1 reads, one stage at a time. make signoff builds it
+# before either sign-off run starts, so that these lines find nothing to do there.
+ledger-databases: $(B)/final.odb
 	$(MAKE) --no-print-directory ledger-src
 	$(MAKE) --no-print-directory ledger-synth
 	$(MAKE) --no-print-directory $(LEDGER)/cae.gds $(LEDGER)/final.v
+
+ledger-signoff: ledger-databases
 	signoff run signoff/cae_ledger.toml --out $(LEDGER_SIGNOFF) -j $(SIGNOFF_JOBS) $(LEDGER_SIGNOFF_FLAGS); \
 	  command_status=$$?; \
 	  $(MAKE) ledger-checks; \

@@ -105,8 +105,9 @@ ci-early: | ci-place ci-mutants ci-coverage
 
 # FULL SIGN-OFF
 
-# Release 1.0 is built first, since the ledger ECO (release 1.1) starts from its final database;
-# the two are then judged side by side. For each, the command, the project's own checks and the
+# Release 1.0 is built first, since the ledger ECO (release 1.1) starts from its final database,
+# and both releases' databases are built before either is judged; the two are then judged side by
+# side. For each, the command, the project's own checks and the
 # hand-off views all run, and any one failing fails the target.
 -include flow/checks.mk
 
@@ -114,9 +115,26 @@ ci-early: | ci-place ci-mutants ci-coverage
 # so give LEDGER_SIGNOFF_FLAGS or the release's flags alone to record one of them.
 SIGNOFF_FLAGS ?=
 
+# A step run under a sampler of its memory: the resident memory summed over its processes, and the
+# machine's memory in use, at their peaks ($(RECORD)/memory_NAME.txt).
+define recorded
+	@mkdir -p $(RECORD)
+	python3 flow/record/memory.py $$$$ $(RECORD)/memory_$(1).txt & sampler=$$!; \
+	  $(2); status=$$?; kill $$sampler 2>/dev/null; wait $$sampler; exit $$status
+endef
+
+# Every database of both releases is built before any sign-off run starts, one stage at a time:
+# a router (35 to 37 GB) beside a sign-off run (about 10 GB) is more than the machine's 47 GB, and
+# the kernel ends the router. From an empty build folder this step takes 4 to 7 hours, so it
+# resumes from the stamps; make route first is a step that ends at the routed database.
+databases:
+	$(call recorded,databases,$(MAKE) --no-print-directory $(B)/cae.gds $(B)/final.odb $(B)/final.v && \
+	  $(MAKE) --no-print-directory ledger-databases)
+
+# The sign-off runs of both releases then go side by side, with no stage left to build.
 signoff:
-	$(MAKE) --no-print-directory $(B)/cae.gds $(B)/final.odb $(B)/final.v
-	$(MAKE) --no-print-directory --output-sync=target -k -j 2 signoff-release ledger-signoff
+	$(call recorded,signoff,$(MAKE) --no-print-directory databases && \
+	  $(MAKE) --no-print-directory --output-sync=target -k -j 2 signoff-release ledger-signoff)
 
 signoff-release: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	signoff run signoff/cae.toml --out build/signoff/cae -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
@@ -127,4 +145,8 @@ signoff-release: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	  views_status=$$?; \
 	  test $$command_status -eq 0 -a $$checks_status -eq 0 -a $$views_status -eq 0
 
-.PHONY: bench mutants coverage ir ci signoff signoff-release
+# The stage record as a table: each stage's start, minutes and peak memory, and each step's peaks
+run-record:
+	python3 flow/record/report.py $(RECORD)/stages.txt $(wildcard $(RECORD)/memory_*.txt)
+
+.PHONY: bench mutants coverage ir ci databases signoff signoff-release run-record
