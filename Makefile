@@ -305,4 +305,5 @@ clean:
 include flow/project.mk
 include flow/views.mk
 include flow/ledger.mk
+include flow/g900.mk
 include tests/cases/mutants/proofs.mk

@@ -24,15 +24,17 @@ ir: $(B)/place.odb
 # The function checks run beside the flow, and the counts below keep the parts within the
 # machine's 15 cores. While the flow runs to placement on its THREADS (4), the depth-16 bench
 # and the mutants take 4 jobs each, and the bench takes 3. Coverage and the ledger ECO's bench
-# follow the bench, 3 jobs each, for a short while one more than the cores. The floorplan check
-# then takes the flow's threads, and the early run takes 6 jobs once the mutants and coverage
-# are done.
+# follow the bench, 3 jobs each, for a short while one more than the cores, and the 900 MHz
+# grade's bench, synthesis and early run follow the ledger ECO's bench on the same 3. The
+# floorplan check then takes the flow's threads, and the early run takes 6 jobs once the
+# mutants and coverage are done.
 CI_LOGS := build/ci
 CI_BENCH_JOBS := 3
 CI_MUTANT_JOBS := 4
 CI_DEPTH16_JOBS := 4
 CI_EARLY_JOBS := 6
-CI_PARTS := bench coverage ledger-bench mutant-proofs bench-depth16 mutants place check early
+CI_PARTS := bench coverage ledger-bench g900-bench mutant-proofs g900-sdc bench-depth16 mutants place check early \
+  g900-early
 
 ci:
 	@rm -rf $(CI_LOGS)
@@ -74,6 +76,12 @@ ci-bench:
 ci-coverage: | ci-bench
 	$(call ci_part,coverage,coverage SIGNOFF_JOBS=$(CI_BENCH_JOBS))
 
+ci-g900-bench: | ci-ledger-bench
+	$(call ci_part,g900-bench,g900-bench G900_SIGNOFF_JOBS=$(CI_BENCH_JOBS))
+
+ci-g900-sdc:
+	$(call ci_part,g900-sdc,g900-sdc-check g900-sdc-check-bad)
+
 ci-mutant-proofs:
 	$(call ci_part,mutant-proofs,mutant-proofs)
 
@@ -100,6 +108,9 @@ ci-check: | ci-place
 
 ci-early: | ci-place ci-mutants ci-coverage
 	$(call ci_part,early,-o $(B)/place.odb early THREADS=$(CI_EARLY_JOBS),place)
+
+ci-g900-early: | ci-g900-bench
+	$(call ci_part,g900-early,g900-early G900_SIGNOFF_JOBS=$(CI_BENCH_JOBS))
 
 .PHONY: $(addprefix ci-,$(CI_PARTS))
 

@@ -6,16 +6,6 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cae_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cae_shift.sdc"]
-
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 
 [[timing.port]]

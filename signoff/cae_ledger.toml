@@ -1,4 +1,4 @@
-include = ["signoff/cae.limits.toml", "signoff/cae.common.toml"]
+include = ["signoff/cae.limits.toml", "signoff/cae.common.toml", "signoff/cae.modes.toml"]
 design = "build/ledger/design.json"
 
 [vars]

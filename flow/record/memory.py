@@ -1,16 +1,13 @@
 #!/usr/bin/env python3
-"""Peak memory of a run: every INTERVAL seconds, the resident memory summed over the process tree
-under ROOT, and the machine's memory in use (MemTotal less MemAvailable). Writes the peaks and
-their times to OUT after each sample and ends when ROOT has ended.
-
-usage: memory.py ROOT OUT [INTERVAL]
-"""
 import os
 import signal
 import sys
 import time
 
+USAGE = 'usage: memory.py ROOT OUT [INTERVAL]\n'
 
+
+# Resident memory summed over the process tree under root, and the machine's memory in use
 def tree_rss_kb(root):
     children = {}
     rss = {}
@@ -51,7 +48,7 @@ def machine_used_kb():
 
 def main():
     if len(sys.argv) not in (3, 4):
-        sys.stderr.write(__doc__)
+        sys.stderr.write(USAGE)
         return 2
     # The step's recipe ends the sampler with SIGTERM once the step is over.
     signal.signal(signal.SIGTERM, lambda _number, _frame: sys.exit(0))

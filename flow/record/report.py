@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-"""Table of a run's stages from the recipe shell's record: for each target, when its first line
-started, the wall time of its lines in minutes, the peak resident memory of its largest process in
-GB and its exit status; then the peaks of every memory file given. A record line that does not
-parse fails the report, and so does a missing file.
-
-usage: report.py STAGES [MEMORY ...]
-"""
 import sys
+
+USAGE = 'usage: report.py STAGES [MEMORY ...]\n'
+
+# Stage table from the recipe shell's record and the memory peaks of each step. A line that does not
+# parse fails the report.
 
 # Targets whose lines only run another make or a short helper are left out of the table; their
 # stages are listed by their own targets.
@@ -15,7 +13,7 @@ SHORT_SECONDS = 20
 
 def main():
     if len(sys.argv) < 2:
-        sys.stderr.write(__doc__)
+        sys.stderr.write(USAGE)
         return 2
     stages = {}
     order = []

@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
-"""Recipe shell of the Makefile: runs each recipe line with /bin/sh and, where STAGE_RECORD names
-a file, appends one line to it with the line's start, its wall time in seconds, the peak resident
-memory of its largest process in MB, its exit status, the target and the start of the command.
-
-make calls it as SHELL with the flags -c and the recipe line; STAGE_TARGET is the target ($@), and
-lines without one (make's $(shell ...) calls) are run but not recorded.
-"""
 import os
 import signal
 import sys
 import time
 
 
+# Recipe shell of the Makefile. Where STAGE_RECORD names a file, each recipe line appends its start,
+# wall time in s, peak memory of its largest process in MB, exit status, target and command.
 def main():
     args = sys.argv[1:]
     record = os.environ.get("STAGE_RECORD", "")

@@ -1,0 +1,75 @@
+# 900 MHz GRADE OF RELEASE 1.1
+
+# Release 1.1's function at clk_core 900 MHz, beside release 1.x and never in its place. The grade
+# starts from rtl/ with release 1.1's patch and its own patches in g900/, applied to a copy in its
+# build folder as the ledger ECO does, and keeps release 1.x's stage inputs as they are.
+G900 := build/g900
+G900_SRC := $(G900)/src
+G900_SOURCES := $(wildcard rtl/*.v) tb/cae_tb.sv model/cae_model.sv
+G900_PATCHES := eco/ledger_rtl.patch eco/ledger_bench.patch $(sort $(wildcard g900/*.patch))
+G900_RTL := $(addprefix $(G900_SRC)/,$(wildcard rtl/*.v))
+G900_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+
+include flow/config_g900.mk
+
+.PHONY: g900-src g900-bench g900-synth g900-early g900-sdc-check g900-sdc-check-bad
+
+define g900_stamp
+	@mkdir -p $(G900)/reports $(G900)/logs
+	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# PATCHED SOURCES
+# Release 1.1's patches first, then the grade's in the order of their names. The design file is
+# release 1.1's (with the race test) with the grade's periods and functional SDC.
+
+$(G900)/src.stamp: FORCE
+	$(call g900_stamp,$(G900_SOURCES) $(G900_PATCHES) design.json flow/ledger/design.py flow/g900/design.py,$(G900_MHZ))
+
+$(G900_SRC)/patched: $(G900)/src.stamp
+	rm -rf $(G900_SRC)
+	mkdir -p $(G900_SRC)
+	cp -r rtl tb model $(G900_SRC)/
+	for patch in $(G900_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(G900_SRC) < $$patch || exit 1; \
+	done
+	python3 flow/ledger/design.py design.json $(G900_SRC) $(G900)/design_ledger.json
+	python3 flow/g900/design.py $(G900)/design_ledger.json constraints/cae_900_func.sdc $(G900_MHZ) $(G900)/design.json
+	touch $@
+
+g900-src: $(G900_SRC)/patched
+
+# The locked bench on the grade's sources
+g900-bench: $(G900_SRC)/patched
+	signoff run signoff/cae_900.toml --only lock,design,bench --out build/signoff/g900_bench -j $(G900_SIGNOFF_JOBS)
+
+# SYNTHESIS
+# The flow's own synthesis rule in the grade's build folder, at the grade's delay target
+g900-synth: $(G900_SRC)/patched
+	$(MAKE) --no-print-directory BUILD=$(G900) RTL="$(G900_RTL)" CLOCK_PERIOD_PS=$(G900_PERIOD_PS) $(G900)/synth.v
+
+# The grade's SDC held to its limits on the synthesized netlist, whose scan ports are those of the RTL
+g900-early: g900-synth
+	signoff run signoff/cae_900.toml --early $(G900)/synth.v --out build/signoff/g900_early -j $(G900_SIGNOFF_JOBS)
+
+# FUNCTIONAL SDC
+# The committed SDC must be what the generator writes from the release SDC at the grade's clock.
+g900-sdc-check:
+	@mkdir -p $(G900)
+	python3 flow/g900/sdc.py constraints/cae_func.sdc $(G900)/cae_900_func.sdc $(G900_MHZ)
+	cmp constraints/cae_900_func.sdc $(G900)/cae_900_func.sdc
+	@echo "g900-sdc-check PASS"
+
+# Each edit in tests/cases/g900 breaks a period-derived line of the release SDC, and the
+# generator must refuse every one.
+g900-sdc-check-bad:
+	@mkdir -p $(G900)/bad
+	@for edit in tests/cases/g900/*.sed; do \
+	  sed -f $$edit constraints/cae_func.sdc > $(G900)/bad/release.sdc; \
+	  if cmp -s constraints/cae_func.sdc $(G900)/bad/release.sdc; then echo "$$edit changes nothing"; exit 1; fi; \
+	  if python3 flow/g900/sdc.py $(G900)/bad/release.sdc $(G900)/bad/out.sdc $(G900_MHZ) 2>/dev/null; then \
+	    echo "$$edit: the generator accepted it"; exit 1; \
+	  fi; \
+	  echo "$$edit: refused"; \
+	done; echo "g900-sdc-check-bad PASS"
