@@ -225,3 +225,48 @@ None of them can be caught by a bench run that passes on release 1.0, so the rel
 The check's own proof runs over the whole design and does not decide rows 1 to 3 within its time limit.
 On release 1.1 the remaining time after a charge has no reader, so the 16-bit subtraction of each link is dead logic, and its mutants will survive or be proved equivalent.
 At the next RTL change it should be removed, or made readable in a link register so that the bench can check it.
+
+Review of the 900 MHz grade plan
+--------------------------------
+
+The plan of the 900 MHz grade (Marmolada-CAE 900 MHz grade) was reviewed against the requirements of release 1.x and of the grade, with the specification and the interface as the plan it builds on.
+The rows continue the numbering of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - ``MU_TICK`` resets to 6,553,600 cycles, which is 8 TU only at 800 MHz. At 1.11111 ns a tick comes after 7.28 ms, so every MU-EDCA timer and the power-save tick count run 11% fast, and a timer loaded with 255 units ends 232 ms early.
+     - high
+     - The reset value stays, because it is release 1.1's function and the reference model checks it after reset. The grade's integration notes tell software to write 7,372,800 (``0x708000``) before any station is associated.
+     - No test of the boot write, which is the SoC's. The bench programs ``MU_TICK`` itself in ``+test=mutimer,mutimer_stop`` and ``+test=powersave`` and runs at the grade's clock.
+   * - 17
+     - Synthesis at one 1111 ps target times the SRAM pins as ideal, so the update path from ``rd_out`` to ``wd_in``, which must fit in about 600 ps of logic, leaves synthesis with up to 511 ps of apparent slack that ABC can spend on area.
+     - medium
+     - The update path is read on the synthesized netlist with the SRAM's clock to output and setup in, and at the placement trial, before any routing. A lane target of its own follows if that reading misses.
+     - Not yet run.
+   * - 18
+     - The plan named the tree's aims at SS only. Link2's gate hangs one trunk level nearer the root, which balances its longer wire at SS, and at FF, where cells are faster and wires are not, its region can arrive about 18 ps late against the others.
+     - medium
+     - Both modes are timed at SS, TT and FF by the sign-off command, and the own clock check reports insertion and skew for every domain and region at all three corners, link2's region on its own line, at the tree stage, after routing and on the final layout.
+     - Not yet run on the grade.
+   * - 19
+     - The IR analysis takes the macro estimates of 5 and 3 mW, which hold at 800 MHz. At 900 MHz the access rate gives 5.625 and 3.375 mW, so a rail that reads 2.67% passes while it would read 3.0%.
+     - medium
+     - The sign-off check keeps the locked estimates. The grade's own IR run on its placement takes the macros at 5.625 and 3.375 mW and reports each rail beside release 1.1's.
+     - Not yet run.
+   * - 20
+     - Without the subtraction, release 1.0's charge logic no longer reduces the next trigger's TXOP, so the planted fault can change only ``LEDGER_LAST`` of a TXOP that ends with TX ended, and might pass the bench.
+     - low
+     - The fault is run on the grade's sources to show which check fails.
+     - See below.
+
+The review also found figures of the plan that did not follow: the PHY reset chain with its asynchronous sample (10.4 ns, not 8.33 ns), a core port path's share of the period once the setup uncertainty is taken (578 ps, not 611 ps), and the cycles that a bank is free after its sweep, which the specification gave as 7,700 of a 7,200-cycle slot at 800 MHz.
+They are corrected in the plan and in the specification, and the output ports' budget after the clock (231 ps at the tree's aim) is named in the plan as a path class of its own.
+The limits give ``clk_phyN`` a period of 2.08334 ns, 0.01 ps longer than 1/480 MHz, as release 1.x's do.

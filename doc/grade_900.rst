@@ -50,7 +50,8 @@ The generator refuses a release SDC in which a listed line is missing or repeate
 Scan shift at 100 MHz keeps release 1.x's SDC.
 
 Port budgets are absolute and stay as they are: 500/500 ps at the queue manager and the descriptors, 1.0/1.1 ns at AXI4-Lite and 0.9/0.9 ns at the PHY event ports.
-A core port path therefore keeps 611 ps inside the block for its logic and its clock, against 750 ps at 800 MHz.
+A core port path therefore keeps 578 ps inside the block for its logic and its clock once the setup uncertainty is taken, against 712 ps at 800 MHz.
+An output port launched at the tree's 330 ps aim with the 5% late derate (346.5 ps) has 231 ps left for clock to output and the wire to its pin, and 210 ps at the 350 ps insertion limit, so the descriptor and queue-manager outputs are a path class of their own.
 ``cfg_phase`` still marks each ``clk_core`` cycle that ends with a ``clk_cfg`` edge, so the SoC aligns its 450 MHz register clock to it as before.
 
 Cycle counts
@@ -78,7 +79,8 @@ Every cycle count that the bench predicts or the specification fixes stays:
      - 6 or 7 ``clk_core`` cycles
 
 The event FIFO drains one entry per 1.111 ns against one written per 2.083 ns, so it still never fills.
-The reset minimum lengths of release 1.x (24 ns for ``rst_core_n`` and 12 ns for ``rst_phyN_n``) cover the grade, whose synchronizer chains take 12.2 ns and 8.33 ns with the asynchronous sample.
+The reset minimum lengths of release 1.x (24 ns for ``rst_core_n`` and 12 ns for ``rst_phyN_n``) cover the grade, whose synchronizer chains take 12.2 ns and 10.4 ns with the asynchronous sample.
+A 9 us slot is 8,100 ``clk_core`` cycles, so a bank is free for 7,588 of them after its sweep.
 
 Read-modify-write at SS
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,6 +120,7 @@ Release 1.x's stage inputs are not changed, so its stamps still hold.
 
 - Synthesis runs at a delay target of 1111 ps.
 - SLVT is in the grade's libraries from synthesis on, with its share capped at 20% of cells at every stage, so that every repair, hold repair included, sees the final threshold voltage and the Vt stage after routing keeps only a small tail under the 25% limit.
+- Synthesis times the SRAM pins as ideal, so the update path from ``rd_out`` to ``wd_in`` is read on the synthesized netlist with the SRAM's clock to output and setup in, before placement.
 - The floorplan is release 1.0's: the same rows (868 in the box, 475 in the notch), the same macro places and the same regions, with every port pin placed where release 1.0's floorplan database has it.
 - The placement trial reads the worst paths at SS with scan flops, gates, OCV and uncertainty in, and records each path class with its slack, the SLVT share, and the cell area against the utilization range over the L (50 to 60%).
   Routing starts only when placed timing is within about 5% of the period (56 ps) and global routing has no overflow.
@@ -125,9 +128,20 @@ Release 1.x's stage inputs are not changed, so its stamps still hold.
   Its figures are recorded at the tree stage, after routing and on the final layout.
 - Hold at FF is repaired at each stage where it arises, and the SLVT share and hold buffers are compared with release 1.1's.
 
+Integration
+-----------
+
+The SoC keeps the block's place, pins, supply straps and interfaces, and changes the following:
+
+- ``clk_core`` is 900 MHz, and the SoC's AXI4-Lite clock, aligned to ``cfg_phase``, is 450 MHz.
+- ``MU_TICK`` resets to 6,553,600 cycles, which is 8 TU only at 800 MHz. Software must write 7,372,800 (``0x708000``) before it associates a station, or every MU-EDCA timer and the power-save tick count run 11% fast.
+- The hand-off views are those of the grade, with the timing models at its clocks.
+
 Sign-off
 --------
 
 The grade's configuration, ``signoff/cae_900.toml``, holds it to the grade's limits (``signoff/cae_900.limits.toml``), with the same bars, budgets and goals as release 1.x and the grade's periods.
 Its ``[frozen]`` table keeps the ports, pins, pin order and outline of release 1.0's floorplan database, so that the drop-in is judged by the sign-off command.
+Both modes are timed at SS, TT and FF, and the own clock check reports insertion and skew of every domain and region at all three corners.
+The bench runs at the grade's clocks, since the sign-off command passes the ``clk_core`` period of the grade's design file to it.
 Release 1.0's charge logic is planted back as a fault that must fail the bench.

@@ -222,7 +222,7 @@ Each lane reads one context on an even cycle and writes it back on the next, so 
 The four lanes of a link run in step, so the link's 1,024 contexts take the same 512 cycles, well inside the 9 us slot.
 Updates that arrive during a sweep wait in the lane queues.
 A sweep that waits for queued reloads starts about two cycles later for each queue entry that is applied ahead of the last reload.
-After the sweep the bank is free for about 7,700 cycles of the slot, and a queue entry takes two of them.
+After the sweep the bank is free for about 6,700 cycles of the 7,200-cycle slot, and a queue entry takes two of them.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~

@@ -5,7 +5,3 @@
 # clk_core at 900 MHz; clk_cfg, divided on the block, follows it. The functional SDC is written
 # from release 1.x's with every period-derived number at this frequency (flow/g900/sdc.py).
 G900_MHZ := 900
-
-# SYNTHESIS
-# ABC's delay target, in whole ps
-G900_PERIOD_PS := 1111

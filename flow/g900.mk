@@ -12,7 +12,7 @@ G900_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 
 include flow/config_g900.mk
 
-.PHONY: g900-src g900-bench g900-synth g900-early g900-sdc-check g900-sdc-check-bad
+.PHONY: g900-src g900-bench g900-early g900-sdc-check g900-sdc-check-bad
 
 define g900_stamp
 	@mkdir -p $(G900)/reports $(G900)/logs
@@ -44,14 +44,46 @@ g900-src: $(G900_SRC)/patched
 g900-bench: $(G900_SRC)/patched
 	signoff run signoff/cae_900.toml --only lock,design,bench --out build/signoff/g900_bench -j $(G900_SIGNOFF_JOBS)
 
-# SYNTHESIS
-# The flow's own synthesis rule in the grade's build folder, at the grade's delay target
-g900-synth: $(G900_SRC)/patched
-	$(MAKE) --no-print-directory BUILD=$(G900) RTL="$(G900_RTL)" CLOCK_PERIOD_PS=$(G900_PERIOD_PS) $(G900)/synth.v
+# RUN FOLDER
+# The grade runs release 1.x's Makefile and stage scripts in a folder of links: its rtl/ is the
+# patched copy, its constraints/cae_func.sdc is the grade's, and each settings file that the grade
+# changes is release 1.x's with the grade's file of the same name from flow/g900 appended, so that
+# the stage stamps hash both. The databases go to build/g900/flow.
+G900_RUN := $(G900)/run
+G900_FLOW := $(CURDIR)/$(G900)/flow
+G900_SETTINGS := $(wildcard flow/g900/config*.mk)
+G900_MAKE = $(MAKE) --no-print-directory -C $(G900_RUN) BUILD=$(G900_FLOW)
+
+$(G900_RUN)/ready: $(G900_SRC)/patched $(G900_SETTINGS) constraints/cae_900_func.sdc constraints/cae_shift.sdc Makefile
+	rm -rf $(G900_RUN)
+	mkdir -p $(G900_RUN)/flow $(G900_RUN)/constraints $(G900_RUN)/tests
+	for entry in flow/*; do \
+	  name=$$(basename $$entry); \
+	  if [ -f flow/g900/$$name ] && [ $$name != $${name#config} ]; then \
+	    cat $$entry flow/g900/$$name > $(G900_RUN)/flow/$$name; \
+	  else \
+	    ln -s $(CURDIR)/$$entry $(G900_RUN)/flow/$$name; \
+	  fi; \
+	done
+	ln -s $(CURDIR)/Makefile $(CURDIR)/design.json $(CURDIR)/signoff $(CURDIR)/eco $(G900_RUN)/
+	ln -s $(CURDIR)/tests/cases $(G900_RUN)/tests/cases
+	for folder in rtl tb model; do ln -s $(CURDIR)/$(G900_SRC)/$$folder $(G900_RUN)/$$folder; done
+	ln -s $(CURDIR)/constraints/cae_900_func.sdc $(G900_RUN)/constraints/cae_func.sdc
+	ln -s $(CURDIR)/constraints/cae_shift.sdc $(G900_RUN)/constraints/cae_shift.sdc
+	touch $@
+
+# STAGES
+# make g900-STAGE runs release 1.x's stage of that name for the grade, synth to gds.
+G900_STAGES := synth floorplan scan global_place place cts hold global_route route eco final gds
+
+.PHONY: $(addprefix g900-,$(G900_STAGES))
+
+$(addprefix g900-,$(G900_STAGES)): g900-%: $(G900_RUN)/ready
+	+$(G900_MAKE) $*
 
 # The grade's SDC held to its limits on the synthesized netlist, whose scan ports are those of the RTL
 g900-early: g900-synth
-	signoff run signoff/cae_900.toml --early $(G900)/synth.v --out build/signoff/g900_early -j $(G900_SIGNOFF_JOBS)
+	signoff run signoff/cae_900.toml --early $(G900)/flow/synth.v --out build/signoff/g900_early -j $(G900_SIGNOFF_JOBS)
 
 # FUNCTIONAL SDC
 # The committed SDC must be what the generator writes from the release SDC at the grade's clock.

@@ -23,9 +23,9 @@ ir: $(B)/place.odb
 
 # The function checks run beside the flow, and the counts below keep the parts within the
 # machine's 15 cores. While the flow runs to placement on its THREADS (4), the depth-16 bench
-# and the mutants take 4 jobs each, and the bench takes 3. Coverage and the ledger ECO's bench
-# follow the bench, 3 jobs each, for a short while one more than the cores, and the 900 MHz
-# grade's bench, synthesis and early run follow the ledger ECO's bench on the same 3. The
+# and the mutants take 4 jobs each, and the bench takes 3. Coverage, the ledger ECO's bench and
+# the 900 MHz grade's bench follow the bench, 3 jobs each, until the mutants end two more than
+# the cores, and the grade's synthesis and early run follow its bench on the same 3. The
 # floorplan check then takes the flow's threads, and the early run takes 6 jobs once the
 # mutants and coverage are done.
 CI_LOGS := build/ci
@@ -76,7 +76,7 @@ ci-bench:
 ci-coverage: | ci-bench
 	$(call ci_part,coverage,coverage SIGNOFF_JOBS=$(CI_BENCH_JOBS))
 
-ci-g900-bench: | ci-ledger-bench
+ci-g900-bench: | ci-bench
 	$(call ci_part,g900-bench,g900-bench G900_SIGNOFF_JOBS=$(CI_BENCH_JOBS))
 
 ci-g900-sdc:

@@ -6,7 +6,7 @@ design = "build/g900/design.json"
 # make g900 in build/g900 with the settings of flow/config_g900.mk.
 
 [vars]
-build = "build/g900"
+build = "build/g900/flow"
 
 [files]
 synth = "$build/synth.v"

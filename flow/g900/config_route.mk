@@ -1,0 +1,5 @@
+
+# GRADE: LIBRARIES AT FF AND TT
+
+export FAST_LIBS := $(FAST_LIBS) $(foreach group,$(call SLVT_GROUPS,FF),$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+export TYPICAL_LIBS := $(TYPICAL_LIBS) $(foreach group,$(call SLVT_GROUPS,TT),$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
