@@ -249,8 +249,8 @@ The rows continue the numbering of the first review.
    * - 17
      - Synthesis at one 1111 ps target times the SRAM pins as ideal, so the update path from ``rd_out`` to ``wd_in``, which must fit in about 600 ps of logic, leaves synthesis with up to 511 ps of apparent slack that ABC can spend on area.
      - medium
-     - The update path is read on the synthesized netlist with the SRAM's clock to output and setup in, and at the placement trial, before any routing. A lane target of its own follows if that reading misses.
-     - Not yet run.
+     - The update path is read at the placement trial, with the SRAM's timing in, before any routing. A lane target of its own follows if that reading misses.
+     - g900-place-1 (runs, Placement trial of the 900 MHz grade): no read-modify-write path is among the endpoints within 150 ps of a miss at SS, and the worst ``wd_in`` path, from a lane's ``sweep_pass`` register, has +285.6 ps.
    * - 18
      - The plan named the tree's aims at SS only. Link2's gate hangs one trunk level nearer the root, which balances its longer wire at SS, and at FF, where cells are faster and wires are not, its region can arrive about 18 ps late against the others.
      - medium
@@ -264,8 +264,8 @@ The rows continue the numbering of the first review.
    * - 20
      - Without the subtraction, release 1.0's charge logic no longer reduces the next trigger's TXOP, so the planted fault can change only ``LEDGER_LAST`` of a TXOP that ends with TX ended, and might pass the bench.
      - low
-     - The fault is run on the grade's sources to show which check fails.
-     - See below.
+     - The fault is run on the grade's sources to show which check fails. The bench reads ``LEDGER_LAST`` of the TXOP opened in the race cycle, so no change is needed.
+     - ``signoff run signoff/cae_900.toml --only faults``: the planted charge logic fails ``+test=ledger,ledger_race`` with 12 errors, every one a ``LEDGER_LAST`` read of that TXOP on one of the three links (490 for 340). Release 1.0's RTL, which keeps the subtraction, gives 30 errors in the same test, in the next trigger's TXOP as well (row 5 of the weaknesses above).
 
 The review also found figures of the plan that did not follow: the PHY reset chain with its asynchronous sample (10.4 ns, not 8.33 ns), a core port path's share of the period once the setup uncertainty is taken (578 ps, not 611 ps), and the cycles that a bank is free after its sweep, which the specification gave as 7,700 of a 7,200-cycle slot at 800 MHz.
 They are corrected in the plan and in the specification, and the output ports' budget after the clock (231 ps at the tree's aim) is named in the plan as a path class of its own.

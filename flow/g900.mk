@@ -12,7 +12,7 @@ G900_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 
 include flow/config_g900.mk
 
-.PHONY: g900-src g900-bench g900-early g900-sdc-check g900-sdc-check-bad
+.PHONY: g900-src g900-bench g900-early g900-ir g900-sdc-check g900-sdc-check-bad
 
 define g900_stamp
 	@mkdir -p $(G900)/reports $(G900)/logs
@@ -80,6 +80,14 @@ G900_STAGES := synth floorplan scan global_place place cts hold global_route rou
 
 $(addprefix g900-,$(G900_STAGES)): g900-%: $(G900_RUN)/ready
 	+$(G900_MAKE) $*
+
+# Static IR drop on the grade's placement, with the macros' 800 MHz estimates scaled to its clock
+# and the cell activity at its clk_core
+g900-ir: g900-place
+	@mkdir -p $(G900)/ir
+	cd $(G900_RUN) && DATABASE=$(G900_FLOW)/place.odb OUT=$(CURDIR)/$(G900)/ir \
+	  MACRO_POWER_SCALE=$$(python3 -c 'print($(G900_MHZ) / 800)') \
+	  $(OPENROAD) -log $(CURDIR)/$(G900)/ir/ir.log flow/ir.tcl
 
 # The grade's SDC held to its limits on the synthesized netlist, whose scan ports are those of the RTL
 g900-early: g900-synth

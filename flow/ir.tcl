@@ -79,7 +79,12 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> cell_power]
 
 # MACRO LOADS
 
-set macro_loads [dict create fakeram_256x64 5e-3 fakeram7_256x32 3e-3]
+# The estimates hold at 800 MHz, and a faster grade scales them by its clock (MACRO_POWER_SCALE).
+set macro_scale 1.0
+if {[info exists ::env(MACRO_POWER_SCALE)]} {
+  set macro_scale $::env(MACRO_POWER_SCALE)
+}
+set macro_loads [dict create fakeram_256x64 [expr {5e-3 * $macro_scale}] fakeram7_256x32 [expr {3e-3 * $macro_scale}]]
 set macro_count [dict create fakeram_256x64 0 fakeram7_256x32 0]
 set macro_power 0.0
 foreach inst [$block getInsts] {

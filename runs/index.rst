@@ -431,3 +431,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 (routing, DRC deck, LVS pass)
      - 12,105.1 (release 1.0), 12,105.5 (release 1.1)
      - ``ledger_eco.rst``, ``signoff.csv``
+   * - g900-place-1
+     - 900 MHz grade, synthesis at 1111 ps with SLVT, release 1.0's floorplan, detailed placement (``e2fd613``); SLVT 14.56% of cells, utilization 54.90% over the L
+     - 0 (core reset fan-out +9.8 worst)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 11,111.1 (78,902 cells)
+     - ``grade_trial.rst``
