@@ -74,4 +74,95 @@ The core reset fan-out is the class to follow through the tree and global routin
 The grade's floorplan database was compared with release 1.0's of signoff-9 by a throwaway script that listed every port pin's layer and box, the die and every macro's place: the 585 lines were identical, for a first floorplan without SLVT and for g900-place-1's.
 The sign-off command's ``[frozen]`` check judges the same on the grade's final database.
 
-Not done at this trial: hold at FF (the first hold reading comes after the tree), the grade's clock tree, and the IR run with the macros scaled to 900 MHz.
+Clock tree stage
+----------------
+
+``make g900-cts`` built the tree with release 1.x's tree script on the grade's placement.
+The own clock check, run on the tree stage's database with the placement estimate at SS (late arrivals with the 5% derate, SRAM clock pins in), reads both releases' tree stages as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, ps
+     - aim at the tree stage
+     - release 1.0 (signoff-9's ``cts.odb``)
+     - grade (g900-place-1's ``cts.odb``)
+   * - ``clk_core`` insertion
+     - 330
+     - 399.4 (``u_link2/u_bank2.u_ram``)
+     - 479.5 (``u_status/g_bank[3].u_bank.u_ram``)
+   * - ``clk_core`` skew over every region
+     - 60
+     - 107.1
+     - 182.9
+   * - ``clk_core`` skew in link2's region
+     -
+     - 58.4
+     - 56.8
+   * - ``clk_core`` skew in the rest (ungated registers and status banks)
+     -
+     - 80.7
+     - 182.9
+   * - ``clk_cfg`` insertion and skew
+     - 420 (limit), 60
+     - 420.1, 87.9
+     - 424.8, 88.1
+   * - ``clk_phy2`` skew
+     - 60
+     - 9.2
+     - 88.8
+
+The tree script's own report (``reports/cts_clock_regions.txt``, without derate and without the SRAM pins) gave 352.6 ps and 54.9 ps for ``clk_core`` on release 1.0 and 397.5 ps and 111.6 ps on the grade.
+Release 1.x never met the aims at the tree stage on this measure: its ECO rounds on the routed database brought ``clk_core`` to 346.8 ps and 68.9 ps (eco-13) and ``clk_cfg`` to 40.2 ps (eco-15).
+The grade must meet them at the tree stage, so its tree needs work there before routing: the status banks' SRAM clock buffers, whose bank 3 is the latest sink at 479.5 ps, the far ``clk_cfg`` sinks of the register file, and ``clk_phy2``'s leaves.
+
+Hold repair and global routing
+------------------------------
+
+``make g900-global_route`` then took the grade through release 1.x's hold stages (func at FF and TT, shift at SS, TT and FF, 15 ps margin on the estimate) and global routing with repair.
+Release 1.0's stages of signoff-9 ran on the same scripts the same day.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (signoff-9)
+     - grade
+   * - hold at FF (func) before repair, worst and total, ps
+     - -23.0, -1,562
+     - -50.2, -5,262
+   * - hold buffers at FF (func)
+     - 4,046
+     - 4,890
+   * - hold at TT (func) before repair
+     - met
+     - +22.3, met
+   * - hold buffers in shift mode
+     - 475
+     - 248
+   * - setup on the global routes before the stage's repair
+     - -99.4
+     - -156.7
+   * - setup and hold after it (SS)
+     - 0 and +17.3
+     - 0 and +26.0
+   * - global routing overflow
+     - 0
+     - 0 (23.5% of the tracks used)
+   * - standard cells, SLVT share
+     - 87,447, 0%
+     - 87,497, 13.50%
+   * - utilization over the L
+     - 57.43%
+     - 57.22%
+
+The tightest setup class on the global routes is ``desc_ready`` into the builder's ``previous_station`` registers (+12.8 ps); the core reset fan-out has left the list of worst paths.
+Placed timing and global routing meet the conditions for routing, but the tree stage does not meet its aims, so the grade is not routed until its tree is.
+
+Mutants
+-------
+
+``signoff run signoff/cae_900.toml --only mutants`` on the grade's sources (998 s at 3 jobs) caught 27 of 30 mutants (90%) and 20 of 20 in control logic.
+The three survivors are those of rows 1 to 3 of the design review (Surviving mutants), at the same places, and the ledger subtraction of row 4 is no longer in the grade.
+
+Not done at this trial: the IR run with the macros scaled to 900 MHz, and the timing of the global routes at TT and FF.

@@ -13,7 +13,7 @@ The fix and its test are patches in `eco/`, which make applies to a copy of the 
 The ECO (`flow/ledger/eco.tcl`) adds five gates by query in the places of fill cells beside the charge register, legalizes them with every other cell locked, routes only their nets and the router's cut-wire nets, and leaves the clock tree and every other wire alone; its database, extraction, timing check and views are in `build/ledger` and `build/views_ledger`.
 Its sign-off configuration is `signoff/cae_ledger.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's final database, goals on the frozen figures set from the planned change, and the released RTL planted back as a fault.
 
-Release 1.1 is the commit that carries this README.
+Release 1.1 is commit `464b2f2`.
 signoff-8, `make signoff` from a clean clone of `c09a7e4` (whose flow, patches and configurations are those of this commit), built release 1.1's layout from release 1.0's final database and judged both configurations side by side:
 
 | | release 1.0 (`cae`) | release 1.1 (`cae_ledger`) |
@@ -34,6 +34,36 @@ signoff-8, `make signoff` from a clean clone of `c09a7e4` (whose flow, patches a
 
 The ECO's own timing stage, on its extraction, gave every mode at SS, TT and FF a positive slack, and +493.7 ps of setup and +41.8 ps of hold at the worst corner on the paths through the new gates (runs, Functional ECO of release 1.1).
 `make signoff` ended without an error: both sign-off runs, both sets of own checks and both views checks passed. That run took 2 h 8 min with every stage in the build cache; from an empty build folder the flow to release 1.0's GDS and the ECO's routing (51 minutes in ledger-2) run first.
+
+## Rebuilding from an empty build folder
+
+`make signoff` from a clean clone of `464b2f2` with an empty build folder did not rebuild release 1.1: release 1.0's sign-off run (about 10 GB) started beside the ledger ECO's router, and the kernel's out-of-memory killer ended the router at 27 GB, so release 1.1 was neither built nor judged.
+Since then `make signoff` first builds every database of both releases, one stage at a time (`make databases`), and starts the two sign-off runs side by side only when nothing is left to build, so that no router runs beside a sign-off run.
+Every recipe line's wall time and the peak memory of its largest process go to `build/record/stages.txt`, the memory summed over each step's processes and the machine's memory in use go beside it, and `make run-record` prints them as a table.
+None of this changes a stage's inputs, so the layouts of both releases are those of release 1.1.
+
+From an empty folder the whole run takes longer than a working session on this machine, so it is made in steps that resume from the stamps:
+
+| step | what it builds | time |
+|---|---|---|
+| `make route` | release 1.0 from synthesis to the routed database | RUNROUTE |
+| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | RUNDATABASES |
+| `make signoff` | both sign-off runs side by side, each with its own checks and views | 2 h 8 min in signoff-8, with every database built |
+
+RUNNOTE
+
+## 900 MHz grade (release 2.0, in progress)
+
+The 900 MHz grade is release 1.1's function with `clk_core` at 900 MHz and `clk_cfg` at 450 MHz, for an SoC part that keeps the same floorplan, so it must drop in at the same outline, pins, macros and interfaces (Marmolada-CAE 900 MHz grade).
+It is built beside release 1.x by `make g900-STAGE` in `build/g900`, from release 1.1's sources with the ledger's unread subtraction left out, with its own SDC, settings and sign-off configuration (`signoff/cae_900.toml`); release 1.x's stage inputs are unchanged.
+It is not signed off.
+So far:
+
+- The locked bench passes on the grade's sources at the grade's clocks (18 of 18 items), and the mutants give 27 of 30 and 20 of 20, with the three equivalent survivors of release 1.x.
+- Release 1.0's charge logic planted back fails the bench (12 errors on `LEDGER_LAST`).
+- g900-place-1 met setup at placement at SS (WNS 0, core reset fan-out +9.8 ps) with 14.56% SLVT and 54.90% of the L, and its floorplan places every pin and macro where release 1.0's does (runs, Placement trial of the 900 MHz grade).
+- Its tree stage misses the aims that the grade must meet there (`clk_core` 479.5 ps and 182.9 ps at SS by the own clock check, against 330 ps and 60 ps), so no routing has been started.
+- The plan's review (design review, Review of the 900 MHz grade plan) found that software must write `MU_TICK` for 8 TU at 900 MHz, which the integration notes of the grade now say.
 
 ## Release 1.0
 
@@ -106,7 +136,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, mutants, coverage, release 1.1's bench, the mutant proofs and the depth-16 bench beside the flow through detailed placement, then the floorplan check and the early sign-off run, with a log for each part in `build/ci` |
+| `make ci` | bench, mutants, coverage, release 1.1's bench, the 900 MHz grade's bench and SDC checks, the mutant proofs and the depth-16 bench beside the flow through detailed placement, then the floorplan check, the early sign-off run and the grade's early run on its netlist, with a log for each part in `build/ci` |
 | `make bench` | `signoff run signoff/cae.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same command with `--only mutants` and `--only coverage` |
 | `make bench-depth16` | the bench's backpressure run with the list depth at 16, in Verilator |
@@ -121,7 +151,13 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make ledger` | release 1.1's ECO on release 1.0's final database (`flow/ledger/eco.tcl`), its extraction, the timing check of every mode at SS, TT and FF (`flow/ledger/check.tcl`), final database and GDS in `build/ledger` |
 | `make ledger-checks`, `make ledger-views` | the project's own checks and the hand-off views on release 1.1's layout alone, into `build/checks_ledger` and `build/views_ledger` |
 | `make mutant-proofs` | the equivalence proofs of two surviving mutants and their controls, which must fail (SymbiYosys) |
-| `make signoff` | the whole flow to GDS, then release 1.0 (`signoff run signoff/cae.toml`, own checks, views) and release 1.1 (the ECO, `signoff run signoff/cae_ledger.toml`, own checks, views) side by side; `SIGNOFF_FLAGS=--record` or `LEDGER_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make databases` | every database of both releases, one stage at a time: release 1.0's flow to GDS, then release 1.1's sources, synthesis and ECO to GDS |
+| `make signoff` | `make databases`, then release 1.0 (`signoff run signoff/cae.toml`, own checks, views) and release 1.1 (`signoff run signoff/cae_ledger.toml`, own checks, views) side by side; `SIGNOFF_FLAGS=--record` or `LEDGER_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make run-record` | each stage's start, minutes and peak memory from `build/record`, and each step's memory peaks |
+| `make g900-src`, `make g900-bench` | the 900 MHz grade's patched sources in `build/g900/src` and the locked bench on them (`signoff run signoff/cae_900.toml --only lock,design,bench`) |
+| `make g900-synth` to `make g900-gds` | release 1.x's stage of that name for the grade, in `build/g900/flow` |
+| `make g900-early`, `make g900-ir` | the early sign-off run on the grade's synthesized netlist, and static IR drop on its placement with the macro estimates scaled to 900 MHz |
+| `make g900-sdc-check`, `make g900-sdc-check-bad` | the committed grade SDC against its generator, and the generator on three broken release SDCs, which it must refuse |
 
 `CANDIDATE_DEPTH` (make variable and the define `CAE_CANDIDATE_DEPTH`) sets the sorter's list depth; the design is built at 4.
 
@@ -131,4 +167,5 @@ The test command, which `.ci/run` calls, is `make ci`.
 - `doc/interface.rst`: ports, registers and the outcome of every collision.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
 - `doc/integration.rst`: outline, pins, power, clocks, budgets and open points for the SoC integration.
+- `doc/grade_900.rst`: the 900 MHz grade's clocks, cycle counts, sources, implementation plan and integration changes.
 - `runs/`: the table of implementation runs and a record of each run that decided something.
