@@ -259,8 +259,8 @@ The rows continue the numbering of the first review.
    * - 19
      - The IR analysis takes the macro estimates of 5 and 3 mW, which hold at 800 MHz. At 900 MHz the access rate gives 5.625 and 3.375 mW, so a rail that reads 2.67% passes while it would read 3.0%.
      - medium
-     - The sign-off check keeps the locked estimates. The grade's own IR run on its placement takes the macros at 5.625 and 3.375 mW and reports each rail beside release 1.1's.
-     - Not yet run.
+     - The sign-off check keeps the locked estimates. The grade's own IR run takes the macros at 5.625 and 3.375 mW with the cell activity at 900 MHz and reports each rail beside release 1.x's.
+     - ``make g900-ir`` on g900-place-1: VDD 0.86% and VSS 1.44%, against 0.77% and 1.28% for release 1.0's placement at 800 MHz (runs, Placement trial of the 900 MHz grade). The final layout is not yet run.
    * - 20
      - Without the subtraction, release 1.0's charge logic no longer reduces the next trigger's TXOP, so the planted fault can change only ``LEDGER_LAST`` of a TXOP that ends with TX ended, and might pass the bench.
      - low

@@ -159,10 +159,34 @@ Release 1.0's stages of signoff-9 ran on the same scripts the same day.
 The tightest setup class on the global routes is ``desc_ready`` into the builder's ``previous_station`` registers (+12.8 ps); the core reset fan-out has left the list of worst paths.
 Placed timing and global routing meet the conditions for routing, but the tree stage does not meet its aims, so the grade is not routed until its tree is.
 
+Static IR drop
+--------------
+
+``make g900-ir`` ran the project's IR analysis on the grade's placement with the macro estimates scaled to 900 MHz (5.625 and 3.375 mW) and the cell activity at the grade's ``clk_core``.
+The same script on release 1.0's placement of signoff-9, with the 800 MHz estimates and SDC, gives the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - total power
+     - VDD
+     - VSS
+   * - release 1.0 at 800 MHz
+     - 84.4 mW
+     - 0.77%
+     - 1.28%
+   * - grade at 900 MHz
+     - 94.9 mW
+     - 0.86%
+     - 1.44%
+
+Both are well inside 3% per rail, so the scaled macro estimates of the review (row 19) leave a wide margin at placement.
+
 Mutants
 -------
 
 ``signoff run signoff/cae_900.toml --only mutants`` on the grade's sources (998 s at 3 jobs) caught 27 of 30 mutants (90%) and 20 of 20 in control logic.
 The three survivors are those of rows 1 to 3 of the design review (Surviving mutants), at the same places, and the ledger subtraction of row 4 is no longer in the grade.
 
-Not done at this trial: the IR run with the macros scaled to 900 MHz, and the timing of the global routes at TT and FF.
+Not done at this trial: the timing of the global routes at TT and FF.
