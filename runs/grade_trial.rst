@@ -114,7 +114,9 @@ The own clock check, run on the tree stage's database with the placement estimat
 
 The tree script's own report (``reports/cts_clock_regions.txt``, without derate and without the SRAM pins) gave 352.6 ps and 54.9 ps for ``clk_core`` on release 1.0 and 397.5 ps and 111.6 ps on the grade.
 Release 1.x never met the aims at the tree stage on this measure: its ECO rounds on the routed database brought ``clk_core`` to 346.8 ps and 68.9 ps (eco-13) and ``clk_cfg`` to 40.2 ps (eco-15).
-The grade must meet them at the tree stage, so its tree needs work there before routing: the status banks' SRAM clock buffers, whose bank 3 is the latest sink at 479.5 ps, the far ``clk_cfg`` sinks of the register file, and ``clk_phy2``'s leaves.
+On the grade the latest ``clk_core`` sinks are the status banks' SRAMs (479.5 and 478.9 ps) and the status registers near them at 146 to 160 um across and 44 to 56 um up, on leaves 87 to 91 of the ungated register tree (467 to 469 ps).
+On release 1.0 they are link2's banks 2 and 3 (399.4 and 398.0 ps) and the north-west registers of ``u_phy0`` and ``u_clocks`` (391.6 ps).
+The grade must meet the aims at the tree stage, so its tree needs work there before routing: the status banks' SRAM clock buffers, whose bank 3 is the latest sink at 479.5 ps, the far ``clk_cfg`` sinks of the register file, and ``clk_phy2``'s leaves.
 
 Hold repair and global routing
 ------------------------------
@@ -182,6 +184,16 @@ The same script on release 1.0's placement of signoff-9, with the 800 MHz estima
      - 1.44%
 
 Both are well inside 3% per rail, so the scaled macro estimates of the review (row 19) leave a wide margin at placement.
+
+Tree trials
+~~~~~~~~~~~
+
+Two trials on the grade's tree stage, in a scratch folder, show where the tree loses its time, and neither is part of the flow yet:
+
+- The ungated register tree (``clk_core_regs``) is an H-tree whose level-4 buffers 12 to 15 stand at 78 to 123 um up the column at x = 86 to 89 um, near the root, while their loads are the status registers at 130 to 160 um across and 44 to 70 um up, up to 150 um away. On release 1.0 the same buffers stand among their loads, no more than 41 um from any. Moving each buffer of that tree whose farthest load is over 50 um away to the centroid of its loads, then legalizing, took the rest of the tree from 296.5 to 479.5 ps down to 321.9 to 382.5 ps at SS, and ``clk_core`` as a whole from 479.5 ps and 182.9 ps to 398.5 ps and 91.2 ps. Link2's region (341.8 to 398.5 ps) is then the latest. Moving the trunk buffers of the gated trees the same way made link2's gate 30 ps later, so only the register tree should be treated so.
+- SLVT buffers for the whole tree (``CTS_BUFFERS`` and ``CTS_ROOT_BUFFER`` of the SL flavour) made every region 30 to 60 ps earlier, but left 4,314 sinks of link1's and the common region's gates without a clock. The tree builder had shared one delay buffer between the divider gate's chain and the branch to those gates, and the tree script's removal of the divider gate's delay chain, which assumes that each chain drives only its own pin, deleted it.
+
+The grade's tree stage therefore needs the register tree's buffers placed among their loads, and a delay chain removal that stops at a buffer with other loads, before SLVT tree buffers can be tried again. The second is a change of the release's tree script, which release 1.x's stamps hash.
 
 Mutants
 -------
