@@ -122,11 +122,15 @@ $(B)/cts.odb: $(B)/cts.stamp
 HOLD_INPUTS = flow/hold.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc \
   constraints/cae_shift.sdc
 
-$(B)/hold_func_ff.stamp: $(B)/cts.odb FORCE
-	$(call stamp,$(B)/cts.odb $(HOLD_INPUTS))
+# Hold repair starts from the tree stage's database. A grade with a tree step of its own after
+# the tree stage (GRADE_STAGES) names that step's database here.
+TREE_DB ?= $(B)/cts.odb
+
+$(B)/hold_func_ff.stamp: $(TREE_DB) FORCE
+	$(call stamp,$(TREE_DB) $(HOLD_INPUTS))
 
 $(B)/hold_func_ff.odb: $(B)/hold_func_ff.stamp
-	HOLD_MODE=func HOLD_CORNERS=FF HOLD_IN=$(B)/cts.odb HOLD_OUT=$@ \
+	HOLD_MODE=func HOLD_CORNERS=FF HOLD_IN=$(TREE_DB) HOLD_OUT=$@ \
 	  $(OPENROAD) -log $(B)/logs/hold_func_ff.log flow/hold.tcl
 
 $(B)/hold_func_tt.stamp: $(B)/hold_func_ff.odb FORCE
@@ -301,6 +305,11 @@ early: $(B)/place.odb
 
 clean:
 	rm -rf $(B)
+
+# A grade's own stages, which the grade's make call names
+ifdef GRADE_STAGES
+include $(GRADE_STAGES)
+endif
 
 include flow/project.mk
 include flow/views.mk

@@ -52,7 +52,7 @@ g900-bench: $(G900_SRC)/patched
 G900_RUN := $(G900)/run
 G900_FLOW := $(CURDIR)/$(G900)/flow
 G900_SETTINGS := $(wildcard flow/g900/config*.mk)
-G900_MAKE = $(MAKE) --no-print-directory -C $(G900_RUN) BUILD=$(G900_FLOW)
+G900_MAKE = $(MAKE) --no-print-directory -C $(G900_RUN) BUILD=$(G900_FLOW) GRADE_STAGES=flow/g900/stages.mk
 
 $(G900_RUN)/ready: $(G900_SRC)/patched $(G900_SETTINGS) constraints/cae_900_func.sdc constraints/cae_shift.sdc Makefile
 	rm -rf $(G900_RUN)
@@ -74,7 +74,7 @@ $(G900_RUN)/ready: $(G900_SRC)/patched $(G900_SETTINGS) constraints/cae_900_func
 
 # STAGES
 # make g900-STAGE runs release 1.x's stage of that name for the grade, synth to gds.
-G900_STAGES := synth floorplan scan global_place place cts hold global_route route eco final gds
+G900_STAGES := synth floorplan scan global_place place cts tree hold global_route route eco final gds
 
 .PHONY: $(addprefix g900-,$(G900_STAGES))
 

@@ -78,50 +78,66 @@ Clock tree stage
 ----------------
 
 ``make g900-cts`` built the tree with release 1.x's tree script on the grade's placement.
-The own clock check, run on the tree stage's database with the placement estimate at SS (late arrivals with the 5% derate, SRAM clock pins in), reads both releases' tree stages as follows:
+The tree stage's own report (``reports/cts_clock_regions.txt``: late arrivals at SS with the 5% derate at every register and SRAM clock pin, on the placement estimate with clock wires on M4 and M5) read:
 
 .. list-table::
    :header-rows: 1
 
    * - figure at SS, ps
      - aim at the tree stage
-     - release 1.0 (signoff-9's ``cts.odb``)
-     - grade (g900-place-1's ``cts.odb``)
+     - release 1.0 (signoff-9)
+     - grade, tree stage
+     - grade, after the tree step
    * - ``clk_core`` insertion
      - 330
-     - 399.4 (``u_link2/u_bank2.u_ram``)
-     - 479.5 (``u_status/g_bank[3].u_bank.u_ram``)
+     - 352.6
+     - 397.5
+     - 304.4
    * - ``clk_core`` skew over every region
      - 60
-     - 107.1
-     - 182.9
-   * - ``clk_core`` skew in link2's region
+     - 54.9
+     - 111.6
+     - 48.0
+   * - ``clk_core`` in the rest (ungated registers, PHY core side, status banks)
      -
-     - 58.4
-     - 56.8
-   * - ``clk_core`` skew in the rest (ungated registers and status banks)
+     - 301.8 to 352.6
+     - 286.0 to 397.5
+     - 267.1 to 301.9
+   * - ``clk_core`` in link2's region
      -
-     - 80.7
-     - 182.9
+     - 303.9 to 339.9
+     - 302.1 to 337.7
+     - 272.9 to 304.4
    * - ``clk_cfg`` insertion and skew
      - 420 (limit), 60
-     - 420.1, 87.9
-     - 424.8, 88.1
+     - 393.6, 71.4
+     - 390.4, 66.4
+     - 340.0, 54.9
    * - ``clk_phy2`` skew
      - 60
-     - 9.2
-     - 88.8
+     - 7.0
+     - 43.7
+     - 40.8
 
-The tree script's own report (``reports/cts_clock_regions.txt``, without derate and without the SRAM pins) gave 352.6 ps and 54.9 ps for ``clk_core`` on release 1.0 and 397.5 ps and 111.6 ps on the grade.
-Release 1.x never met the aims at the tree stage on this measure: its ECO rounds on the routed database brought ``clk_core`` to 346.8 ps and 68.9 ps (eco-13) and ``clk_cfg`` to 40.2 ps (eco-15).
-On the grade the latest ``clk_core`` sinks are the status banks' SRAMs (479.5 and 478.9 ps) and the status registers near them at 146 to 160 um across and 44 to 56 um up, on leaves 87 to 91 of the ungated register tree (467 to 469 ps).
-On release 1.0 they are link2's banks 2 and 3 (399.4 and 398.0 ps) and the north-west registers of ``u_phy0`` and ``u_clocks`` (391.6 ps).
-The grade must meet the aims at the tree stage, so its tree needs work there before routing: the status banks' SRAM clock buffers, whose bank 3 is the latest sink at 479.5 ps, the far ``clk_cfg`` sinks of the register file, and ``clk_phy2``'s leaves.
+Release 1.x never met the aims at the tree stage: its ECO rounds on the routed database brought ``clk_core`` to 346.8 ps and 68.9 ps (eco-13) and ``clk_cfg`` to 40.2 ps (eco-15) on the final extraction.
+The grade must meet them at the tree stage, and its later rounds must leave the clock alone.
+
+On the grade the latest ``clk_core`` sinks of the tree stage were the status registers and the status banks' SRAMs at 130 to 160 um across and 44 to 70 um up, on the ungated register tree (``clk_core_regs``).
+That tree is an H-tree whose level-4 buffers 12 to 15 stood at 78 to 123 um up the column at x = 86 to 89 um, near the root, up to 150 um from their loads, while on release 1.0 the same buffers stand among their loads, no more than 41 um from any.
+
+The grade therefore has a tree step of its own after the tree stage (``flow/g900/tree.tcl``, settings in ``flow/g900/config_tree.mk``), from which hold repair starts:
+
+- Each buffer of the register tree whose farthest load is over 50 um away moves to the centroid of its loads, the lowest level first, and the design is legalized. Twelve buffers moved, and ``clk_core`` went from 397.5 ps and 111.6 ps to 352.7 ps and 59.3 ps. Moving the gated trunks the same way, in a trial, made link2's gate 30 ps later, so they stay.
+- Every buffer and inverter that drives a clock net then takes its SLVT twin (1,676 cells), which keeps every place and wire. That gave the last column of the table.
+
+A trial that built the whole tree from SLVT buffers (``CTS_BUFFERS`` of the SL flavour) made every region 30 to 60 ps earlier too, but left 4,314 sinks of link1's and the common region's gates without a clock.
+The tree builder had put one delay buffer on both the divider gate's chain and the branch to those gates, and the tree script's removal of that chain, which assumes that each chain drives only its own pin, deleted it (``delaybuf_41_clk_core``, whose net then fed ``u_gate_common`` with no driver).
+Release 1.x's tree does not meet this case, and its tree script is left as it is, because release 1.x's stamps hash it.
 
 Hold repair and global routing
 ------------------------------
 
-``make g900-global_route`` then took the grade through release 1.x's hold stages (func at FF and TT, shift at SS, TT and FF, 15 ps margin on the estimate) and global routing with repair.
+``make g900-global_route`` then took the grade through release 1.x's hold stages (func at FF and TT, shift at SS, TT and FF, 15 ps margin on the estimate) and global routing with repair, first from the tree stage's database (g900-groute-1) and then from the tree step's (g900-groute-2).
 Release 1.0's stages of signoff-9 ran on the same scripts the same day.
 
 .. list-table::
@@ -129,37 +145,51 @@ Release 1.0's stages of signoff-9 ran on the same scripts the same day.
 
    * - figure
      - release 1.0 (signoff-9)
-     - grade
+     - g900-groute-1 (no tree step)
+     - g900-groute-2 (tree step)
    * - hold at FF (func) before repair, worst and total, ps
      - -23.0, -1,562
      - -50.2, -5,262
+     - -19.9, -1,819
    * - hold buffers at FF (func)
      - 4,046
      - 4,890
-   * - hold at TT (func) before repair
-     - met
-     - +22.3, met
+     - 3,738
    * - hold buffers in shift mode
      - 475
      - 248
+     - 258
    * - setup on the global routes before the stage's repair
      - -99.4
      - -156.7
+     - -126.9
    * - setup and hold after it (SS)
      - 0 and +17.3
      - 0 and +26.0
+     - 0 and +15.3
+   * - ``clk_core`` on the global routes (SS)
+     - 297.7 to 352.6 at the tree stage
+     - 290.0 to 406.8, skew 116.9
+     - 260.4 to 312.6, skew 52.1
+   * - ``clk_cfg`` on the global routes (SS)
+     -
+     - 330.1 to 403.7, skew 73.6
+     - 291.3 to 360.6, skew 69.3
    * - global routing overflow
      - 0
-     - 0 (23.5% of the tracks used)
+     - 0
+     - 0
    * - standard cells, SLVT share
      - 87,447, 0%
      - 87,497, 13.50%
+     - 86,341, 15.61%
    * - utilization over the L
      - 57.43%
      - 57.22%
+     - 57.01%
 
-The tightest setup class on the global routes is ``desc_ready`` into the builder's ``previous_station`` registers (+12.8 ps); the core reset fan-out has left the list of worst paths.
-Placed timing and global routing meet the conditions for routing, but the tree stage does not meet its aims, so the grade is not routed until its tree is.
+The tightest setup class on the global routes is ``desc_ready`` into the builder's registers; the core reset fan-out has left the list of worst paths.
+On g900-groute-2 placed timing, the tree and global routing meet the conditions for routing, except ``clk_cfg`` skew, which read 54.9 ps at the tree stage and 69.3 ps on the global routes against the 60 ps aim.
 
 Static IR drop
 --------------
@@ -184,16 +214,6 @@ The same script on release 1.0's placement of signoff-9, with the 800 MHz estima
      - 1.44%
 
 Both are well inside 3% per rail, so the scaled macro estimates of the review (row 19) leave a wide margin at placement.
-
-Tree trials
-~~~~~~~~~~~
-
-Two trials on the grade's tree stage, in a scratch folder, show where the tree loses its time, and neither is part of the flow yet:
-
-- The ungated register tree (``clk_core_regs``) is an H-tree whose level-4 buffers 12 to 15 stand at 78 to 123 um up the column at x = 86 to 89 um, near the root, while their loads are the status registers at 130 to 160 um across and 44 to 70 um up, up to 150 um away. On release 1.0 the same buffers stand among their loads, no more than 41 um from any. Moving each buffer of that tree whose farthest load is over 50 um away to the centroid of its loads, then legalizing, took the rest of the tree from 296.5 to 479.5 ps down to 321.9 to 382.5 ps at SS, and ``clk_core`` as a whole from 479.5 ps and 182.9 ps to 398.5 ps and 91.2 ps. Link2's region (341.8 to 398.5 ps) is then the latest. Moving the trunk buffers of the gated trees the same way made link2's gate 30 ps later, so only the register tree should be treated so.
-- SLVT buffers for the whole tree (``CTS_BUFFERS`` and ``CTS_ROOT_BUFFER`` of the SL flavour) made every region 30 to 60 ps earlier, but left 4,314 sinks of link1's and the common region's gates without a clock. The tree builder had shared one delay buffer between the divider gate's chain and the branch to those gates, and the tree script's removal of the divider gate's delay chain, which assumes that each chain drives only its own pin, deleted it.
-
-The grade's tree stage therefore needs the register tree's buffers placed among their loads, and a delay chain removal that stops at a buffer with other loads, before SLVT tree buffers can be tried again. The second is a change of the release's tree script, which release 1.x's stamps hash.
 
 Mutants
 -------

@@ -440,3 +440,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - 11,111.1 (78,902 cells)
      - ``grade_trial.rst``
+   * - g900-groute-1, g900-groute-2
+     - 900 MHz grade, tree, hold repair and global routing without and with the grade's tree step (``clk_core`` 290.0 to 406.8 ps and 260.4 to 312.6 ps on the global routes at SS)
+     - 0 after repair
+     - 0
+     - +26.0, +15.3 (SS)
+     - 0
+     - n/a
+     - 12,005.5, 11,921.4
+     - ``grade_trial.rst``

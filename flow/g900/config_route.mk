@@ -3,3 +3,8 @@
 
 export FAST_LIBS := $(FAST_LIBS) $(foreach group,$(call SLVT_GROUPS,FF),$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
 export TYPICAL_LIBS := $(TYPICAL_LIBS) $(foreach group,$(call SLVT_GROUPS,TT),$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+
+# GRADE: TREE STEP
+
+# Hold repair starts from the tree step after the tree stage (flow/g900/tree.tcl).
+TREE_DB = $(BUILD)/tree.odb

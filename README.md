@@ -62,7 +62,8 @@ So far:
 - The locked bench passes on the grade's sources at the grade's clocks (18 of 18 items), and the mutants give 27 of 30 and 20 of 20, with the three equivalent survivors of release 1.x.
 - Release 1.0's charge logic planted back fails the bench (12 errors on `LEDGER_LAST`).
 - g900-place-1 met setup at placement at SS (WNS 0, core reset fan-out +9.8 ps) with 14.56% SLVT and 54.90% of the L, and its floorplan places every pin and macro where release 1.0's does (runs, Placement trial of the 900 MHz grade).
-- Its tree stage misses the aims that the grade must meet there (`clk_core` 479.5 ps and 182.9 ps at SS by the own clock check, against 330 ps and 60 ps), so no routing has been started.
+- Release 1.x's tree stage gave the grade 397.5 ps and 111.6 ps of `clk_core` at SS, because the ungated register tree's H-tree left buffers up to 150 um from their loads. The grade's own tree step after it moves those buffers among their loads and gives every clock buffer its SLVT twin, which brought the tree stage to 304.4 ps and 48.0 ps (aims 330 and 60) and `clk_cfg` to 340.0 ps and 54.9 ps; on the global routes (g900-groute-2) they read 312.6 ps and 52.1 ps, and 360.6 ps and 69.3 ps, with setup met at SS, no overflow and 15.61% SLVT.
+- No detailed routing has been started: it needs the machine's whole memory, which release 1.1.1's rebuild holds, and `clk_cfg`'s skew on the global routes is above its 60 ps aim.
 - The plan's review (design review, Review of the 900 MHz grade plan) found that software must write `MU_TICK` for 8 TU at 900 MHz, which the integration notes of the grade now say.
 
 ## Release 1.0
