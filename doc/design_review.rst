@@ -255,7 +255,7 @@ The rows continue the numbering of the first review.
      - The plan named the tree's aims at SS only. Link2's gate hangs one trunk level nearer the root, which balances its longer wire at SS, and at FF, where cells are faster and wires are not, its region can arrive about 18 ps late against the others.
      - medium
      - Both modes are timed at SS, TT and FF by the sign-off command, and the own clock check reports insertion and skew for every domain and region at all three corners, link2's region on its own line, at the tree stage, after routing and on the final layout.
-     - Not yet run on the grade.
+     - g900-groute-2, own clock check at SS, TT and FF on the placement estimate with the platform's clock wire model: link2's latest sink comes 64.2, 63.2 and 63.0 ps after the common region's, so its offset does not grow at FF. The check on the grade's extraction is not yet run.
    * - 19
      - The IR analysis takes the macro estimates of 5 and 3 mW, which hold at 800 MHz. At 900 MHz the access rate gives 5.625 and 3.375 mW, so a rail that reads 2.67% passes while it would read 3.0%.
      - medium
