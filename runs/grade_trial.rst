@@ -189,6 +189,35 @@ Release 1.0's stages of signoff-9 ran on the same scripts the same day.
      - 57.01%
 
 The tightest setup class on the global routes is ``desc_ready`` into the builder's registers; the core reset fan-out has left the list of worst paths.
+
+Each mode and corner was then timed on the global routes, one session each, with clock wires modelled on M4 and M5 (worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - release 1.0 (signoff-9) setup, hold
+     - g900-groute-2 setup, hold
+   * - func SS
+     - +17.9, +17.3
+     - +20.0, +15.3
+   * - func TT
+     - +235.2, +5.7
+     - +161.4, +1.5
+   * - func FF
+     - +340.3, -3.3
+     - +231.6, -6.6
+   * - shift SS
+     - +4386.3, -11.0
+     - +4347.8, -6.7
+   * - shift TT
+     - +4453.6, -0.7
+     - +4447.3, -4.4
+   * - shift FF
+     - +4493.1, -11.7
+     - +4503.7, -6.6
+
+Both leave a few ps of hold at FF and in shift mode to the ECO on the routed database, which release 1.x repairs there on its own extraction (Marmolada-CAE specification, Clock tree).
 On g900-groute-2 placed timing, the tree and global routing meet the conditions for routing, except ``clk_cfg`` skew, which read 54.9 ps at the tree stage and 69.3 ps on the global routes against the 60 ps aim.
 
 Static IR drop
@@ -221,4 +250,4 @@ Mutants
 ``signoff run signoff/cae_900.toml --only mutants`` on the grade's sources (998 s at 3 jobs) caught 27 of 30 mutants (90%) and 20 of 20 in control logic.
 The three survivors are those of rows 1 to 3 of the design review (Surviving mutants), at the same places, and the ledger subtraction of row 4 is no longer in the grade.
 
-Not done at this trial: the timing of the global routes at TT and FF.
+Not done at this trial: detailed routing and everything after it.
