@@ -17,7 +17,76 @@ signoff-9 is ``make signoff LEDGER_SIGNOFF_FLAGS=--record`` in a clean clone of 
 Other work ran on the machine at the same time: the 900 MHz grade's synthesis, placement, tree, hold and global routing trials (4 threads, at most 3.2 GB each), its bench, mutant and fault runs (2 or 3 jobs), and a CI dry run of ``0060457`` from 07:59 to 08:27.
 The machine figure below therefore includes them, and the figure summed over the run's own processes does not.
 
-STAGETABLE
+Stage times from ``build/record/stages.txt`` (``make run-record``), in the order in which the stages ran; the peak is that of the stage's largest process, in GiB.
+Stages under 20 s (the scan flop swap, the Liberty copies, the stamps) are left out of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - started (UTC)
+     - minutes
+     - peak GiB
+   * - synthesis
+     - 07:42
+     - 2.2
+     - 0.3
+   * - floorplan
+     - 07:44
+     - 2.1
+     - 1.5
+   * - global placement, scan stitching and repair
+     - 07:47
+     - 10.7
+     - 0.9
+   * - detailed placement
+     - 07:57
+     - 3.1
+     - 1.7
+   * - clock tree
+     - 08:00
+     - 5.3
+     - 2.3
+   * - hold repair, func FF, func TT, shift
+     - 08:06
+     - 11.7
+     - 3.0
+   * - global routing with repair
+     - 08:17
+     - 8.3
+     - 3.1
+   * - detailed routing (12 threads)
+     - 08:26
+     - 91.0
+     - 33.0
+   * - extraction of the routed database
+     - 09:57
+     - 1.3
+     - 0.7
+   * - ECO, first round (8 threads)
+     - 09:58
+     - 66.5
+     - 35.6
+   * - extraction
+     - 11:05
+     - 1.2
+     - 0.7
+   * - ECO, second round (8 threads)
+     - 11:06
+     - 69.1
+     - 35.3
+   * - extraction
+     - 12:15
+     - 1.1
+     - 0.7
+   * - ECO, third round (8 threads)
+     - 12:16
+     - running at landing
+     -
+
+``make route``, the step to the routed database, took 2 h 16 min from the first recipe line to the end of routing.
+Summed over the run's own processes the memory peaked at 35.7 GiB (10:46, in the first ECO round's first pass), and the machine's memory in use at 39.0 GiB (10:37), with the grade's trials beside it.
+Every stage so far ended with status 0, and no ECO round stopped on DRT-1231.
 
 Where the ECO rounds' time goes
 -------------------------------
@@ -55,4 +124,7 @@ So ``make signoff`` keeps every stage setting of release 1.1 and is split into s
 State at landing
 ----------------
 
-LANDSTATE
+At landing (13:00 UTC) the run was in the second pass of the third ECO round, and the Vt stage, the ECO check, the final database and the GDS of release 1.0, release 1.1's ECO and both sign-off runs were still to come.
+At the rates above the databases step ends about seven hours after the start, so the run is a case of the steps that README lists.
+It is continued from the stamps in the build folder with ``make signoff``, and nothing of it is yet compared with README's figures.
+The sign-off command's ``clock_skew_ns`` figure is traced on that run's sign-off data, and ``signoff run signoff/cae_ledger.toml --release`` follows it; neither is done yet.
