@@ -125,6 +125,6 @@ State at landing
 ----------------
 
 At landing (13:00 UTC) the run was in the second pass of the third ECO round, and the Vt stage, the ECO check, the final database and the GDS of release 1.0, release 1.1's ECO and both sign-off runs were still to come.
-At the rates above the databases step ends about seven hours after the start, so the run is a case of the steps that README lists.
+At the rates above the databases step ends about seven and a half hours after the start, so the run needs the steps that README lists.
 It is continued from the stamps in the build folder with ``make signoff``, and nothing of it is yet compared with README's figures.
 The sign-off command's ``clock_skew_ns`` figure is traced on that run's sign-off data, and ``signoff run signoff/cae_ledger.toml --release`` follows it; neither is done yet.

@@ -47,7 +47,7 @@ From an empty folder the whole run takes longer than a working session on this m
 | step | what it builds | time |
 |---|---|---|
 | `make route` | release 1.0 from synthesis to the routed database | 2 h 16 min in signoff-9, the router 91 min at 12 threads and 33.0 GiB |
-| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | in signoff-9 the ECO rounds took 66.5 and 69.1 min at 8 threads and 35.6 GiB each; release 1.0 to its GDS and release 1.1 to its GDS are about 3 h 40 min and 1 h 20 min more at those rates |
+| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | about 5 h at signoff-9's rates, not yet measured to its end: its first two ECO rounds took 66.5 and 69.1 min at 8 threads and up to 35.6 GiB, and release 1.1's ECO took 51 min in ledger-2 |
 | `make signoff` | both sign-off runs side by side, each with its own checks and views | 2 h 8 min in signoff-8, with every database built |
 
 signoff-9 is that rebuild, `make signoff` from a clean clone of `19eaf98` with an empty build folder (runs, Release 1.1 from an empty build folder).
