@@ -449,3 +449,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - 12,005.5, 11,921.4
      - ``grade_trial.rst``
+   * - signoff-9
+     - ``make signoff`` from a clean clone of ``19eaf98`` with an empty build folder, databases first; release 1.0 through its second ECO round at landing, every stage ending without an error
+     - not yet timed
+     - n/a
+     - n/a
+     - 0 (route step)
+     - 0 markers after the routing and the first two ECO rounds
+     - n/a
+     - ``signoff_9.rst``
