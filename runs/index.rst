@@ -450,11 +450,11 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 12,005.5, 11,921.4
      - ``grade_trial.rst``
    * - signoff-9
-     - ``make signoff`` from a clean clone of ``19eaf98`` with an empty build folder, databases first; release 1.0 through its second ECO round at landing, every stage ending without an error
+     - ``make signoff`` from a clean clone of ``19eaf98`` with an empty build folder, databases first; release 1.0 through its three ECO rounds at landing, every stage ending without an error
      - not yet timed
      - n/a
      - n/a
      - 0 (route step)
-     - 0 markers after the routing and the first two ECO rounds
+     - 0 markers after the routing and each ECO round
      - n/a
      - ``signoff_9.rst``

@@ -81,12 +81,20 @@ Stages under 20 s (the scan flop swap, the Liberty copies, the stamps) are left 
      - 0.7
    * - ECO, third round (8 threads)
      - 12:16
-     - running at landing
-     -
+     - 51.3
+     - 34.1
+   * - extraction
+     - 13:07
+     - 1.3
+     - 0.7
+   * - Vt stage, five sessions
+     - 13:09
+     - running at landing, about 1.5 a session
+     - 1.5
 
 ``make route``, the step to the routed database, took 2 h 16 min from the first recipe line to the end of routing.
 Summed over the run's own processes the memory peaked at 35.7 GiB (10:46, in the first ECO round's first pass), and the machine's memory in use at 39.0 GiB (10:37), with the grade's trials beside it.
-Every stage so far ended with status 0, and no ECO round stopped on DRT-1231.
+Every stage so far ended with status 0, and no ECO round stopped on DRT-1231 (each took its first run).
 
 Where the ECO rounds' time goes
 -------------------------------
@@ -124,7 +132,7 @@ So ``make signoff`` keeps every stage setting of release 1.1 and is split into s
 State at landing
 ----------------
 
-At landing (13:00 UTC) the run was in the second pass of the third ECO round, and the Vt stage, the ECO check, the final database and the GDS of release 1.0, release 1.1's ECO and both sign-off runs were still to come.
+At landing (13:15 UTC) the run was in release 1.0's Vt stage, after three ECO rounds that each routed to 0 markers, and the ECO check, the final database and the GDS of release 1.0, release 1.1's ECO and both sign-off runs were still to come.
 At the rates above the databases step ends about seven and a half hours after the start, so the run needs the steps that README lists.
 It is continued from the stamps in the build folder with ``make signoff``, and nothing of it is yet compared with README's figures.
 The sign-off command's ``clock_skew_ns`` figure is traced on that run's sign-off data, and ``signoff run signoff/cae_ledger.toml --release`` follows it; neither is done yet.

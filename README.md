@@ -47,11 +47,11 @@ From an empty folder the whole run takes longer than a working session on this m
 | step | what it builds | time |
 |---|---|---|
 | `make route` | release 1.0 from synthesis to the routed database | 2 h 16 min in signoff-9, the router 91 min at 12 threads and 33.0 GiB |
-| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | about 5 h at signoff-9's rates, not yet measured to its end: its first two ECO rounds took 66.5 and 69.1 min at 8 threads and up to 35.6 GiB, and release 1.1's ECO took 51 min in ledger-2 |
+| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | about 5 h at signoff-9's rates, not yet measured to its end: its three ECO rounds took 66.5, 69.1 and 51.3 min at 8 threads and up to 35.6 GiB, and release 1.1's ECO took 51 min in ledger-2 |
 | `make signoff` | both sign-off runs side by side, each with its own checks and views | 2 h 8 min in signoff-8, with every database built |
 
 signoff-9 is that rebuild, `make signoff` from a clean clone of `19eaf98` with an empty build folder (runs, Release 1.1 from an empty build folder).
-At this commit it had built release 1.0 through its second ECO round, with every stage ending without an error and no round stopping on DRT-1231, and it continues from the stamps.
+At this commit it had built release 1.0 through its three ECO rounds and was in the Vt stage, with every stage ending without an error and no round stopping on DRT-1231, and it continues from the stamps.
 Release 1.1.1 will be the commit whose clean-folder run passes for both releases; until it has, release 1.1 (`464b2f2`) stands, and its `make signoff` from an empty folder is the one that failed on memory.
 The sign-off command's `clock_skew_ns` figure (81.4 ps on release 1.1, against the own clock check's 69.1 ps) is still to be traced, and `signoff run --release` has not been run on release 1.1.
 
