@@ -148,6 +148,11 @@ checks-bad: $(CELL_MODELS) $(MEMORY_MODELS)
 	@failed=0; \
 	$(call expect_miss,clock_tree,CORNER=SS PARASITICS=$(CASES)/clock/late.spef SDC=$(CASES)/clock/clock.sdc \
 	  OUT=$(BAD)/clock_tree DATABASE=$(BAD)/clock.odb LIB_DIR=$(LIB_DIR) $(OPENROAD) flow/checks/clock_tree.tcl,clock_tree) \
+	sed -f $(CASES)/clock/latch.sed $(CASES)/clock/late.spef > $(BAD)/latch.spef || exit 2; \
+	$(call expect_miss,clock_tree_latch,CORNER=SS PARASITICS=$(BAD)/latch.spef SDC=$(CASES)/clock/clock.sdc \
+	  OUT=$(BAD)/clock_tree_latch DATABASE=$(BAD)/clock.odb LIB_DIR=$(LIB_DIR) $(OPENROAD) flow/checks/clock_tree.tcl,clock_tree) \
+	if ! grep -q '^SS clk_cfg skew ps .*MISS$$' $(BAD)/clock_tree_latch.log; then \
+	  echo "clock_tree_latch: the late lock-up latch on clk_cfg gave no skew miss"; failed=1; fi; \
 	$(call expect_miss,slvt_share,DATABASE=$(BAD)/slvt_share.odb $(OPENROAD) flow/checks/slvt_share.tcl,slvt_share) \
 	$(call expect_miss,utilization,DATABASE=$(BAD)/utilization.odb $(OPENROAD) flow/checks/utilization.tcl,utilization) \
 	$(call expect_miss,scan_chains,DATABASE=$(BAD)/scan_chains.odb $(OPENROAD) flow/checks/scan_chains.tcl,scan_chains) \

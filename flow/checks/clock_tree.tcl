@@ -35,6 +35,9 @@ proc region_of {name} {
   return rest
 }
 
+# The insertion limits name every flop and SRAM clock pin. The skew limit holds within each
+# domain, so it also takes the scan lock-up latches, which are clocked sinks of the domain's
+# tree like its flops.
 set sinks {}
 set latches 0
 set gates {}
@@ -47,10 +50,11 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(SDF|DFF)} $master]} {
     lappend sinks [list $inst CLK flop]
   } elseif {[string match DLL* $master]} {
+    lappend sinks [list $inst CLK latch]
     incr latches
   }
 }
-puts "$corner sinks: [llength $sinks], lock-up latches left out: $latches"
+puts "$corner sinks: [llength $sinks], lock-up latches among them: $latches"
 
 # ARRIVALS
 
@@ -124,11 +128,19 @@ foreach clock {clk_core clk_cfg clk_phy0 clk_phy1 clk_phy2} {
     }
     lassign [spread $here] first last
     set memories [llength [lsearch -all -index 1 $here macro]]
-    puts [format "%s %-8s %-6s %5d flops %2d SRAMs   latency %7.1f to %7.1f ps   skew %6.1f ps" \
-      $corner $clock $region [expr {[llength $here] - $memories}] $memories $first $last [expr {$last - $first}]]
+    set locks [llength [lsearch -all -index 1 $here latch]]
+    puts [format "%s %-8s %-6s %5d flops %2d SRAMs %d latches   latency %7.1f to %7.1f ps   skew %6.1f ps" \
+      $corner $clock $region [expr {[llength $here] - $memories - $locks}] $memories $locks $first $last \
+      [expr {$last - $first}]]
   }
-  lassign [spread $entries] first last
-  set latest [lindex [lsort -real -index 2 $entries] end]
+  set registers [lsearch -all -inline -not -index 1 $entries latch]
+  set locks [lsearch -all -inline -index 1 $entries latch]
+  if {![llength $registers]} {
+    miss "$corner $clock reaches no flop or SRAM"
+    continue
+  }
+  lassign [spread $registers] first last
+  set latest [lindex [lsort -real -index 2 $registers] end]
   if {[dict exists $limits $clock]} {
     set limit [dict get $limits $clock]
     figure "$corner $clock insertion delay ps" [format %.1f $last] "<= $limit" [expr {$last <= $limit}]
@@ -138,8 +150,18 @@ foreach clock {clk_core clk_cfg clk_phy0 clk_phy1 clk_phy2} {
   } else {
     figure "$corner $clock insertion delay ps" [format %.1f $last]
   }
+  if {[llength $locks]} {
+    lassign [spread $locks] earliest_lock latest_lock
+    figure "$corner $clock lock-up latch latency ps" [format "%.1f to %.1f" $earliest_lock $latest_lock]
+  }
+  lassign [spread $entries] first last
   set skew [expr {$last - $first}]
   figure "$corner $clock skew ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
+  if {$skew > $skew_limit} {
+    set earliest [lindex [lsort -real -index 2 $entries] 0]
+    set latest [lindex [lsort -real -index 2 $entries] end]
+    puts "spread: [lindex $earliest 3] ([lindex $earliest 1]) to [lindex $latest 3] ([lindex $latest 1])"
+  }
 }
 
 if {$estimate} {

@@ -67,12 +67,17 @@ module status (
 
 endmodule
 
+// The two fields and a scan lock-up latch on a branch of its own, whose wire latch.sed makes long.
 module registers (
   input clk
 );
 
+  wire clk_lockup;
+
   SDFHx1_ASAP7_75t_L field0 (.CLK(clk));
   SDFHx1_ASAP7_75t_L field1 (.CLK(clk));
+  BUFx2_ASAP7_75t_L u_lockup_branch (.A(clk), .Y(clk_lockup));
+  DLLx1_ASAP7_75t_L scan_lockup_0_0 (.CLK(clk_lockup));
 
 endmodule
 
