@@ -60,10 +60,11 @@ Each session reads:
 The SDC's 10% macro derate is read with it.
 It acts on the macros' own arcs, and the arrival at an SRAM clock pin is built by the cells and wires ahead of it, so no figure of this check depends on the derate.
 
-The sinks are the ``CLK`` pin of every flop and the ``clk`` pin of each of the 16 SRAMs.
-Clock gates and lock-up latches are left out.
-A sink's latency is the late arrival of the rising edge, and skew is the spread of those latencies over a domain, across all its regions.
-The latency limits hold for ``clk_core`` and ``clk_cfg``.
+The sinks are the ``CLK`` pin of every flop, the ``clk`` pin of each of the 16 SRAMs and, since ``d7cc9e7``, the ``CLK`` pin of each of the 8 scan lock-up latches.
+Clock gates are left out.
+A sink's latency is the late arrival of the rising edge, and skew is the spread of those latencies over a domain, across all its regions, latches included.
+The latency limits hold for ``clk_core`` and ``clk_cfg`` over the flops and SRAM pins, which the specification names; the latches' latencies are printed beside them.
+Until ``d7cc9e7`` the lock-up latches were left out of the skew too, although they are clocked sinks of their domain's tree; on both releases' final layouts the correction changes no figure (runs, Release 1.1 from an empty build folder, Clock figures).
 The skew limit holds in every domain, ``clk_phy0`` to ``clk_phy2`` included.
 Figures are printed per region (``u_link0/``, ``u_link1/``, ``u_link2/``, ``u_common/``, and the rest), together with the arrival at each clock gate's output.
 The check also fails when a connected driver has no parasitics, or when a sink has no clock or more than one.
@@ -203,6 +204,8 @@ Each check was seen to fail on its input from ``tests/cases/checks/`` (``make ch
      - bad input
    * - clock tree
      - ``clock/``: a small netlist with the names of ``cae``, built by ``make_db.tcl``, whose link0 branch has 1.5 kohm and 180 fF in ``late.spef``
+   * - clock tree, lock-up latch
+     - the same netlist with ``late.spef`` edited by ``clock/latch.sed``: the lock-up latch on ``clk_cfg`` gets 2 kohm and 100 fF on its own branch, and the target also fails unless the ``clk_cfg`` skew is among the misses (the check as it stood before ``d7cc9e7`` read 0.0 ps of ``clk_cfg`` skew on it and passed that domain)
    * - SLVT share
      - ``slvt_share/make_db.tcl``: three SLVT cells of eight
    * - utilization
@@ -222,6 +225,11 @@ The scripts' own lines::
      SS clk_core insertion delay ps                      750.6   limit <= 350.0     MISS
      SS clk_core skew ps                                 707.5   limit <= 80.0      MISS
      clock_tree: FAIL (2 misses)
+   clock_tree_latch on its bad input:
+     SS clk_core insertion delay ps                      750.6   limit <= 350.0     MISS
+     SS clk_core skew ps                                 707.5   limit <= 80.0      MISS
+     SS clk_cfg skew ps                                  349.9   limit <= 80.0      MISS
+     clock_tree: FAIL (3 misses)
    slvt_share on its bad input:
      SLVT share %                                        37.50   limit <= 25.0      MISS
      slvt_share: FAIL (1 misses)

@@ -450,11 +450,20 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 12,005.5, 11,921.4
      - ``grade_trial.rst``
    * - signoff-9
-     - ``make signoff`` from a clean clone of ``19eaf98`` with an empty build folder, databases first; release 1.0 through its three ECO rounds at landing, every stage ending without an error
-     - not yet timed
-     - n/a
-     - n/a
+     - ``make signoff`` from a clean clone of ``19eaf98`` with an empty build folder, databases first (7 h 0.6 min, every stage at status 0), then, resumed from the stamps with nothing rebuilt, both sign-off runs side by side (127.4 min, 38.2 GiB); SIGNOFF PASS for release 1.0 (29 groups) and release 1.1 (30 groups), own checks and views checks pass for both, every README figure repeated
+     - +42.864 (release 1.0), +42.779 (release 1.1), func SS
+     - 0
+     - +3.127, +3.470 (FF)
      - 0 (route step)
-     - 0 markers after the routing and each ECO round
-     - n/a
+     - 0 markers after the routing and each ECO round; routing, DRC deck and LVS pass
+     - 12,105.1 (release 1.0), 12,105.5 (release 1.1)
      - ``signoff_9.rst``
+   * - release-3
+     - ``signoff run signoff/cae_ledger.toml --release`` on signoff-9's release 1.1, in a clean clone of ``19eaf98`` with copies of its database, GDS, netlist and sources and of release 1.0's final database; SIGNOFF PASS, 31 groups passed, ``record`` among them
+     - +42.779 (setup, func, SS)
+     - 0
+     - +3.470 (FF)
+     - 0
+     - 0 (routing, DRC deck, LVS pass)
+     - 12,105.5 (cell area)
+     - ``release.rst``

@@ -66,3 +66,53 @@ Verdict::
 
 Its figures equal signoff-7's (setup +42.9 ps, hold +3.1 ps, 132.93 mW, 12,105 um2 of cells, 627,640 um of wire), and the ``record`` group passed its 17 items.
 Together with signoff-7's own checks, which all passed, nothing is open on this layout among the targets that the command and the own checks measure.
+
+release-3: release 1.1 of signoff-9
+-----------------------------------
+
+``signoff run signoff/cae_ledger.toml --release --out build/signoff/ledger_release -j 8`` in a clean clone of commit ``19eaf98``, whose ``build/ledger`` held copies of ``design.json``, the patched sources (``src/``), ``synth.v``, ``final.odb`` and ``cae.gds`` of signoff-9's release 1.1, and whose ``build/flow`` held a copy of signoff-9's release 1.0 ``final.odb``, from which the ``[frozen]`` comparison starts.
+The MD5 sums of each copy and its source agreed (``synth.v`` a67060c5, ``final.odb`` e7a7d76c, ``cae.gds`` 136f5968, release 1.0's ``final.odb`` f192b319).
+It was the first release run on release 1.1.
+A first start at 15:15 on 2026-12-27, beside signoff-9's two sign-off runs and an early run of the 900 MHz grade, left the machine's memory full (47 of 47 GiB in use at 15:52) and was ended in its timing groups; the run below started at 16:46, after signoff-9's release 1.0 run had ended and while release 1.1's was in its last groups and the views, and ended at 17:31.
+
+Verdict::
+
+   SIGNOFF PASS cae_ledger: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures equal signoff-9's and signoff-8's for release 1.1 (setup +42.779 ps, hold +3.470 ps, 132.93 mW, 12,105.5 um2 of cells, 627,893 um of wire), the ``record`` group passed its 17 items against the committed ``runs/signoff.csv``, and the frozen layout (6 items), the goals on the planned change (10) and the released charge logic as a fault (1) passed as in the full runs.
+
+The command's group lines, in the order they ended::
+
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       17 of 17 items passed

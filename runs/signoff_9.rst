@@ -89,10 +89,34 @@ Stages under 20 s (the scan flop swap, the Liberty copies, the stamps) are left 
      - 0.7
    * - Vt stage, five sessions
      - 13:09
-     - running at landing, about 1.5 a session
-     - 1.5
+     - 9.6
+     - 3.3
+   * - ECO check, five sessions
+     - 13:18
+     - 8.7
+     - 3.3
+   * - final database and GDS
+     - 13:27
+     - 3.6
+     - 1.9
+   * - release 1.1: patched sources and synthesis
+     - 13:31
+     - 2.5
+     - 0.3
+   * - release 1.1: ECO (8 threads)
+     - 13:33
+     - 58.3
+     - 34.8
+   * - release 1.1: extraction and timing check, three sessions
+     - 14:32
+     - 7.6
+     - 3.3
+   * - release 1.1: final database and GDS
+     - 14:39
+     - 3.2
+     - 1.9
 
-``make route``, the step to the routed database, took 2 h 16 min from the first recipe line to the end of routing.
+``make route``, the step to the routed database, took 2 h 16 min from the first recipe line to the end of routing, and ``make databases`` ended at 14:43, 7 h 0.6 min after the start and 4 h 46 min after the route step, with every stage at status 0.
 Summed over the run's own processes the memory peaked at 35.7 GiB (10:46, in the first ECO round's first pass), and the machine's memory in use at 39.0 GiB (10:37), with the grade's trials beside it.
 Every stage so far ended with status 0, and no ECO round stopped on DRT-1231 (each took its first run).
 
@@ -129,10 +153,113 @@ Two cuts were weighed and not taken:
 
 So ``make signoff`` keeps every stage setting of release 1.1 and is split into steps that each fit in a session and resume from the stamps, as README lists.
 
-State at landing
-----------------
+Release 1.1's ECO
+-----------------
 
-At landing (13:15 UTC) the run was in release 1.0's Vt stage, after three ECO rounds that each routed to 0 markers, and the ECO check, the final database and the GDS of release 1.0, release 1.1's ECO and both sign-off runs were still to come.
-At the rates above the databases step ends about seven and a half hours after the start, so the run needs the steps that README lists.
-It is continued from the stamps in the build folder with ``make signoff``, and nothing of it is yet compared with README's figures.
-The sign-off command's ``clock_skew_ns`` figure is traced on that run's sign-off data, and ``signoff run signoff/cae_ledger.toml --release`` follows it; neither is done yet.
+Release 1.1's ECO routed in 58.3 minutes at 34.8 GiB, with 908 markers after the first pass as in ledger-2, and its timing check on its own extraction repeated ledger-2's figures: func +42.8 and +22.9 ps of setup and hold at SS, +266.3 and +12.8 at TT, +367.5 and +3.5 at FF, and +3.5 ps of hold in shift mode.
+
+Sign-off runs
+-------------
+
+The first ``make signoff`` started both sign-off runs at about 14:43, and they were ended unfinished with the working session.
+``make signoff LEDGER_SIGNOFF_FLAGS=--record`` was then started again at 15:13 in the same clone and build folder.
+Its ``make databases`` took 36.5 s: every stamp of both releases matched, and no stage ran again.
+The two sign-off runs then ran side by side, each followed by its own checks and views, and the whole ``make signoff`` ended without an error after 127.4 minutes (``build/record/stages.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+     - verdict
+   * - ``signoff run signoff/cae.toml``, own checks, views (release 1.0)
+     - 119.7
+     - ``SIGNOFF PASS cae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``; own checks and views check pass
+   * - ``signoff run signoff/cae_ledger.toml --record``, own checks, views (release 1.1)
+     - 126.4
+     - ``SIGNOFF PASS cae_ledger: 30 passed; not applicable: antenna, rebuilt, levels, record``; own checks and views check pass
+
+``--record`` wrote release 1.1's 15 figures to ``runs/signoff.csv``, and the file came out byte for byte as committed, so release 1.1's figures are signoff-8's.
+Summed over the run's own processes the memory peaked at 38.2 GiB (16:16), with both sign-off runs in their timing sessions.
+The machine's peak, 47.2 GiB at 15:35, includes a release run of release 1.1 started beside them, which was ended at 15:52 with the memory full and started again at 16:46 as release 1.0's run ended (release-3, Release runs of the sign-off command), and an early run of the 900 MHz grade.
+Two sign-off runs side by side need about 38 GiB here, so neither can share the machine with a router.
+The second invocation wrote its own ``build/record/memory_databases.txt`` over the first one's, so the first databases step's memory figures stand only in this record (35.7 GiB for the run, 39.0 GiB for the machine).
+
+Figures against README
+----------------------
+
+Every figure that README gives for either release was read off this run's reports (``build/signoff/cae*/report.json``), own checks and views checks, and each equals README's to its last digit:
+
+- release 1.0: setup +42.864 ps (func, SS), hold +3.127 ps, 132.93 mW, 12,105.1 um2 of cells, 86,850 synthesized and 87,668 placed standard cells, 627,639 um of wire, clock pin slew 43.16 ps at TT, port skew 24.8 ps on ``clk_core`` and 21.6 ps on ``clk_cfg`` at SS, worst data slew 271.7 ps at SS, IR drop 1.10% (VDD) and 1.00% (VSS), 258 DRC rules run, bench 12 of 12 runs, mutants 26 of 30 and 20 of 20, coverage 99.3% of lines and 98.7% of branches, 11,352 registers proved equal;
+- release 1.1: setup +42.779 ps, hold +3.470 ps, 132.93 mW, 12,105.5 um2, 87,673 placed cells, the frozen check with 5 cells added, none removed, moved or resized and 60 nets rerouted, the released charge logic failing ``+test=ledger,ledger_race`` with 30 errors, mutants 26 of 30 and 20 of 20;
+- own checks of both: SLVT 0.07%, utilization 57.48% over the L, 16 chains of 709 and 710 flops and a shift of all 11,347, and the clock figures of the table below;
+- views of both: every read-back check passes.
+
+Clock figures
+-------------
+
+The own clock check was run again on this run's parasitics with the correction that counts the lock-up latches (runs, Project checks, Clock insertion and skew), from ``d7cc9e7`` with ``make check-clock-tree`` pointed at each release's database and sign-off SPEF.
+Its figures equal those of the check as it stood at ``19eaf98``, since no latch lies outside the span of its domain's flops on the rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ps
+     - release 1.0, SS / TT / FF
+     - release 1.1, SS / TT / FF
+   * - ``clk_core`` insertion
+     - 346.8 / 266.5 / 221.7
+     - 347.1 / 266.8 / 221.9
+   * - ``clk_core`` skew
+     - 68.9 / 63.1 / 60.2
+     - 69.1 / 63.3 / 60.3
+   * - ``clk_core`` lock-up latches (5), latency
+     - 286.2 to 322.3 at SS
+     - 286.2 to 322.7 at SS
+   * - ``clk_cfg`` insertion and skew
+     - 363.8 and 40.2 / 274.8 and 33.5 / 227.4 and 33.4
+     - 363.5 and 40.2 / 274.6 and 33.5 / 226.7 and 33.3
+
+The sign-off command's ``clock_skew_ns`` read 81.7 ps on release 1.0 in this run (``build/signoff/cae/report.json``), as in signoff-8.
+Its timing sessions write one arrival for each register clock pin (``timing/MODE/CORNER/sta.tsv``, rows ``sink``), and the largest spread of those within one clock, over both modes and the three corners, is the figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, clock
+     - register clock pins
+     - spread, ps
+     - earliest and latest pin
+   * - shift, SS, ``clk_test``
+     - 11,355
+     - 81.75
+     - ``u_common/u_builder.grant_remaining[12]`` (``clk_core`` tree, 259.0) to ``scan_lockup_1_1`` (``clk_cfg`` tree, 340.8)
+   * - shift, TT and FF, ``clk_test``
+     - 11,355
+     - 67.63 and 60.77
+     -
+   * - func, SS, ``clk_core``
+     - 9,778
+     - 74.35
+     - ``grant_remaining[12]`` (259.0) to ``scan_lockup_5_1`` (333.4)
+   * - func, SS, ``clk_cfg``
+     - 1,158
+     - 37.87
+     -
+   * - func, SS, ``clk_phy0`` to ``clk_phy2``
+     - 140, 140, 139
+     - 12.11, 15.50, 7.17
+     -
+
+A separate timing session on the same database, SPEF and functional SDC (``report_wns``, then the arrival of each edge, early and late) gave the arrivals that those rows hold: each pin's value is the mean of its early and late arrival of the register's active edge, the rising edge at a flop and the falling edge (less half a period) at the active-low lock-up latch.
+For ``scan_lockup_5_1`` the rising edge comes at 279.2 and 319.3 ps and the falling edge at 311.6 and 355.2 ps, whose mean is the 333.4 ps of the row; for ``grant_remaining[12]`` the rising edge comes at 240.2 and 277.9 ps, mean 259.0.
+
+So the two figures count different things:
+
+- ``clock_skew_ns`` (81.7 ps on release 1.0, 81.4 ps on release 1.1 in signoff-8) is the largest spread of one clock over its register pins, and the largest is in shift mode, where ``clk_test`` clocks every domain, so it spans the ``clk_core`` and ``clk_cfg`` trees. It takes each pin at the mean of early and late arrival, a latch at its falling edge, and no SRAM pin.
+- The own check's skew is the spread within one functional domain, over all its regions, at the late arrival of the rising edge (the 5% derate in), with the SRAM clock pins and, since ``d7cc9e7``, the lock-up latches. That is the specification's target (skew within each domain at most 80 ps, across every region).
+
+The specification's target does not cover a spread across two domains, so the 81.7 ps is not a miss of it.
+Within ``clk_core`` the command's own data reads 74.35 ps at SS, higher than the own check's 68.9 ps only because it takes the lock-up latch ``scan_lockup_5_1`` at its falling edge, which comes 36 ps later than its rising edge (late arrivals); the flops and SRAMs alone read 56.4 ps in the command's terms.
+With the latch's falling edge and late arrivals the ``clk_core`` spread would be 355.2 - 277.9 = 77.3 ps, still within 80; the own check stays on the rising edge at every sink, so that skew measures one edge of the tree, and this record gives the other.
+No row of the pending list follows from the trace.

@@ -6,6 +6,34 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 
 <img src="runs/final.png" width="320" alt="Final layout of release 1.1 (ledger-2): the L, context and status banks, placement regions and clock trunks">
 
+## Release 1.1.1
+
+Release 1.1.1 is commit `19eaf98`. Its layouts are those of release 1.1 for both configurations: no stage input changed since `464b2f2`, so every stamp of release 1.0's flow and of release 1.1's ECO hashes the same files, and the run below repeated every figure of signoff-8.
+What changed since `464b2f2`, and why: `make signoff` from a clean clone of `464b2f2` with an empty build folder ran release 1.0's sign-off run beside release 1.1's ECO router, and the kernel's out-of-memory killer ended the router, so release 1.1 was neither built nor judged (release 1.1's commit `464b2f2` is the one whose clean-folder `make signoff` failed on memory).
+At `19eaf98` `make signoff` first builds every database of both releases one stage at a time (`make databases`), and starts the two sign-off runs only then; every recipe line's time, exit status and peak memory go to `build/record` (`make run-record`).
+The commit also carries the 900 MHz grade's locked limits, which no release target reads.
+
+signoff-9 was `make signoff LEDGER_SIGNOFF_FLAGS=--record` from a clean clone of `19eaf98` with an empty build folder (runs, Release 1.1 from an empty build folder):
+
+| | release 1.0 (`cae`) | release 1.1 (`cae_ledger`) |
+|---|---|---|
+| verdict of the sign-off command | **`SIGNOFF PASS`**, 29 passed | **`SIGNOFF PASS`**, 30 passed; its figures written to `runs/signoff.csv` came out byte for byte as committed |
+| `signoff run --release` | release-2 (release 1.0's layout, `f56e7cf`): **`SIGNOFF PASS`**, 29 passed | release-3, on copies of signoff-9's files in a clean clone of `19eaf98`: **`SIGNOFF PASS`**, 31 passed, `record` among them |
+| setup and hold, worst | +42.864 ps (func, SS), +3.127 ps (FF) | +42.779 ps, +3.470 ps |
+| own checks, views checks | all pass | all pass |
+| time | `make databases` 7 h 0.6 min for both releases (the route step 2 h 16 min of it), then the two sign-off runs with own checks and views side by side, 127.4 min at a peak of 38.2 GiB | |
+
+Every other figure of the two tables below came out equal to its last digit.
+The sign-off runs were first started at the end of a working session and ended with it; `make signoff` then resumed from the stamps with nothing rebuilt (36.5 s for `make databases`), so the record spans two sessions.
+
+`clock_skew_ns`, the sign-off command's clock figure, read 81.7 ps on release 1.0 in signoff-9 (81.4 ps on release 1.1 in signoff-8), and the own clock check reads 68.9 ps and 69.1 ps of `clk_core` skew at SS.
+They count different things (runs, Release 1.1 from an empty build folder, Clock figures):
+
+- `clock_skew_ns` is the largest spread of one clock over its register clock pins, over both modes and all corners. The largest is in `shift` at SS, where the test clock reaches every domain: 81.75 ps from a `clk_core` flop at 259.0 ps to a lock-up latch on the `clk_cfg` tree at 340.8 ps. Each pin is taken at the mean of its early and late arrival of its active edge (the falling one at a lock-up latch), and SRAM clock pins are not counted. Within `clk_core` in `func` the same data gives 74.35 ps.
+- The own check measures the specification's target, the skew within each domain across every region: the late arrival of the rising edge (5% derate in) at every flop, SRAM clock pin and, since `d7cc9e7`, scan lock-up latch of the domain, at SS, TT and FF. Counting the latches changed no figure on either release.
+
+No target is missed: the 81.7 ps spans two domains, which the specification's target does not cover.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one functional fix, made as an ECO on release 1.0's final database: a descriptor accepted in the same cycle as the next arm of its link is no longer charged to the new TXOP (design review, Weaknesses found after RTL freeze, 5; interface, TXOP ledger).
@@ -37,23 +65,21 @@ The ECO's own timing stage, on its extraction, gave every mode at SS, TT and FF 
 
 ## Rebuilding from an empty build folder
 
-`make signoff` from a clean clone of `464b2f2` with an empty build folder did not rebuild release 1.1: release 1.0's sign-off run (about 10 GB) started beside the ledger ECO's router, and the kernel's out-of-memory killer ended the router at 27 GB, so release 1.1 was neither built nor judged.
+`make signoff` from a clean clone of `464b2f2` with an empty build folder did not rebuild release 1.1: release 1.0's sign-off run started beside the ledger ECO's router, and the kernel's out-of-memory killer ended the router at 27 GB, so release 1.1 was neither built nor judged.
 Since then `make signoff` first builds every database of both releases, one stage at a time (`make databases`), and starts the two sign-off runs side by side only when nothing is left to build, so that no router runs beside a sign-off run.
 Every recipe line's wall time and the peak memory of its largest process go to `build/record/stages.txt`, the memory summed over each step's processes and the machine's memory in use go beside it, and `make run-record` prints them as a table.
 None of this changes a stage's inputs, so the layouts of both releases are those of release 1.1.
+The two sign-off runs side by side peak at about 38 GiB of the machine's 47, so neither may share the machine with a router (about 35 GiB).
 
 From an empty folder the whole run takes longer than a working session on this machine, so it is made in steps that resume from the stamps:
 
 | step | what it builds | time |
 |---|---|---|
 | `make route` | release 1.0 from synthesis to the routed database | 2 h 16 min in signoff-9, the router 91 min at 12 threads and 33.0 GiB |
-| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | about 5 h at signoff-9's rates, not yet measured to its end: its three ECO rounds took 66.5, 69.1 and 51.3 min at 8 threads and up to 35.6 GiB, and release 1.1's ECO took 51 min in ledger-2 |
-| `make signoff` | both sign-off runs side by side, each with its own checks and views | 2 h 8 min in signoff-8, with every database built |
+| `make databases` | release 1.0's ECO rounds, Vt stage, final database and GDS, then release 1.1's patched sources, synthesis, ECO, timing check, final database and GDS | 4 h 46 min after the route step in signoff-9: the three ECO rounds 66.5, 69.1 and 51.3 min at 8 threads and up to 35.6 GiB, the Vt stage, check, final database and GDS 22 min, release 1.1's ECO 58.3 min at 34.8 GiB and the rest of release 1.1 13 min |
+| `make signoff` | both sign-off runs side by side, each with its own checks and views | 127.4 min in signoff-9 with every database built, at a peak of 38.2 GiB |
 
-signoff-9 is that rebuild, `make signoff` from a clean clone of `19eaf98` with an empty build folder (runs, Release 1.1 from an empty build folder).
-At this commit it had built release 1.0 through its three ECO rounds and was in the Vt stage, with every stage ending without an error and no round stopping on DRT-1231, and it continues from the stamps.
-Release 1.1.1 will be the commit whose clean-folder run passes for both releases; until it has, release 1.1 (`464b2f2`) stands, and its `make signoff` from an empty folder is the one that failed on memory.
-The sign-off command's `clock_skew_ns` figure (81.4 ps on release 1.1, against the own clock check's 69.1 ps) is still to be traced, and `signoff run --release` has not been run on release 1.1.
+signoff-9 is that rebuild, `make signoff` from a clean clone of `19eaf98` with an empty build folder (runs, Release 1.1 from an empty build folder), and release 1.1.1 above is its result.
 
 ## 900 MHz grade (release 2.0, in progress)
 
@@ -114,11 +140,11 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 ## Status
 
 - Closed: full-size RTL of every unit with the outline fixed at the freeze (234.36 um box, 128.25 um notch, 54,924.6 um2 of die); the testbench and its reference model, with mutants and coverage in CI; constraints for `func` and `shift`; the flow from synthesis to GDS with a scripted three-round ECO and a Vt stage on the routed database; hand-off views with read-back checks (`make views`) and the integration notes.
-- The sign-off command passes on release 1.0's final layout, in a full run and under `--release`, and on release 1.1's in a full run: timing in both modes at SS, TT and FF on the extracted layout, clock pin slew, port skew, data slew and capacitance, routing, DRC and LVS, IR drop and power. Before the Vt stage setup read -22.5 ps at SS on eco-15's extraction, and the Vt stage's 57 SLVT gates gave +42.9 ps.
+- The sign-off command passes on release 1.0's final layout, in a full run and under `--release`, and on release 1.1's, in full runs and under `--release` (release-3): timing in both modes at SS, TT and FF on the extracted layout, clock pin slew, port skew, data slew and capacitance, routing, DRC and LVS, IR drop and power. Before the Vt stage setup read -22.5 ps at SS on eco-15's extraction, and the Vt stage's 57 SLVT gates gave +42.9 ps.
 - The project's own checks all pass on signoff-7: clock insertion and skew per domain and region at SS, TT and FF, utilization over the L, SLVT share, scan chains and their shift, the four-state simulation and port pins on their tracks.
 - Clocks: eco-13 sized up the far leaf buffers to BUFx16f and moved them half way to their sinks, and fed link2's gate from a BUFx16f half way along its trunk net, which brought `clk_core` under its limits (346.8 ps and 68.9 ps at SS). eco-15 moved the seven `clk_cfg` sinks outside the 55 ps window that holds the rest onto leaves near them, and `clk_cfg` went from 98.3 ps of skew at SS (signoff-6) to 40.2 ps.
 - Slew: eco-13 sized up the weak inverters of 43 slow nets, and eco-14 gathered the far loads of scan_en's last long nets onto one buffer each.
-- Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item). The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
+- Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 with the same command version, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
 - CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `0060457`, which ran the 900 MHz grade's bench after the ledger ECO's, passed in 27.6 minutes beside signoff-9's flow. The grade's bench now follows the release bench beside the ledger ECO's, and a run of the changed parts alone on `62aa346` (bench, then the grade's bench, synthesis and early run) took 20.9 minutes, against 20.7 minutes for the placement part and the checks after it in the full run.
