@@ -126,7 +126,8 @@ Release 1.x's stage inputs are not changed, so its stamps still hold.
   Routing starts only when placed timing is within about 5% of the period (56 ps) and global routing has no overflow.
 - The clock tree is built to the specification's aims at the tree stage: 330 ps of ``clk_core`` insertion and 60 ps of skew at SS.
   Release 1.x's tree stage builds it, and the grade's own tree step after it (``flow/g900/tree.tcl``) moves every buffer of the ungated register tree that stands more than 50 um from its farthest load to the centroid of its loads, then gives every clock buffer and inverter its SLVT twin, which keeps places and wires.
-  Hold repair starts from that step, and no later round edits the clock.
+  Hold repair starts from that step, and no later round edits the clock: the ECO rounds on the routed database run release 1.x's scripts with the clock pin mend of the first round and the sink balance of the third turned off (``flow/g900/config_eco.mk``, ``flow/g900/config_clock_eco.mk``), so that only the router's take-up of cut wires touches a clock net.
+  A clock edit that the final layout then needs is a correction round of its own, recorded as one.
   Its figures are recorded at the tree stage, after routing and on the final layout.
 - Hold at FF is repaired at each stage where it arises, and the SLVT share and hold buffers are compared with release 1.1's.
 
