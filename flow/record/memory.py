@@ -68,8 +68,8 @@ def main():
             peak_machine = (machine, stamp)
         with open(out + ".new", "w") as handle:
             handle.write("samples %d every %g s\n" % (samples, interval))
-            handle.write("run_tree_peak_gb %.1f at %s\n" % (peak_tree[0] / 1048576.0, peak_tree[1]))
-            handle.write("machine_peak_gb %.1f at %s\n" % (peak_machine[0] / 1048576.0, peak_machine[1]))
+            handle.write("run_tree_peak_gib %.1f at %s\n" % (peak_tree[0] / 1048576.0, peak_tree[1]))
+            handle.write("machine_peak_gib %.1f at %s\n" % (peak_machine[0] / 1048576.0, peak_machine[1]))
         os.replace(out + ".new", out)
         time.sleep(interval)
     return 0

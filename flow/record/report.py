@@ -39,7 +39,7 @@ def main():
             entry[2] = max(entry[2], rss_mb)
             if status != 0:
                 entry[3] = status
-    print("%-40s %-20s %9s %9s %6s" % ("stage (target)", "started (UTC)", "minutes", "peak GB", "exit"))
+    print("%-40s %-20s %9s %9s %6s" % ("stage (target)", "started (UTC)", "minutes", "peak GiB", "exit"))
     total = 0.0
     for target in order:
         start, seconds, rss_mb, status = stages[target]
@@ -51,7 +51,7 @@ def main():
     for name in sys.argv[2:]:
         with open(name) as handle:
             text = handle.read().strip()
-        if "run_tree_peak_gb" not in text:
+        if "run_tree_peak_gib" not in text:
             sys.stderr.write("%s: no peak in the memory file\n" % name)
             return 2
         print("%s:" % name)
