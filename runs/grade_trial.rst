@@ -220,6 +220,68 @@ Each mode and corner was then timed on the global routes, one session each, with
 Both leave a few ps of hold at FF and in shift mode to the ECO on the routed database, which release 1.x repairs there on its own extraction (Marmolada-CAE specification, Clock tree).
 On g900-groute-2 placed timing, the tree and global routing meet the conditions for routing, except ``clk_cfg`` skew, which read 54.9 ps at the tree stage and 69.3 ps on the global routes against the 60 ps aim.
 
+Detailed routing
+----------------
+
+g900-route-1 (``make g900-route`` on g900-groute-2, 12 threads) routed to 0 markers in 11 passes (35,542, 5,416, 4,050, 171, 43, 32, 32, 3, 3, 2, 2, 0) in 44 minutes, with a peak of 33.6 GB, and then stopped in the fill step before writing its database: ``[ERROR DPL-0050] No fillers found for SLVTN``.
+The filler placer fills a gap beside an SLVT cell only with SLVT fillers, and release 1.x's fill list, which the grade had kept, names only LVT ones; release 1.x's flow never meets this, because its few SLVT cells come after the fill.
+A fill of g900-groute-2's database with the LVT list alone repeated the error, and with the LVT and SLVT lists it placed 115,942 fillers and decaps, 14,418 of them SLVT.
+The grade's ``flow/g900/config_route.mk`` therefore adds the SLVT fillers and decaps to the fill list.
+They are spacers, so they count in neither the SLVT share nor the utilization.
+
+Since the tree, hold and global-routing stamps hash the routing settings, the change ran those stages again; each wrote a database with the same MD5 sum as before (``cts``, ``tree``, ``hold_func_ff``, ``hold_func_tt``, ``hold``, ``global_route``), so g900-route-2 started from g900-groute-2's database as it was.
+g900-route-2 routed with the same 12 passes to 0 markers in 46 minutes of routing at a peak of 34.0 GB (18:45 to 19:35 UTC on 2026-12-27, alone on the machine), placed the same 115,942 fill cells and wrote ``route.odb``; release 1.0 took 18 passes and 91 minutes in signoff-9.
+
+Clock tree after routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock check (at ``d7cc9e7``, lock-up latches counted) on g900-route-2's database and its extraction by ``extract.tcl`` (the ECO chain's ``route.spef``, read at each corner, with the grade's functional SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, ps
+     - aim or limit
+     - tree stage, after the tree step
+     - global routes (g900-groute-2)
+     - routed, extracted (g900-route-2)
+   * - ``clk_core`` insertion
+     - 330 aim, 350 limit
+     - 304.4
+     - 312.6
+     - 291.1 (226.1 TT, 192.1 FF)
+   * - ``clk_core`` skew over every region
+     - 60 aim, 80 limit
+     - 48.0
+     - 52.1
+     - 56.4 (47.1 TT, 43.4 FF)
+   * - ``clk_cfg`` insertion
+     - 420 limit
+     - 340.0
+     - 360.6
+     - 336.6 (261.7 TT, 222.0 FF)
+   * - ``clk_cfg`` skew
+     - 60 aim, 80 limit
+     - 54.9
+     - 69.3
+     - 70.1 (57.0 TT, 50.4 FF)
+   * - ``clk_phy0`` to ``clk_phy2`` skew
+     - 80 limit
+     -
+     -
+     - 2.4, 3.7, 35.2
+
+From the tree stage to the routed extraction ``clk_core`` insertion fell by 13.3 ps and its skew rose by 8.4 ps, and ``clk_cfg``'s skew rose by 15.2 ps, 10.1 ps above its aim and 9.9 ps under its limit.
+Every figure is within its limit at SS, TT and FF, and the check passed at all three corners.
+``extract.tcl`` has no via resistance and reads a little early against the sign-off SPEF, so these figures are to be read again on the final layout's sign-off parasitics.
+
+ECO rounds
+~~~~~~~~~~
+
+The grade's ECO rounds run release 1.x's scripts with no clock pin mend and no sink balance (``flow/g900/config_eco.mk`` and ``config_clock_eco.mk``, triggers at 1000 ps), so that only the router's take-up of cut wires touches a clock net.
+Before its repairs the first round read, in shift mode at SS, TT and FF on ``route.spef``, -6.9 ps of hold (total -9.9 ps) and 1,217 ps of slew at the D pins of four sorter count registers against 320 ps; after its repairs the estimate read +10.0 ps of hold.
+The rounds were still running at landing, and their result is not recorded here.
+
 Static IR drop
 --------------
 
@@ -250,4 +312,4 @@ Mutants
 ``signoff run signoff/cae_900.toml --only mutants`` on the grade's sources (998 s at 3 jobs) caught 27 of 30 mutants (90%) and 20 of 20 in control logic.
 The three survivors are those of rows 1 to 3 of the design review (Surviving mutants), at the same places, and the ledger subtraction of row 4 is no longer in the grade.
 
-Not done at this trial: detailed routing and everything after it.
+Not done at this trial: the ECO rounds to their end and everything after them.

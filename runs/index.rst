@@ -467,3 +467,21 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 (routing, DRC deck, LVS pass)
      - 12,105.5 (cell area)
      - ``release.rst``
+   * - g900-route-1
+     - 900 MHz grade, detailed routing of g900-groute-2 (12 threads): 0 markers after 11 passes in 44 minutes, then stopped in the fill step (DPL-0050, no SLVT fillers in the fill list) before writing its database
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 markers, not written
+     - n/a
+     - ``grade_trial.rst``
+   * - g900-route-2
+     - the same with SLVT fillers and decaps in the grade's fill list (tree, hold and global routing run again to the same MD5 sums); 0 markers after 12 passes in 46 minutes at 34.0 GB; own clock check on its extraction: ``clk_core`` 291.1 and 56.4 ps, ``clk_cfg`` 336.6 and 70.1 ps at SS
+     - n/a
+     - n/a
+     - -6.9 (shift, before the ECO)
+     - 0
+     - 0 markers
+     - n/a
+     - ``grade_trial.rst``
