@@ -188,7 +188,7 @@ The second invocation wrote its own ``build/record/memory_databases.txt`` over t
 Figures against README
 ----------------------
 
-Every figure that README gives for either release from the sign-off command, the own checks or the views checks was read off this run's reports (``build/signoff/cae*/report.json``), own checks and views checks, and each equals README's to its last digit; the figures that README takes from the reports of other runs (place-8's starting utilization, groute-6's overflow, the pass counts of route-5 and the ECO rounds) were not compared:
+Every figure that README gives for either release from the sign-off command, the own checks or the views checks was read off this run's reports (``build/signoff/cae*/report.json``), own checks and views checks, and each equals README's to its last digit, and so does each figure that README takes from the stages' own reports, read off this run's logs (``floorplan.log``: 53.1% of the L; ``global_route.log``: no overflow on any layer; ``route.log``: 0 markers after 18 passes; ``eco.1.log``, ``eco_slew.1.log`` and ``eco_clock.1.log``: 0 markers after 15, 12 and 4 passes):
 
 - release 1.0: setup +42.864 ps (func, SS), hold +3.127 ps, 132.93 mW, 12,105.1 um2 of cells, 86,850 synthesized and 87,668 placed standard cells, 627,639 um of wire, clock pin slew 43.16 ps at TT, port skew 24.8 ps on ``clk_core`` and 21.6 ps on ``clk_cfg`` at SS, worst data slew 271.7 ps at SS, IR drop 1.10% (VDD) and 1.00% (VSS), 258 DRC rules run, bench 12 of 12 runs, mutants 26 of 30 and 20 of 20, coverage 99.3% of lines and 98.7% of branches, 11,352 registers proved equal;
 - release 1.1: setup +42.779 ps, hold +3.470 ps, 132.93 mW, 12,105.5 um2, 87,673 placed cells, the frozen check with 5 cells added, none removed, moved or resized and 60 nets rerouted, the released charge logic failing ``+test=ledger,ledger_race`` with 30 errors, mutants 26 of 30 and 20 of 20;

@@ -23,7 +23,7 @@ signoff-9 was `make signoff LEDGER_SIGNOFF_FLAGS=--record` from a clean clone of
 | own checks, views checks | all pass | all pass |
 | time | `make databases` 7 h 0.6 min for both releases (the route step 2 h 16 min of it), then the two sign-off runs with own checks and views side by side, 127.4 min at a peak of 38.2 GiB | |
 
-Every figure that the sign-off command, the own checks and the views checks give in the two tables below came out equal to its last digit; the figures of earlier runs that those tables name (the placement, global-routing and routing runs' own reports) were not compared.
+Every figure of the two tables below came out equal to its last digit: those of the sign-off command, the own checks and the views checks, and those that the tables take from the stages' own reports (53.1% of the L at the floorplan, no global-routing overflow, 0 markers after 18 router passes and after the ECO rounds' 15, 12 and 4).
 The sign-off runs were first started at the end of a working session and ended with it; `make signoff` then resumed from the stamps with nothing rebuilt (36.5 s for `make databases`), so the record spans two sessions.
 
 `clock_skew_ns`, the sign-off command's clock figure, read 81.7 ps on release 1.0 in signoff-9 (81.4 ps on release 1.1 in signoff-8), and the own clock check reads 68.9 ps and 69.1 ps of `clk_core` skew at SS.
