@@ -279,8 +279,14 @@ ECO rounds
 ~~~~~~~~~~
 
 The grade's ECO rounds run release 1.x's scripts with no clock pin mend and no sink balance (``flow/g900/config_eco.mk`` and ``config_clock_eco.mk``, triggers at 1000 ps), so that only the router's take-up of cut wires touches a clock net.
+``make g900-eco`` started at 19:37 UTC on 2026-12-27 with the extraction of g900-route-2 (g900-eco-1).
 Before its repairs the first round read, in shift mode at SS, TT and FF on ``route.spef``, -6.9 ps of hold (total -9.9 ps) and 1,217 ps of slew at the D pins of four sorter count registers against 320 ps; after its repairs the estimate read +10.0 ps of hold.
-The rounds were still running at landing, and their result is not recorded here.
+It sized up 39 drivers, buffered 3 and split 4 of the 46 nets with a pin over 272 ps, changed 262 cells in all and took up 341 nets, 164 of them for a wire end on a GCell line inside a pin.
+
+The router then went from 2,555 markers to 273, 172 and 18 in four passes and stopped in the fifth (``[ERROR DRT-0206] checkConnectivity error``, ``eco.1.out``): the output port net ``desc_data[91]``, driven by ``output234`` (BUFx4), had one pin that its wires no longer reached (``1 pin not visited``).
+The make rule runs the round again only on DRT-1231, so the ECO chain ended there and wrote no database; a second run would repeat the same layout at the same thread count.
+Release 1.x's rounds never met this stop.
+Why the router left the port's pin unreached, and whether the take-up of that net or one of the ECO's changes beside it led there, is not yet traced; the ECO scripts are release 1.x's stamped stage inputs, so a change for the grade has to be a setting or a step of the grade's own.
 
 Static IR drop
 --------------
@@ -312,4 +318,4 @@ Mutants
 ``signoff run signoff/cae_900.toml --only mutants`` on the grade's sources (998 s at 3 jobs) caught 27 of 30 mutants (90%) and 20 of 20 in control logic.
 The three survivors are those of rows 1 to 3 of the design review (Surviving mutants), at the same places, and the ledger subtraction of row 4 is no longer in the grade.
 
-Not done at this trial: the ECO rounds to their end and everything after them.
+Not done at this trial: the ECO rounds past g900-eco-1's stop and everything after them.

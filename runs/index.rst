@@ -485,3 +485,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers
      - n/a
      - ``grade_trial.rst``
+   * - g900-eco-1
+     - 900 MHz grade, first ECO round on g900-route-2 (no clock edits): 46 slew nets and hold repaired on the estimate (+10.0 ps), 341 nets taken up; the router stopped in its fifth pass on DRT-0206 (``desc_data[91]``, one pin not reached), no database written
+     - n/a
+     - n/a
+     - -6.9 before, +10.0 after the repair (shift, estimate)
+     - n/a
+     - 2,555, 273, 172, 18, then the stop
+     - n/a
+     - ``grade_trial.rst``

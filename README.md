@@ -93,7 +93,7 @@ So far:
 - g900-place-1 met setup at placement at SS (WNS 0, core reset fan-out +9.8 ps) with 14.56% SLVT and 54.90% of the L, and its floorplan places every pin and macro where release 1.0's does (runs, Placement trial of the 900 MHz grade).
 - Release 1.x's tree stage gave the grade 397.5 ps and 111.6 ps of `clk_core` at SS, because the ungated register tree's H-tree left buffers up to 150 um from their loads. The grade's own tree step after it moves those buffers among their loads and gives every clock buffer its SLVT twin, which brought the tree stage to 304.4 ps and 48.0 ps (aims 330 and 60) and `clk_cfg` to 340.0 ps and 54.9 ps; on the global routes (g900-groute-2) they read 312.6 ps and 52.1 ps, and 360.6 ps and 69.3 ps, with setup met at SS, no overflow and 15.61% SLVT.
 - g900-route-2 routed the grade to 0 markers in 12 passes and 46 minutes at 34.0 GB, alone on the machine, after the grade's fill list got SLVT fillers (g900-route-1 had stopped in the fill step on DPL-0050). On its extraction the own clock check reads `clk_core` 291.1 ps and 56.4 ps and `clk_cfg` 336.6 ps and 70.1 ps at SS, within every limit at SS, TT and FF; `clk_cfg`'s skew is 10.1 ps above its 60 ps aim (runs, Placement trial of the 900 MHz grade, Detailed routing).
-- The ECO rounds on the routed database run release 1.x's scripts with the clock pin mend and the sink balance off, so that the clock stays as the tree stage built it. They were running at this commit; the grade has no final layout yet.
+- The ECO rounds on the routed database run release 1.x's scripts with the clock pin mend and the sink balance off, so that the clock stays as the tree stage built it. The first round (g900-eco-1) repaired slew and hold on the estimate and then stopped in its router's fifth pass on DRT-0206, a connectivity error on the output port net `desc_data[91]`, which release 1.x's rounds never met; the grade has no final layout yet.
 - The plan's review (design review, Review of the 900 MHz grade plan) found that software must write `MU_TICK` for 8 TU at 900 MHz, which the integration notes of the grade now say.
 
 ## Release 1.0
