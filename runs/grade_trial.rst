@@ -286,7 +286,11 @@ It sized up 39 drivers, buffered 3 and split 4 of the 46 nets with a pin over 27
 The router then went from 2,555 markers to 273, 172 and 18 in four passes and stopped in the fifth (``[ERROR DRT-0206] checkConnectivity error``, ``eco.1.out``): the output port net ``desc_data[91]``, driven by ``output234`` (BUFx4), had one pin that its wires no longer reached (``1 pin not visited``).
 The make rule runs the round again only on DRT-1231, so the ECO chain ended there and wrote no database; a second run would repeat the same layout at the same thread count.
 Release 1.x's rounds never met this stop.
-Why the router left the port's pin unreached, and whether the take-up of that net or one of the ECO's changes beside it led there, is not yet traced; the ECO scripts are release 1.x's stamped stage inputs, so a change for the grade has to be a setting or a step of the grade's own.
+Why the router left the port's pin unreached is not yet traced.
+A read of g900-route-2's database gives a lead: the port's pin is an M5 shape at x = 141.216 to 141.240 um and y = 105.910 to 106.110 um, on the notch's edge, and the GCell line at y = 106.020 um runs through it, while the routed wire reaches the pin at (141.228, 106.064) from M6; the port net's driver, ``output234``, stands 37 um away at (104.436, 106.920).
+The failing objects in the router's report are that wire's pieces on both sides of a gap, so the round took the net up and left it in two parts.
+Release 1.x has the same pin and the same GCell line and routed its rounds, so the difference lies in where the grade's route left the wire's end.
+The ECO scripts are release 1.x's stamped stage inputs, so a mend for the grade has to be a setting or a step of the grade's own.
 
 Static IR drop
 --------------
