@@ -313,6 +313,5 @@ endif
 
 include flow/project.mk
 include flow/views.mk
-include flow/ledger.mk
 include flow/g900.mk
 include tests/cases/mutants/proofs.mk

@@ -80,7 +80,7 @@
       "+test=resets",
       "+test=powersave",
       "+test=collisions,unaligned",
-      "+test=ledger",
+      "+test=ledger,ledger_race",
       "+test=arm_race",
       "+test=backpressure",
       "+test=queues",

@@ -1,12 +1,12 @@
 # 900 MHz GRADE OF RELEASE 1.1
 
-# Release 1.1's function at clk_core 900 MHz, beside release 1.x and never in its place. The grade
-# starts from rtl/ with release 1.1's patch and its own patches in g900/, applied to a copy in its
-# build folder as the ledger ECO does, and keeps release 1.x's stage inputs as they are.
+# The release's function at clk_core 900 MHz, beside the release and never in its place. The grade
+# starts from rtl/ with its own patches in g900/, applied to a copy in its build folder, and keeps
+# the release's stage inputs as they are.
 G900 := build/g900
 G900_SRC := $(G900)/src
 G900_SOURCES := $(wildcard rtl/*.v) tb/cae_tb.sv model/cae_model.sv
-G900_PATCHES := eco/ledger_rtl.patch eco/ledger_bench.patch $(sort $(wildcard g900/*.patch))
+G900_PATCHES := $(sort $(wildcard g900/*.patch))
 G900_RTL := $(addprefix $(G900_SRC)/,$(wildcard rtl/*.v))
 G900_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 
@@ -21,11 +21,11 @@ define g900_stamp
 endef
 
 # PATCHED SOURCES
-# Release 1.1's patches first, then the grade's in the order of their names. The design file is
-# release 1.1's (with the race test) with the grade's periods and functional SDC.
+# The grade's patches in the order of their names. The design file is the release's with the
+# patched copy's paths, the grade's periods and its functional SDC.
 
 $(G900)/src.stamp: FORCE
-	$(call g900_stamp,$(G900_SOURCES) $(G900_PATCHES) design.json flow/ledger/design.py flow/g900/design.py,$(G900_MHZ))
+	$(call g900_stamp,$(G900_SOURCES) $(G900_PATCHES) design.json flow/g900/design.py,$(G900_MHZ))
 
 $(G900_SRC)/patched: $(G900)/src.stamp
 	rm -rf $(G900_SRC)
@@ -34,8 +34,7 @@ $(G900_SRC)/patched: $(G900)/src.stamp
 	for patch in $(G900_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(G900_SRC) < $$patch || exit 1; \
 	done
-	python3 flow/ledger/design.py design.json $(G900_SRC) $(G900)/design_ledger.json
-	python3 flow/g900/design.py $(G900)/design_ledger.json constraints/cae_900_func.sdc $(G900_MHZ) $(G900)/design.json
+	python3 flow/g900/design.py design.json $(G900_SRC) constraints/cae_900_func.sdc $(G900_MHZ) $(G900)/design.json
 	touch $@
 
 g900-src: $(G900_SRC)/patched

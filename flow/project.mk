@@ -23,9 +23,9 @@ ir: $(B)/place.odb
 
 # The function checks run beside the flow, and the counts below keep the parts within the
 # machine's 15 cores. While the flow runs to placement on its THREADS (4), the depth-16 bench
-# and the mutants take 4 jobs each, and the bench takes 3. Coverage, the ledger ECO's bench and
-# the 900 MHz grade's bench follow the bench, 3 jobs each, until the mutants end two more than
-# the cores, and the grade's synthesis and early run follow its bench on the same 3. The
+# and the mutants take 4 jobs each, and the bench takes 3. Coverage and the 900 MHz grade's
+# bench follow the bench, 3 jobs each, and the grade's synthesis and early run follow its bench
+# on the same 3. The
 # floorplan check then takes the flow's threads, and the early run takes 6 jobs once the
 # mutants and coverage are done.
 CI_LOGS := build/ci
@@ -33,7 +33,7 @@ CI_BENCH_JOBS := 3
 CI_MUTANT_JOBS := 4
 CI_DEPTH16_JOBS := 4
 CI_EARLY_JOBS := 6
-CI_PARTS := bench coverage ledger-bench g900-bench mutant-proofs g900-sdc bench-depth16 mutants place check early \
+CI_PARTS := bench coverage g900-bench mutant-proofs g900-sdc bench-depth16 mutants place check early \
   g900-early
 
 ci:
@@ -85,9 +85,6 @@ ci-g900-sdc:
 ci-mutant-proofs:
 	$(call ci_part,mutant-proofs,mutant-proofs)
 
-ci-ledger-bench: | ci-bench
-	$(call ci_part,ledger-bench,ledger-bench SIGNOFF_JOBS=$(CI_BENCH_JOBS))
-
 # The depth-16 bench starts at once, because most of its time goes into compiling one C++
 # file of about 12 MB on one core. Verilator groups its C++ files by its job count, and with
 # fewer than 4 jobs that file is compiled together with others, which makes the build longer.
@@ -116,14 +113,11 @@ ci-g900-early: | ci-g900-bench
 
 # FULL SIGN-OFF
 
-# Release 1.0 is built first, since the ledger ECO (release 1.1) starts from its final database,
-# and both releases' databases are built before either is judged; the two are then judged side by
-# side. For each, the command, the project's own checks and the
-# hand-off views all run, and any one failing fails the target.
+# The release's databases are all built before it is judged. The command, the project's own
+# checks and the hand-off views then all run, and any one failing fails the target.
 -include flow/checks.mk
 
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Both runs write that file,
-# so give LEDGER_SIGNOFF_FLAGS or the release's flags alone to record one of them.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 # A step run under a sampler of its memory: the resident memory summed over its processes, and the
@@ -134,18 +128,16 @@ define recorded
 	  $(2); status=$$?; kill $$sampler 2>/dev/null; wait $$sampler; exit $$status
 endef
 
-# Every database of both releases is built before any sign-off run starts, one stage at a time:
-# a router (35 to 37 GB) beside a sign-off run (about 10 GB) is more than the machine's 47 GB, and
-# the kernel ends the router. From an empty build folder this step takes 4 to 7 hours, so it
-# resumes from the stamps; make route first is a step that ends at the routed database.
+# Every database is built before the sign-off run starts, one stage at a time: a router (35 to
+# 37 GB) beside a sign-off run (about 19 GB) is more than the machine's 47 GB, and the kernel ends
+# the router. From an empty build folder this step takes about 6 hours, so it resumes from the
+# stamps; make route first is a step that ends at the routed database.
 databases:
-	$(call recorded,databases,$(MAKE) --no-print-directory $(B)/cae.gds $(B)/final.odb $(B)/final.v && \
-	  $(MAKE) --no-print-directory ledger-databases)
+	$(call recorded,databases,$(MAKE) --no-print-directory $(B)/cae.gds $(B)/final.odb $(B)/final.v)
 
-# The sign-off runs of both releases then go side by side, with no stage left to build.
 signoff:
 	$(call recorded,signoff,$(MAKE) --no-print-directory databases && \
-	  $(MAKE) --no-print-directory --output-sync=target -k -j 2 signoff-release ledger-signoff)
+	  $(MAKE) --no-print-directory signoff-release)
 
 signoff-release: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	signoff run signoff/cae.toml --out build/signoff/cae -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \

@@ -260,6 +260,8 @@ package cae_model_pkg;
     real arm_time;
     int accepted;
     bit presented;              // its trigger has been shown on desc_
+    bit last_shown;             // its last user has been loaded onto desc_
+    real last_shown_time;
     bit exact;
     bit orphan;                 // its ledger closed before it was complete
     int number;
@@ -733,7 +735,12 @@ package cae_model_pkg;
         filter(list, now);
         buffer_exact = list.exact;
         if (set != null && (set.accepted > 0 || set.presented)) begin
-          list_drop++;
+          // The builder holds a list only until the last user of its set is loaded, so a list that
+          // arrives while that descriptor waits for desc_ready replaces the buffer.
+          if (set.last_shown && set.last_shown_time < list.start_time + LIST_EARLY)
+            buffer = (list.entries.size() > 0) ? list : null;
+          else
+            list_drop++;
           continue;
         end
         if (set != null) begin
@@ -878,7 +885,7 @@ package cae_model_pkg;
     endfunction
 
     function bit backlog_valid();
-      return buffer != null && (set == null || (set.accepted == 0 && !set.presented));
+      return buffer != null && (set == null || set.last_shown || (set.accepted == 0 && !set.presented));
     endfunction
 
     function bit contends(int ac);
@@ -1645,6 +1652,8 @@ package cae_model_pkg;
       int link;
       cae_link_model owner;
       link = int'(word[123:122]);
+      if (word[127:124] == DESC_USER && word[75] && link < LINKS)
+        last_user_shown(links[link], now);
       if (word[127:124] != DESC_TRIGGER || link >= LINKS)
         return;
       if (first)
@@ -1675,6 +1684,19 @@ package cae_model_pkg;
       if (owner.set != null) begin
         owner.set.presented = 1;
         owner.arm_set = owner.set;
+      end
+    endfunction
+
+    // The load of a set's last user clears the builder's list.
+    function void last_user_shown(cae_link_model owner, real now);
+      if (stream_set == null || stream_link != owner.link || stream_set.last_shown)
+        return;
+      owner.deliver(now);
+      stream_set.last_shown = 1;
+      stream_set.last_shown_time = now;
+      if (owner.set == stream_set) begin
+        owner.buffer = null;
+        owner.buffer_exact = 1;
       end
     endfunction
 
@@ -1717,7 +1739,9 @@ package cae_model_pkg;
     function void accept_trigger(cae_link_model owner, bit [127:0] word, real now);
       cae_set expected;
       bit [127:0] reference;
+      bit closed;
       expected = owner.set;
+      closed = expected != null && expected.orphan;
       if (owner.edca_exact && !owner.ledger_open) begin
         if (expected != null && expected.presented && expected.orphan)
           owner.note(now, "trigger shown before its ledger closed is taken after the close");
@@ -1754,7 +1778,8 @@ package cae_model_pkg;
       expected.number = owner.sets_sent % 256;
       owner.arm_set = expected;
       owner.sets_sent++;
-      owner.ledger_charged += int'(word[110:95]);
+      if (!closed)
+        owner.ledger_charged += int'(word[110:95]);
       stream_link = owner.link;
       stream_left = int'(word[119:115]);
       stream_set = expected;
@@ -1838,11 +1863,13 @@ package cae_model_pkg;
       if (status_exact[station] && !status_seen(station, word[109:96], expected.arm_time, now))
         owner.fail(now, $sformatf("user station %0d status fields queue %0d ac %0d match no status word since the arm (now queue %0d ac %0d)",
                                   station, word[109:98], word[97:96], status[station][11:0], status[station][13:12]));
+      // A descriptor accepted after its TXOP closed is charged to no TXOP, even in the cycle in which
+      // the link arms again.
       if (expected.orphan) begin
         owner.orphan_descriptors++;
         owner.note(now, $sformatf("user descriptor accepted after its ledger closed: %s", describe(word)));
-      end
-      owner.ledger_charged += int'(word[95:80]);
+      end else
+        owner.ledger_charged += int'(word[95:80]);
       if (station == trace_station)
         $display("TRACE cycle %0d link %0d user accepted, set started %0d cancelled %0d", longint'(now), owner.link,
                  expected.started, expected.cancelled);
@@ -1898,8 +1925,10 @@ package cae_model_pkg;
       sets_checked++;
       if (owner.set == stream_set) begin
         owner.set = null;
-        owner.buffer = null;
-        owner.buffer_exact = 1;
+        if (!stream_set.last_shown) begin
+          owner.buffer = null;
+          owner.buffer_exact = 1;
+        end
       end
       stream_set = null;
       stream_link = -1;
