@@ -31,7 +31,7 @@ Clocks and resets
      - high in each ``clk_core`` cycle that ends with a rising edge of the 400 MHz register clock
    * - ``test_mode``
      - in
-     - 1 in scan test; opens every clock gate and puts ``clk_core`` on the PHY domains
+     - 0 in functional operation; 1 in scan test, which opens every clock gate and puts ``clk_core`` on the PHY domains
    * - ``scan_en``
      - in
      - scan shift enable
@@ -72,6 +72,7 @@ While a domain is in reset its ready outputs are 0 and its valid outputs are 0:
 - during ``rst_phyN_n``, ``phyN_tx_request`` is 0 and events on ``phyN_event_valid`` are dropped.
 
 During a core reset ``cfg_phase`` is held at 1 and ``clk_cfg`` follows every ``clk_core`` pulse.
+With ``test_mode`` at 1 every clock gate is open, so ``clk_cfg`` runs at the rate of ``clk_core`` while ``cfg_phase`` keeps alternating, and the register port cannot be used.
 
 A PHY reset alone leaves the core running.
 It clears the link's ``SLOT_COUNT``, ``TX_COUNT`` and ``ARM_DROP`` counters and its medium state (idle), and it closes the link's arm, TX and TXOP as a TX not started would.
@@ -79,7 +80,7 @@ Events of link N that were in the crossing when its reset was asserted are lost,
 The core side of the crossing restarts empty one ``clk_core`` cycle after the synchronized PHY reset ends, and the first event written after the reset is delivered.
 
 After ``rst_core_n`` is released, ``qm_ready`` rises within 8 ``clk_core`` cycles and the AXI4-Lite port accepts a transfer within 8 ``clk_cfg`` cycles.
-Every register, context timer and counter described below is at its reset value.
+Every register and counter described below is at its reset value.
 The context and status memories are not cleared by reset.
 Software initialises a station by a queue-manager association update or by an indirect write.
 
@@ -182,7 +183,7 @@ The descriptors of one set are never interleaved with another set's.
    * - 94:79
      - TXOP remaining before this set, in microseconds
    * - 78:71
-     - set number, counting sets sent on this link modulo 256
+     - set number, counting sets sent on this link modulo 256; 0 for the link's first set after reset
    * - 70:0
      - 0
 
@@ -256,6 +257,7 @@ Reloads and cancels
 ~~~~~~~~~~~~~~~~~~~
 
 The trigger timers of a set's users are reloaded with the link's ``TRIG_INTERVAL`` when the link's TX started (type 4) is taken for the arm that the set was sent for.
+The value written is the one that ``TRIG_INTERVAL`` holds when the lane applies the reload, so a write of the register while a reload waits reaches that reload.
 A user descriptor accepted after that TX has started is reloaded at its acceptance.
 A set whose TX started is never cancelled.
 
@@ -363,14 +365,11 @@ It opens when the engine arms, with the TXOP limit of the armed AC's current par
 The trigger and user descriptors of a set are charged in the cycle after they are accepted on ``desc_``, and a cancel is never charged.
 A descriptor accepted after the TXOP has closed is not charged.
 It closes on TX ended, and is refunded and closed on TX not started, a discarded arm or a PHY reset of the link.
-``LEDGER_LAST`` shows the charge of the last closed TXOP of each link, 0 after a refund.
+``LEDGER_LAST`` shows the charge of the last closed TXOP of each link and its AC. After a refund the charge reads 0 and the AC is that of the refunded TXOP.
 
 The charges of a set stop when its link arms again.
 A descriptor accepted in the same cycle as the next arm belongs to the TXOP that has closed and is not charged.
 The new TXOP therefore opens with its whole limit, its trigger carries that limit, and its ``LEDGER_LAST`` shows only the charges of its own set.
-
-Release 1.0 charges such a descriptor to the new TXOP, whose trigger then carries the TXOP limit less that grant.
-Release 1.1 corrects this (Marmolada-CAE design review, Weaknesses found after RTL freeze).
 
 Sweep and contexts
 ------------------
@@ -432,6 +431,7 @@ Registers are decoded from address bits 15:2, so an access at byte offset 1, 2 o
 If a read and a write are both ready in one cycle, the write is done first and the read returns the written value.
 An address that holds no register answers SLVERR, reads returning 0.
 A write to a read-only register is answered OKAY and changes nothing.
+Bits outside a register's fields read as 0 and ignore writes, the bits 15:12 of ``EDCA`` and ``MU_EDCA`` among them.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +480,7 @@ A write to a read-only register is answered OKAY and changes nothing.
      - ``IND_CMD``
      - RW
      - 0
-     - write 1 to [0] to read, 1 to [1] to write; [31] busy, [30] error (RO)
+     - write 1 to [0] to read, 1 to [1] to write, both to write; [1:0] read back as last written while busy was 0; [31] busy, [30] error (RO)
    * - 0x0030
      - ``IND_RDATA0``
      - RO
@@ -610,6 +610,7 @@ A command is taken when ``IND_CMD`` is written with bit 0 or 1 set while busy is
 Busy stays 1 until the access has been applied.
 A context write replaces the whole word.
 A status write replaces the status word of the station from ``IND_WDATA0``, and a status read returns it in ``IND_RDATA0`` with ``IND_RDATA1`` at 0.
+A status write changes the status memory alone. A link's contexts take it at the link's next refill, and a write during a refill only if it comes before the station's refill copy.
 An indirect context access to a link that is stopping, stopped or refilling, or to link 3, completes at once with error bit 30 set, and the write of ``IND_CMD`` that started it is answered with SLVERR.
 Every command that is started sets or clears bit 30.
 
@@ -640,6 +641,7 @@ While it is stopped, its PHY port takes events without delivering them, keeps th
 On restart it delivers one medium idle event (type 3) if the medium is idle.
 
 Writing 0 restarts the link.
+A 0 written while the link is still stopping lets the stop complete, and the link then restarts with a refill. A 1 written while it refills lets the refill complete, and the link then stops.
 Its clock starts and every context is refilled from the status memory.
 A station whose status word has the link's bit set becomes active with the word's queue size, access category and known flag, and its timers lose the time spent stopped (below).
 A station without the bit becomes inactive on the link.
@@ -677,6 +679,10 @@ Outcomes of requests that meet
      - the builder reads first and sees the old word; the write follows
    * - refill read and queue-manager update or software access of one status bank in one cycle
      - the refill read goes first; the update or access waits
+   * - a queue-manager update accepted but still waiting for its status bank, and a later indirect status read of that station
+     - the read can return the word from before the update (during a refill the update can wait hundreds of cycles)
+   * - a queue-manager update waiting for lane credits, and a later indirect context access of that station
+     - the two reach the lane in either order
    * - two links with sets ready for the descriptor stream
      - round-robin by set, starting after the link served last
    * - AXI4-Lite read and write of one register in one cycle
