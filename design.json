@@ -78,13 +78,13 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=powersave",
-      "+test=collisions,unaligned",
-      "+test=ledger,ledger_race",
+      "+test=powersave,ps_assoc,ps_assoc_update,ps_seed,ps_refill_slot,ps_phy_reset",
+      "+test=collisions,unaligned,round_robin",
+      "+test=ledger,ledger_race,ledger_ignored",
       "+test=arm_race",
       "+test=backpressure",
       "+test=queues",
-      "+test=mutimer,mutimer_stop",
+      "+test=assoc_mu,mutimer,mutimer_stop",
       "+test=reloads",
       "+test=reload_wait",
       "+test=reload_sets"

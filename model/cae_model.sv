@@ -23,6 +23,7 @@ package cae_model_pkg;
   localparam real RELOAD_GUARD = 8.0;       // a reload this soon after a slot event may precede its sweep
   localparam real CANCEL_LAG = 24.0;        // arm end to the cancel being owed at the builder
   localparam real STOP_MARGIN = 16.0;       // slot events this close to a stop request may go either way
+  localparam real READY_LAG = 40.0;         // slot event to the link's set taking part in the round robin
   localparam real RELAXED_SPAN = 3000.0;    // longest a station stays pending when contention is not predicted
 
   // REGISTER ADDRESSES
@@ -333,6 +334,7 @@ package cae_model_pkg;
     real sweep_start;
     int sweeps;
     cae_list pending[$];
+    real delivered_start;       // sweep start of the last list handed over
     cae_list buffer;
     bit buffer_exact;
     bit mu_exact;
@@ -360,7 +362,9 @@ package cae_model_pkg;
     // power save
     bit stop;
     bit stopped;
+    bit refilling;
     real stop_time;
+    bit joined [STATIONS];      // associated with this link's bit while the link was stopping or stopped
     int stopped_slots;
     bit stopped_slots_exact;
 
@@ -481,6 +485,7 @@ package cae_model_pkg;
       sweep_start = -1.0e9;
       sweeps = 0;
       pending.delete();
+      delivered_start = -1.0e9;
       buffer = null;
       buffer_exact = 1;
       mu_exact = 1;
@@ -502,7 +507,10 @@ package cae_model_pkg;
       held.delete();
       stop = 0;
       stopped = 0;
+      refilling = 0;
       stop_time = -1.0e9;
+      foreach (joined[station])
+        joined[station] = 0;
       stopped_slots = 0;
       stopped_slots_exact = 1;
       next_tick = -1;
@@ -580,8 +588,8 @@ package cae_model_pkg;
       contexts[station][63] = active;
       if (active) begin
         contexts[station][62] = 1'b0;
-        contexts[station][15:0] = 16'b0;
-        change(station, ACTIVE_BIT | KNOWN_BIT | TRIGGER_BITS, SOURCE_QUEUE, now);
+        contexts[station][47:0] = 48'b0;
+        change(station, ACTIVE_BIT | KNOWN_BIT | MU_BITS | TRIGGER_BITS, SOURCE_QUEUE, now);
         // Whether an association keeps the queue size and access category is not stated.
         known[station] &= ~(FIELD_BITS & ~KNOWN_BIT);
       end else
@@ -724,6 +732,7 @@ package cae_model_pkg;
       while (pending.size() > 0 && pending[0].ready_time <= now) begin
         cae_list list;
         list = pending.pop_front();
+        delivered_start = list.start_time;
         mu_set = list.mu_bits;
         if (!list.mu_exact) begin
           mu_exact = 0;
@@ -826,6 +835,17 @@ package cae_model_pkg;
           insert(list, station, int'(word[59:48]), int'(word[61:60]));
         else if (due)
           list.unknown++;
+      end
+
+      // Whether a sweep started during the refill waits for it is not stated, so its list, its
+      // timing and the timers that it leaves are not predicted.
+      if (refilling) begin
+        lose_edca(now, "slot event during the refill");
+        list.exact = 0;
+        list.mu_exact = 0;
+        counters_exact = 0;
+        for (int station = 0; station < STATIONS; station++)
+          known[station] &= ~TRIGGER_BITS;
       end
 
       list.mu_bits = mu_any;
@@ -1197,6 +1217,8 @@ package cae_model_pkg;
       stopped_slots_exact = 1;
       buffer = null;
       buffer_exact = 1;
+      foreach (joined[station])
+        joined[station] = 0;
       if (sweep_start > now - STOP_MARGIN)
         maybe_swept(now);
     endfunction
@@ -1206,11 +1228,21 @@ package cae_model_pkg;
       stopped = 1;
     endfunction
 
+    // An association skips a stopping or stopped link, and the refill applies it.
+    function void associate_stopped(int station, bit active);
+      joined[station] = active;
+    endfunction
+
     // The refill makes a station with this link's bit in its status word active with the
     // word's buffer status and its timers less the time stopped, and every other one inactive.
+    // A station associated during the stop starts with every timer at 0, as the association
+    // would have left it on a running link. A report or status write after the association keeps
+    // this, and the buffer status comes from the word as it stands at the refill.
     function void restart(bit [31:0] status [STATIONS], bit status_exact [STATIONS], bit tick, real now);
       bit [63:0] refilled;
+      bit [63:0] changed;
       deliver(now);
+      refilling = 1;
       // Lists of sweeps that ended while the link was stopping are discarded.
       pending.delete();
       buffer = null;
@@ -1231,7 +1263,16 @@ package cae_model_pkg;
         bit [31:0] word;
         int trigger;
         word = status[station];
-        if (word[14 + link]) begin
+        changed = refilled;
+        if (word[14 + link] && joined[station]) begin
+          contexts[station][63] = 1'b1;
+          contexts[station][62] = word[17];
+          contexts[station][61:60] = word[13:12];
+          contexts[station][59:48] = word[11:0];
+          contexts[station][47:0] = 48'b0;
+          known[station] |= ACTIVE_BIT | FIELD_BITS | MU_BITS | TRIGGER_BITS;
+          changed |= MU_BITS | TRIGGER_BITS;
+        end else if (word[14 + link]) begin
           contexts[station][63] = 1'b1;
           contexts[station][62] = word[17];
           contexts[station][61:60] = word[13:12];
@@ -1257,11 +1298,12 @@ package cae_model_pkg;
           known[station] |= ACTIVE_BIT;
         end
         if (!status_exact[station])
-          known[station] &= ~refilled;
-        recent_bits[station] = refilled;
+          known[station] &= ~changed;
+        recent_bits[station] = changed;
         recent_time[station] = now;
         recent_source[station] = SOURCE_REFILL;
         recent_settled[station] = 0;
+        joined[station] = 0;
       end
       if (stopped && !medium_busy)
         for (int ac = 0; ac < 4; ac++)
@@ -1271,6 +1313,11 @@ package cae_model_pkg;
       next_tick = held_tick;
       stop_ticks = -1;
       held_tick = -1;
+    endfunction
+
+    function void refill_end(real now);
+      deliver(now);
+      refilling = 0;
     endfunction
 
     // The test places every 8 TU tick by MU_TICK writes, so it can say where they fell: ticks
@@ -1283,6 +1330,27 @@ package cae_model_pkg;
 
     function void declare_sweep_tick(bit ticked);
       next_tick = ticked;
+    endfunction
+
+    // ROUND ROBIN
+    // Whether the link's set has waited for the descriptor stream since well before it freed. A
+    // list that reaches the builder meanwhile, or reloads of the link's last set that may still be
+    // out, leave the link's turn open.
+    function bit waits_for_stream(real free_time, real now);
+      if (!edca_exact || stop || !ledger_open || set == null || set.presented || set.accepted > 0 || set.orphan)
+        return 0;
+      if (set.arm_time + READY_LAG > free_time)
+        return 0;
+      if (delivered_start + LIST_LATE + 8.0 > free_time - 8.0 && delivered_start + LIST_EARLY - 8.0 < now)
+        return 0;
+      foreach (pending[index])
+        if (pending[index].start_time + LIST_LATE + 8.0 > free_time - 8.0
+            && pending[index].start_time + LIST_EARLY - 8.0 < now)
+          return 0;
+      foreach (spans[index])
+        if (spans[index].to_max > free_time - 8.0)
+          return 0;
+      return 1;
     endfunction
 
     // REGISTER VALUES
@@ -1322,6 +1390,9 @@ package cae_model_pkg;
     int stream_link;
     int stream_left;
     cae_set stream_set;
+    int last_served;            // link of the last trigger shown, -1 when not known
+    real free_time;             // last acceptance on desc_
+    int free_link;
     int descriptors;
     int sets_checked;
     int relaxed_sets;
@@ -1375,6 +1446,9 @@ package cae_model_pkg;
       stream_link = -1;
       stream_left = 0;
       stream_set = null;
+      last_served = -1;
+      free_time = -1.0e9;
+      free_link = -1;
     endfunction
 
     // 8 TU TICKS
@@ -1441,6 +1515,8 @@ package cae_model_pkg;
         for (int link = 0; link < LINKS; link++)
           if (!links[link].stop)
             links[link].associate(station, member[link], now);
+          else
+            links[link].associate_stopped(station, member[link]);
       end
     endfunction
 
@@ -1668,6 +1744,10 @@ package cae_model_pkg;
                                                link, lost.number));
             end
           end
+      if (first) begin
+        check_round_robin(link, now);
+        last_served = link;
+      end
       owner = links[link];
       owner.deliver(now);
       // The arm's end and the trigger met, so the set is sent and then cancelled.
@@ -1684,6 +1764,26 @@ package cae_model_pkg;
       if (owner.set != null) begin
         owner.set.presented = 1;
         owner.arm_set = owner.set;
+      end
+    endfunction
+
+    // Sets that wait for the descriptor stream are sent in round-robin order, starting after the
+    // link served last. A cancel that is owed goes first, so no order is checked while one is.
+    function void check_round_robin(int link, real now);
+      int rank;
+      if (last_served < 0 || !links[link].waits_for_stream(free_time, now))
+        return;
+      foreach (links[other])
+        if (links[other].owed.size() > 0)
+          return;
+      rank = (link - last_served + 2) % 3;
+      foreach (links[other]) begin
+        if (other == link || other == free_link || !links[other].waits_for_stream(free_time, now))
+          continue;
+        if ((other - last_served + 2) % 3 < rank)
+          links[other].fail(now, $sformatf("trigger of link %0d shown when desc_ freed at cycle %0d, ahead of the set of link %0d armed at cycle %0d; link %0d was served last",
+                                           link, longint'(free_time), other, longint'(links[other].set.arm_time),
+                                           last_served));
       end
     endfunction
 
@@ -1715,6 +1815,8 @@ package cae_model_pkg;
       owner = links[link];
       owner.deliver(now);
       owner.desc_count++;
+      free_time = now;
+      free_link = link;
 
       if (kind == 3) begin
         accept_cancel(owner, word, now);

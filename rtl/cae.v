@@ -85,6 +85,7 @@ module cae #(
   wire         common_idle;
   wire [2:0]   refill_done;
   wire [2:0]   link_stop;
+  wire [2:0]   stop_next;
   wire [2:0]   link_stopped;
   wire [2:0]   link_refill;
   wire [2:0]   link_busy;
@@ -138,6 +139,7 @@ module cae #(
   wire [2:0]   ev_success;
   wire [11:0]  ev_count;
   wire [2:0]   ev_sweep;
+  wire [2:0]   ev_next;
   wire [2:0]   arm_valid;
   wire [5:0]   arm_ac;
   wire [11:0]  arm_count;
@@ -167,6 +169,7 @@ module cae #(
   // Scan chains are stitched after placement.
   assign scan_out = 16'b0;
 
+  // An event on its way to a link keeps the link from stopping in the cycle that the link takes it.
   cae_clocks u_clocks (
     .clk_core       (clk_core),
     .clk_phy0       (clk_phy0),
@@ -188,10 +191,11 @@ module cae #(
     .mu_tick_cycles (mu_tick_cycles),
     .mu_tick        (mu_tick),
     .ps_req         (ps_req),
-    .link_idle      (link_idle & ~link_hold),
+    .link_idle      (link_idle & ~link_hold & ~ev_next),
     .common_idle    (common_idle),
     .refill_done    (refill_done),
     .link_stop      (link_stop),
+    .stop_next      (stop_next),
     .link_stopped   (link_stopped),
     .link_refill    (link_refill),
     .link_busy      (link_busy),
@@ -267,6 +271,7 @@ module cae #(
     .upd_data         (upd_data),
     .upd_credit       (upd_credit),
     .link_stop        (link_stop),
+    .stop_next        (stop_next),
     .link_refill      (link_refill),
     .refill_done      (refill_done),
     .bs_rd_valid      (bs_rd_valid),
@@ -294,6 +299,7 @@ module cae #(
     .tx_ac         (phy0_tx_ac),
     .clk_core      (clk_core),
     .core_rst_n    (phy_core_rst_n[0]),
+    .ps_rst_n      (core_rst_n),
     .arm_valid     (arm_valid[0]),
     .arm_ac        (arm_ac[1:0]),
     .arm_count     (arm_count[3:0]),
@@ -303,6 +309,7 @@ module cae #(
     .ev_success    (ev_success[0]),
     .ev_count      (ev_count[3:0]),
     .ev_sweep      (ev_sweep[0]),
+    .ev_next       (ev_next[0]),
     .link_stop     (link_stop[0]),
     .link_stopped  (link_stopped[0]),
     .stopped_slots (stopped_slots[15:0]),
@@ -360,6 +367,7 @@ module cae #(
     .backlog_valid  (backlog_valid[0]),
     .backlog_ac     (backlog_ac[3:0]),
     .link_stop      (link_stop[0]),
+    .refill_busy    (link_refill[0] & ~refill_done[0]),
     .link_idle      (link_idle[0]),
     .sweep_skip     (sweep_skip[31:0]),
     .sweep_cycles   (sweep_cycles[19:0]),
@@ -376,6 +384,7 @@ module cae #(
     .tx_ac         (phy1_tx_ac),
     .clk_core      (clk_core),
     .core_rst_n    (phy_core_rst_n[1]),
+    .ps_rst_n      (core_rst_n),
     .arm_valid     (arm_valid[1]),
     .arm_ac        (arm_ac[3:2]),
     .arm_count     (arm_count[7:4]),
@@ -385,6 +394,7 @@ module cae #(
     .ev_success    (ev_success[1]),
     .ev_count      (ev_count[7:4]),
     .ev_sweep      (ev_sweep[1]),
+    .ev_next       (ev_next[1]),
     .link_stop     (link_stop[1]),
     .link_stopped  (link_stopped[1]),
     .stopped_slots (stopped_slots[31:16]),
@@ -442,6 +452,7 @@ module cae #(
     .backlog_valid  (backlog_valid[1]),
     .backlog_ac     (backlog_ac[7:4]),
     .link_stop      (link_stop[1]),
+    .refill_busy    (link_refill[1] & ~refill_done[1]),
     .link_idle      (link_idle[1]),
     .sweep_skip     (sweep_skip[63:32]),
     .sweep_cycles   (sweep_cycles[39:20]),
@@ -458,6 +469,7 @@ module cae #(
     .tx_ac         (phy2_tx_ac),
     .clk_core      (clk_core),
     .core_rst_n    (phy_core_rst_n[2]),
+    .ps_rst_n      (core_rst_n),
     .arm_valid     (arm_valid[2]),
     .arm_ac        (arm_ac[5:4]),
     .arm_count     (arm_count[11:8]),
@@ -467,6 +479,7 @@ module cae #(
     .ev_success    (ev_success[2]),
     .ev_count      (ev_count[11:8]),
     .ev_sweep      (ev_sweep[2]),
+    .ev_next       (ev_next[2]),
     .link_stop     (link_stop[2]),
     .link_stopped  (link_stopped[2]),
     .stopped_slots (stopped_slots[47:32]),
@@ -524,6 +537,7 @@ module cae #(
     .backlog_valid  (backlog_valid[2]),
     .backlog_ac     (backlog_ac[11:8]),
     .link_stop      (link_stop[2]),
+    .refill_busy    (link_refill[2] & ~refill_done[2]),
     .link_idle      (link_idle[2]),
     .sweep_skip     (sweep_skip[95:64]),
     .sweep_cycles   (sweep_cycles[59:40]),

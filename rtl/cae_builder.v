@@ -110,23 +110,32 @@ module cae_builder #(
   wire [3:0]  selected_ra        = buffer_ra[4*set_link +: 4];
   wire [13:0] selected_status    = user_status[14*set_index +: 14];
 
-  // A set not yet on desc_ is given up when its list is replaced or its ledger or link goes away.
-  wire set_abort = list_valid[set_link] | filter_valid[set_link] | link_stop[set_link] | ~ledger_open[set_link];
-
   // LINK CHOICE
   // A link's next set waits until the last one is off the descriptor register and its reloads
   // are out, because the new set takes over the link's record.
   wire [2:0] buffered;
   wire [2:0] locked;
   wire [2:0] record_busy;
+  wire [2:0] cancel_waiting;
+  wire       cancel_any = |cancel_waiting;
   wire [2:0] eligible = ledger_open & ~arm_used & ~link_stop & ~list_valid & ~filter_valid & buffered &
                         ~record_busy;
 
+  // The link is picked only once desc_ is empty and no cancel or list is on its way, and the
+  // trigger then follows without waiting. A set picked while the stream is held would keep out a
+  // link that comes earlier in the round robin and gets ready in the meantime.
   wire [1:0] first_choice  = (last_served == 2'd2) ? 2'd0 : last_served + 2'd1;
   wire [1:0] second_choice = (first_choice == 2'd2) ? 2'd0 : first_choice + 2'd1;
   wire [1:0] pick          = eligible[first_choice]  ? first_choice :
                              eligible[second_choice] ? second_choice : last_served;
-  wire       start_set     = (state == STATE_IDLE) & (reads_outstanding == 3'd0) & (eligible != 3'd0);
+  wire       list_arriving = |(list_valid | filter_valid);
+  wire       start_set     = (state == STATE_IDLE) & ~desc_loaded & ~cancel_any & ~list_arriving &
+                             (reads_outstanding == 3'd0) & (eligible != 3'd0);
+
+  // A set not yet on desc_ is given up when its list is replaced, its ledger or link goes away or
+  // a cancel is owed. The link is then picked again with last_served unchanged.
+  wire set_abort = list_valid[set_link] | filter_valid[set_link] | link_stop[set_link] | ~ledger_open[set_link] |
+                   cancel_any;
 
   // GRANT ARITHMETIC
   // min(S, R') and R' - min(S, R') come from one subtraction, its borrow picks R' and 0.
@@ -159,8 +168,6 @@ module cae_builder #(
   // CANCELS
   // A cancel waits for a set already on desc_ to finish and goes ahead of every set
   // that has not started.
-  wire [2:0] cancel_waiting;
-  wire       cancel_any    = |cancel_waiting;
   wire [1:0] cancel_link   = cancel_waiting[0] ? 2'd0 : cancel_waiting[1] ? 2'd1 : 2'd2;
   wire [7:0] cancel_number = set_number[8*cancel_link +: 8] - 8'd1;
   wire       load_cancel   = cancel_any & desc_free & (state != STATE_USERS);

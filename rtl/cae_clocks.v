@@ -24,6 +24,7 @@ module cae_clocks (
   input         common_idle,
   input  [2:0]  refill_done,
   output [2:0]  link_stop,
+  output [2:0]  stop_next,      // link_stop rises at the next edge
   output [2:0]  link_stopped,
   output [2:0]  link_refill,
   output [2:0]  link_busy,
@@ -232,6 +233,7 @@ module cae_clocks (
 
       assign link_enable[link]    = gate_enable;
       assign link_stop[link]      = (state == STOPPING) || (state == STOPPED);
+      assign stop_next[link]      = (state == RUNNING) && ps_request[link];
       assign link_stopped[link]   = (state == STOPPED);
       assign link_refill[link]    = (state == REFILLING);
       assign link_busy[link]      = (state == STOPPING) || (state == REFILLING);

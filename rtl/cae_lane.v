@@ -150,18 +150,21 @@ module cae_lane #(
   reg         op_credit;
 
   // The write-back fields are decoded here, a cycle ahead of the read, so
-  // the read-modify-write only sees register-side selects.
+  // the read-modify-write only sees register-side selects. An association
+  // clears the MU-EDCA timers by subtracting 255 through the saturating path,
+  // and takes its buffer status from its data, which u_status sends as 0
+  // except for the refill of a station associated during a stop.
   always @(posedge clk) begin
     if (start_pair) begin
       op_addr <= head_entry[22:15];
       op_set_active <= (head_kind == KIND_ASSOC) | (head_kind == KIND_DISASSOC) | (head_kind == KIND_REFILL);
       op_active <= (head_kind == KIND_ASSOC) | (head_kind == KIND_REFILL);
       op_set_status <= (head_kind == KIND_STATUS) | (head_kind == KIND_ASSOC) | (head_kind == KIND_REFILL);
-      op_status <= (head_kind == KIND_ASSOC) ? 15'd0 : head_data;
+      op_status <= head_data;
       op_set_trig <= (head_kind == KIND_ASSOC) | (head_kind == KIND_RELOAD);
       op_trig <= (head_kind == KIND_RELOAD) ? trig_interval : 16'd0;
       op_trig_sub <= (head_kind == KIND_REFILL) ? ps_slots : 16'd0;
-      op_mu_sub <= (head_kind == KIND_REFILL) ? ps_ticks : 8'd0;
+      op_mu_sub <= (head_kind == KIND_ASSOC) ? 8'hFF : (head_kind == KIND_REFILL) ? ps_ticks : 8'd0;
       op_set_word <= (head_kind == KIND_SOFT_WRITE);
       op_writes <= (head_kind != KIND_SOFT_READ);
       op_soft <= (head_kind == KIND_SOFT_READ) | (head_kind == KIND_SOFT_WRITE);

@@ -47,19 +47,17 @@ module cae_ledger (
       wire [3:0]  event_type = ev_type[4*link +: 4];
       wire        charge     = open & charge_valid & (charge_link == LINK);
       wire [15:0] charged_next   = charged + (charge ? charge_us : 16'd0);
-      wire        tx_ended   = open & ev_valid[link] & (event_type == EVENT_TX_ENDED);
-      wire        refund     = open & (phy_abort[link] |
-                                       (ev_valid[link] & ((event_type == EVENT_TX_NOT_STARTED) |
-                                                          (event_type == EVENT_ARM_DISCARDED))));
 
       // ARM OUTCOME
       // Tracked as the EDCA engine does, so a TX started or not started counts only for an
-      // outstanding arm.
+      // outstanding arm and a TX ended only for a TX in progress. The TXOP closes on these alone.
       wire event_live = ev_valid[link] & ~phy_abort[link];
       wire start_now  = armed & event_live & (event_type == EVENT_TX_STARTED);
       wire fail_now   = armed & (phy_abort[link] |
                                  (event_live & ((event_type == EVENT_TX_NOT_STARTED) |
                                                 (event_type == EVENT_ARM_DISCARDED))));
+      wire tx_ended   = open & started & event_live & (event_type == EVENT_TX_ENDED);
+      wire refund     = open & (fail_now | (started & phy_abort[link]));
 
       always @(posedge clk) begin
         if (!rst_n) begin

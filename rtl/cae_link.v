@@ -58,6 +58,7 @@ module cae_link #(
 
   // POWER SAVE AND STATUS
   input          link_stop,
+  input          refill_busy,
   output reg     link_idle,
   output [31:0]  sweep_skip,
   output [19:0]  sweep_cycles,
@@ -170,6 +171,7 @@ module cae_link #(
     .ev_sweep      (ev_sweep),
     .mu_tick       (mu_tick),
     .link_stop     (link_stop),
+    .refill_busy   (refill_busy),
     .lane_busy     (lane_busy),
     .lane_unknown  (lane_unknown),
     .lane_mu_live  (lane_mu_live),

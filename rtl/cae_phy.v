@@ -15,6 +15,7 @@ module cae_phy #(
 
   input         clk_core,
   input         core_rst_n,
+  input         ps_rst_n,     // core reset alone
   input         arm_valid,
   input  [1:0]  arm_ac,
   input  [3:0]  arm_count,
@@ -24,6 +25,7 @@ module cae_phy #(
   output        ev_success,
   output [3:0]  ev_count,
   output        ev_sweep,
+  output        ev_next,      // an event is delivered at the next edge
   input         link_stop,
   input         link_stopped,
   output [15:0] stopped_slots,
@@ -238,17 +240,19 @@ module cae_phy #(
   assign ev_success = ev_success_reg;
   assign ev_count   = ev_count_reg;
   assign ev_sweep   = ev_sweep_reg;
+  assign ev_next    = deliver;
 
   // STOPPED SLOTS
   // Every slot event taken from the FIFO after the stop request is counted here and
   // delivered unmarked, so it starts no sweep and the refill subtracts it instead.
+  // The count belongs to the stop, so a PHY reset leaves it alone.
   reg        stop_prev;
   reg [15:0] stopped_slots_reg;
 
   wire stop_request = link_stop && !stop_prev;
 
   always @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!ps_rst_n) begin
       stop_prev         <= 1'b0;
       stopped_slots_reg <= 16'd0;
     end else begin

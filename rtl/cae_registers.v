@@ -277,7 +277,7 @@ module cae_registers (
       reg  [31:0] grant_us;
       reg  [3:0]  ra_count;
       reg  [15:0] seed;
-      reg         seed_load;
+      reg         seed_load;   // held while the link's clock is stopped
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -287,7 +287,7 @@ module cae_registers (
           seed      <= 16'hACE1;
           seed_load <= 1'b0;
         end else begin
-          seed_load <= link_write && write_addr[5:0] == LFSR_SEED_WORD;
+          seed_load <= (link_write && write_addr[5:0] == LFSR_SEED_WORD) || (seed_load && link_stopped[link]);
           if (link_write) begin
             if (write_addr[5:0] == TRIG_INTERVAL_WORD)
               interval <= (interval & keep_mask[15:0]) | write_bits[15:0];

@@ -19,6 +19,7 @@ module cae_status #(
 
   // POWER SAVE
   input  [2:0]   link_stop,
+  input  [2:0]   stop_next,
   input  [2:0]   link_refill,
   output [2:0]   refill_done,
 
@@ -74,7 +75,24 @@ module cae_status #(
   wire [2:0]  head_targets  = ~link_stop & (head_links | {3{head_associate}});
   wire        head_pop;
 
+  // An association sets word bits 20:18 for the links that do not take it, those stopping
+  // or stopped and those whose push is dropped because link_stop rises at the next edge.
+  // Their refill then applies it as an association.
+  wire [2:0]  head_marks    = {3{head_associate}} & head_links & (link_stop | stop_next);
+
   wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, head_pop};
+
+  // MARK KEEPING
+  // Marks can be held only while a link is on its way to a stop, stopped or refilling. Then a
+  // report or status write reads the word first and writes it back with its marks (merge).
+  reg merge_mode;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      merge_mode <= 1'b0;
+    else
+      merge_mode <= |(link_stop | stop_next | link_refill);
+  end
 
   always @(posedge clk) begin
     if (skid_push && !skid_write_slot)
@@ -217,7 +235,9 @@ module cae_status #(
   // QUEUE-MANAGER GRANT
   wire [3:0] bank_taken;
   wire [2:0] head_credit = {credit_available[{2'd2, head_bank}], credit_available[{2'd1, head_bank}], credit_available[{2'd0, head_bank}]};
-  wire       qm_grant    = head_valid & (&(head_credit | ~head_targets)) & ~bank_taken[head_bank];
+  wire [3:0] merge_block;
+  wire       qm_grant    = head_valid & (&(head_credit | ~head_targets)) & ~bank_taken[head_bank] &
+                           ~(merge_mode & ~head_associate & merge_block[head_bank]);
 
   assign head_pop = qm_grant;
 
@@ -233,23 +253,51 @@ module cae_status #(
       reg  [7:0] refill_addr;
       reg        refill_done_here;
       reg  [2:0] refill_wait;
+      reg        stage_refill;
+      reg  [7:0] stage_addr;
+      reg        clear_valid;
+      reg  [7:0] clear_addr;
+      reg  [20:0] clear_word;
+      reg        stage_merge;
+      reg  [17:0] stage_merge_word;
+      reg        merge_valid;
+      reg  [7:0] merge_addr;
+      reg  [20:0] merge_word;
 
+      // Refill reads of a bank are two cycles apart and wait for the mark clear of the one
+      // before, so at most one clear is owed.
       wire builder_hit = read_request & (read_station[9:8] == BANK);
-      wire refill_hit  = refill_active & ~refill_done_here & credit_available[4*refill_link + bank];
+      wire refill_hit  = refill_active & ~refill_done_here & credit_available[4*refill_link + bank] &
+                         ~stage_refill & ~clear_valid & ~stage_merge & ~merge_valid;
+      wire clear_hit   = clear_valid & ~builder_hit;
+      wire merge_hit   = merge_valid & ~builder_hit & ~clear_valid;
       wire qm_hit      = qm_grant & (head_bank == BANK);
 
-      assign refill_grant[bank]   = refill_hit & ~builder_hit;
-      assign software_grant[bank] = software_pending & (software_station[9:8] == BANK) & ~builder_hit & ~refill_grant[bank];
-      assign bank_taken[bank]     = builder_hit | refill_grant[bank] | software_grant[bank];
+      // A merge read of the station whose refill read was the cycle before would miss that
+      // refill's mark clear, so it waits a cycle.
+      assign merge_block[bank] = stage_refill & (head[7:0] == stage_addr);
+      wire merge_read = merge_mode & ((qm_hit & ~head_associate) | (software_grant[bank] & software_write));
 
-      // Arbiter: builder read, refill read, software access, queue-manager write
-      wire        ram_ce    = builder_hit | refill_grant[bank] | software_grant[bank] | qm_hit;
-      wire        ram_we    = (software_grant[bank] & software_write) | qm_hit;
+      assign refill_grant[bank]   = refill_hit & ~builder_hit;
+      assign software_grant[bank] = software_pending & (software_station[9:8] == BANK) & ~builder_hit & ~clear_valid &
+                                    ~stage_merge & ~merge_valid & ~refill_grant[bank] &
+                                    ~(merge_mode & software_write & stage_refill & (software_station[7:0] == stage_addr));
+      assign bank_taken[bank]     = builder_hit | clear_valid | stage_merge | merge_valid | refill_grant[bank] |
+                                    software_grant[bank];
+
+      // Arbiter: builder read, mark clear, merge write, refill read, software access, queue-manager write
+      wire        ram_ce    = builder_hit | clear_hit | merge_hit | refill_grant[bank] | software_grant[bank] | qm_hit;
+      wire        ram_we    = clear_hit | merge_hit | (((software_grant[bank] & software_write) | qm_hit) & ~merge_read);
       wire [7:0]  ram_addr  = builder_hit        ? read_station[7:0] :
+                              clear_valid        ? clear_addr :
+                              merge_valid        ? merge_addr :
                               refill_grant[bank] ? refill_addr :
                               software_grant[bank] ? software_station[7:0] :
                                                    head[7:0];
-      wire [17:0] ram_wdata = software_grant[bank] ? software_wdata : head_word;
+      wire [20:0] ram_wdata = clear_valid ? clear_word :
+                              merge_valid ? merge_word :
+                              software_grant[bank] ? {3'd0, software_wdata} :
+                                                     {head_marks, head_word};
       wire [31:0] ram_rdata;
 
       cae_status_bank u_bank (
@@ -257,7 +305,7 @@ module cae_status #(
         .ce    (ram_ce),
         .we    (ram_we),
         .addr  (ram_addr),
-        .wdata ({14'd0, ram_wdata}),
+        .wdata ({11'd0, ram_wdata}),
         .rdata (ram_rdata)
       );
 
@@ -288,10 +336,8 @@ module cae_status #(
       assign refill_bank_drained[bank] = refill_wait == 3'd0;
 
       // Push stage, in bank order so a refill and a later update of one station stay in order
-      reg        stage_refill;
       reg        stage_associate;
       reg  [2:0] stage_links;
-      reg  [7:0] stage_addr;
       reg  [14:0] stage_data;
       reg  [2:0] stage_push;
       wire [14:0] refill_data = {ram_rdata[17], ram_rdata[13:0]};
@@ -301,7 +347,7 @@ module cae_status #(
         stage_associate <= head_associate;
         stage_links     <= head_links;
         stage_addr      <= ram_addr;
-        stage_data      <= {1'b1, head_status};
+        stage_data      <= {~head_associate, head_status};
       end
 
       always @(posedge clk) begin
@@ -313,6 +359,52 @@ module cae_status #(
           stage_push <= head_targets;
         else
           stage_push <= 3'd0;
+      end
+
+      // MARK CLEAR
+      // The refill takes a mark once, so the word is written back without it. A write of the
+      // same station in the cycle after the refill read replaces the word and the clear.
+      wire clear_load = stage_refill & |(ram_rdata[20:18] & stage_push) & ~(ram_we & (ram_addr == stage_addr));
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          clear_valid <= 1'b0;
+        else if (clear_load)
+          clear_valid <= 1'b1;
+        else if (clear_hit)
+          clear_valid <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (clear_load) begin
+          clear_addr <= stage_addr;
+          clear_word <= {ram_rdata[20:18] & ~stage_push, ram_rdata[17:0]};
+        end
+      end
+
+      // MERGE
+      // The word read by a merge read is written back with the new fields and the old marks. Until
+      // then the bank takes no other write or refill read, so nothing comes between.
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          stage_merge <= 1'b0;
+          merge_valid <= 1'b0;
+        end else begin
+          stage_merge <= merge_read;
+          if (stage_merge)
+            merge_valid <= 1'b1;
+          else if (merge_hit)
+            merge_valid <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (merge_read)
+          stage_merge_word <= software_grant[bank] ? software_wdata : head_word;
+        if (stage_merge) begin
+          merge_addr <= stage_addr;
+          merge_word <= {ram_rdata[20:18], stage_merge_word};
+        end
       end
 
       // Output registers, one set per lane to let each sit toward its link
@@ -338,7 +430,8 @@ module cae_status #(
         always @(posedge clk) begin
           push_addr <= stage_addr;
           if (stage_refill) begin
-            push_kind <= ram_rdata[14 + link] ? KIND_REFILL : KIND_DISASSOCIATE;
+            push_kind <= !ram_rdata[14 + link] ? KIND_DISASSOCIATE :
+                         ram_rdata[18 + link]  ? KIND_ASSOCIATE : KIND_REFILL;
             push_data <= refill_data;
           end else begin
             push_kind <= !stage_associate ? KIND_REPORT :

@@ -7,6 +7,7 @@ module cae_sweep (
   input             ev_sweep,          // slot event taken before the stop request
   input             mu_tick,
   input             link_stop,
+  input             refill_busy,       // the refill has not yet been applied
 
   // LANES
   input      [3:0]  lane_busy,
@@ -55,7 +56,9 @@ module cae_sweep (
   // them, because a reload still queued at the start lands after the sweep and the sweep
   // would list its station again. The hold takes reload_queued a cycle late, which keeps the
   // round trip through the lanes off their start_pair path, so the start waits for both.
-  assign sweep_hold = ((state == STATE_WAIT) & ~reload_waiting) | (state == STATE_START) | (state == STATE_RUN);
+  // A sweep requested during the refill also waits, with the queues open, until the lanes
+  // have applied the refill, so that it reads no context from before the stop.
+  assign sweep_hold = ((state == STATE_WAIT) & ~reload_waiting & ~refill_busy) | (state == STATE_START) | (state == STATE_RUN);
   assign sweep_idle = (state == STATE_IDLE);
   assign sweep_cycles = {most_cycles, last_cycles};
 
@@ -84,7 +87,7 @@ module cae_sweep (
         end
 
         STATE_WAIT: begin
-          if (lanes_quiet & ~reload_queued & ~reload_waiting & (settle == 3'd0)) begin
+          if (lanes_quiet & ~reload_queued & ~reload_waiting & ~refill_busy & (settle == 3'd0)) begin
             state <= STATE_START;
             sweep_start <= 1'b1;
           end

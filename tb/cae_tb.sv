@@ -3325,8 +3325,10 @@ module cae_tb;
       axi_read(ADDR_PS_STATUS, data, response);
       if (stopped && data[link])
         return;
-      if (!stopped && !data[link] && !data[4 + link])
+      if (!stopped && !data[link] && !data[4 + link]) begin
+        model.links[link].refill_end(now());
         return;
+      end
       if (now() - start > limit) begin
         fail($sformatf("link %0d not %s %0d cycles after the PS_REQ write (PS_STATUS %03h)", link,
                        stopped ? "stopped" : "running", limit, data));
@@ -4173,6 +4175,615 @@ module cae_tb;
     join
   endtask
 
+  // DIRECTED TESTS
+  // A core reset first, so that contention and the round robin begin from their reset state. The
+  // context and status memories keep their contents through it, so every station is made inactive.
+  task automatic fresh_start();
+    core_reset_pulse(24.0, 1'b0);
+    for (int station = 0; station < 1024; station++)
+      station_links[station] = 3'b000;
+    clear_stations();
+    guards_on = 1'b1;
+    ready_percent = 100;
+    ready_pinned = 1'b0;
+    ready_hold_low = 1'b0;
+    ready_force_high = 1'b0;
+    for (int link = 0; link < 3; link++)
+      tx_outcome[link] = 0;
+  endtask
+
+  // TEST: ASSOCIATION AND MU-EDCA TIMERS
+  // An association leaves every MU-EDCA timer of the context at 0, whatever the context held before.
+  // The bench's memories start at 0, so contents left from an earlier use are planted by indirect
+  // writes. After one sweep of each link no AC may use the MU-EDCA set.
+  task automatic test_assoc_mu();
+    int planted [4] = '{9, 300, 555, 1020};
+    int others [4] = '{0, 255, 768, 1023};
+    bit [63:0] word;
+    bit [31:0] data;
+    bit [1:0] response;
+    int kept;
+    int checked;
+    test_start("assoc_mu");
+    guards_on = 1'b1;
+    foreach (planted[index])
+      for (int link = 0; link < 3; link++)
+        ind_context_write(link, planted[index], context_word(1'b0, 1'b1, index, 40 * index + 9,
+                                                             32'h1F2E_3D4C + 32'h0101_0101 * index, 700 + index),
+                          response);
+    for (int station = 0; station < 1024; station++)
+      qm_put(qm_word(1, 3'b111, 0, 0, station));
+    core_wait(100);
+    fork
+      phy_send(0, EV_SLOT);
+      phy_send(1, EV_SLOT);
+      phy_send(2, EV_SLOT);
+    join
+    core_wait(640);
+
+    kept = 0;
+    checked = 0;
+    for (int link = 0; link < 3; link++) begin
+      for (int index = 0; index < 8; index++) begin
+        int station;
+        station = (index < 4) ? planted[index] : others[index - 4];
+        ind_context_read(link, station, word, response);
+        checked++;
+        if (response != RESP_OKAY)
+          fail($sformatf("context read of link %0d station %0d answered %0d", link, station, response));
+        else if (word[47:16] != 32'b0) begin
+          kept++;
+          fail($sformatf("link %0d station %0d has MU-EDCA timers %08h after its association, expected 0", link,
+                         station, word[47:16]));
+        end
+      end
+      axi_read(link_address(link, OFFSET_ENGINE), data, response);
+      if (data[19:16] != 4'b0)
+        fail($sformatf("ENGINE link %0d reads %08h after a sweep of newly associated stations, expected the normal set for every AC (bits 19:16 = 0)",
+                       link, data));
+      axi_check(link_address(link, OFFSET_ENGINE), $sformatf("ENGINE link %0d", link));
+    end
+    if (kept > 0)
+      fail($sformatf("%0d of %0d associated contexts read keep nonzero MU-EDCA timers", kept, checked));
+    clear_stations();
+  endtask
+
+  // TEST: LFSR SEED WHILE STOPPED
+  // Links 0 and 1 are set up alike with AC 1 alone contending at ECW 4, and a TXOP limit below
+  // GRANT.ap_us keeps every list buffered without a set. LFSR_SEED is written on both while link 0 is
+  // stopped, so both LFSRs restart from it and the links must raise their TX requests at the same slots.
+  bit seed_requests [2][40];
+
+  task automatic seed_slot(int link, int index);
+    bit predicted;
+    wait_for_slot(link);
+    send_slot(link);
+    next_slot[link] = last_slot[link] + 320.0;
+    predicted = tx_expect_edge[link] == last_slot_edge[link] + 2;
+    phy_wait(link, 3);
+    seed_requests[link][index] = tx_seen_edge[link] > last_slot_edge[link];
+
+    // The monitor has reported the first request that departs from the model, so the model stops
+    // predicting this link rather than report every later slot again.
+    if (model.links[link].edca_exact && seed_requests[link][index] != predicted)
+      model.links[link].lose_edca(now(), "TX requests depart from the prediction");
+    if (seed_requests[link][index]) begin
+      phy_wait(link, 2);
+      phy_send(link, EV_TX_STARTED, tx_seen_ac[link]);
+      phy_wait(link, 12);
+      phy_send(link, EV_TX_ENDED, tx_seen_ac[link], 1'b1);
+    end
+  endtask
+
+  function automatic string request_slots(int link);
+    string text;
+    text = "";
+    for (int index = 0; index < 40; index++)
+      if (seed_requests[link][index])
+        text = {text, $sformatf(" %0d", index)};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  task automatic test_ps_seed();
+    bit [31:0] normal [4];
+    bit [1:0] response;
+    int requests;
+    bit same;
+    test_start("ps_seed");
+    fresh_start();
+    for (int ac = 0; ac < 4; ac++)
+      normal[ac] = edca_word((ac == 1) ? 2 : 0, 4, 4, 30);
+    configure_link(0, normal, normal, 16, 100, 50, 4, 16'h0BAD);
+    configure_link(1, normal, normal, 16, 100, 50, 4, 16'h0BAD);
+    ps_stop(0);
+    axi_write(link_address(0, OFFSET_LFSR_SEED), 32'h0000_1234);
+    axi_write(link_address(1, OFFSET_LFSR_SEED), 32'h0000_1234);
+    ps_start(0);
+    setup_station(40, 3'b011, 1'b1, 1, 500, 32'b0, 0);
+    fork
+      phy_send(0, EV_IDLE);
+      phy_send(1, EV_IDLE);
+    join
+
+    next_slot[0] = now() + 100.0;
+    next_slot[1] = next_slot[0];
+    for (int index = 0; index < 40; index++)
+      fork
+        seed_slot(0, index);
+        seed_slot(1, index);
+      join
+    requests = 0;
+    same = 1'b1;
+    for (int index = 0; index < 40; index++) begin
+      requests += seed_requests[1][index];
+      if (seed_requests[0][index] != seed_requests[1][index])
+        same = 1'b0;
+    end
+    if (requests < 3)
+      fail($sformatf("test set-up: link 1 raised %0d TX requests in 40 slots, expected at least 3", requests));
+    if (!same)
+      fail($sformatf("link 0 raised TX requests at slots%s and link 1 at slots%s, expected the same slots once both LFSRs restarted from LFSR_SEED",
+                     request_slots(0), request_slots(1)));
+
+    core_wait(100);
+    for (int link = 0; link < 2; link++)
+      ind_context_write(link, 40, context_word(1'b0, 1'b0, 0, 0, 32'b0, 0), response);
+    station_links[40] = 3'b000;
+  endtask
+
+  // TEST: ASSOCIATION WHILE STOPPED
+  // Station 5 is active on every link with trigger timer 40, and station 6 holds contents left from an
+  // earlier use. While link 0 is stopped, three slot events pass, station 5 leaves every link and
+  // associates again, and station 6 associates. Both must then be active on every link with every timer
+  // at 0, on link 0 once its refill is done.
+  task automatic test_ps_assoc();
+    bit [63:0] word;
+    bit [1:0] response;
+    test_start("ps_assoc");
+    fresh_start();
+    for (int link = 0; link < 3; link++) begin
+      ind_context_write(link, 5, context_word(1'b1, 1'b1, 2, 300, (link == 0) ? 32'h0A0B_0C0D : 32'b0, 40),
+                        response);
+      ind_context_write(link, 6, context_word(1'b0, 1'b1, 3, 1234, (link == 0) ? 32'h3344_5566 : 32'b0, 22565),
+                        response);
+    end
+    ps_stop(0);
+    for (int slot = 0; slot < 3; slot++) begin
+      core_wait(100);
+      phy_send(0, EV_SLOT);
+    end
+    core_wait(60);
+    qm_put(qm_word(1, 3'b000, 0, 0, 5));
+    qm_put(qm_word(1, 3'b111, 0, 0, 5));
+    qm_put(qm_word(1, 3'b111, 0, 0, 6));
+    core_wait(40);
+    ps_start(0);
+
+    for (int link = 0; link < 3; link++)
+      for (int station = 5; station <= 6; station++) begin
+        string when;
+        when = (link == 0) ? "while link 0 was stopped" : "on a running link";
+        ind_context_read(link, station, word, response);
+        if (response != RESP_OKAY)
+          fail($sformatf("context read of link %0d station %0d answered %0d", link, station, response));
+        else if (!word[63] || word[47:0] != 48'b0)
+          fail($sformatf("link %0d station %0d reads %016h after its association %s, expected active with the trigger and MU-EDCA timers at 0",
+                         link, station, word, when));
+      end
+    qm_put(qm_word(1, 3'b000, 0, 0, 5));
+    qm_put(qm_word(1, 3'b000, 0, 0, 6));
+  endtask
+
+  // TEST: ASSOCIATION AND UPDATE WHILE STOPPED
+  // Stations 17 and 530 are active on every link with nonzero trigger and MU-EDCA timers. While link 0
+  // is stopped both associate on every link, then station 17 sends a buffer status report and software
+  // writes the status word of station 530. Link 0 must leave its refill as the association and the
+  // report leave links 1 and 2, with every timer at 0 and the buffer status of the report or the word.
+  // A status write does not reach the contexts, so station 530 stays unknown on links 1 and 2.
+  task automatic test_ps_assoc_update();
+    int reported = 17;
+    int written = 530;
+    bit [31:0] status;
+    bit [63:0] word;
+    bit [63:0] expected;
+    bit [63:0] compared;
+    bit [1:0] response;
+    test_start("ps_assoc_update");
+    fresh_start();
+    for (int link = 0; link < 3; link++) begin
+      ind_context_write(link, reported, context_word(1'b1, 1'b1, 1, 800, 32'h1122_3344, 450 + link), response);
+      ind_context_write(link, written, context_word(1'b1, 1'b0, 0, 0, 32'h0506_0708, 90 + link), response);
+    end
+
+    // slot events while stopped, then the updates
+    ps_stop(0);
+    for (int slot = 0; slot < 4; slot++) begin
+      core_wait(100);
+      phy_send(0, EV_SLOT);
+    end
+    core_wait(60);
+    qm_put(qm_word(1, 3'b111, 0, 0, reported));
+    qm_put(qm_word(0, 3'b111, 2900, 2, reported));
+    qm_put(qm_word(1, 3'b111, 0, 0, written));
+    core_wait(40);
+    status = status_word(1'b1, 3'b111, 3, 1500);
+    ind_status_write(written, status);
+    core_wait(40);
+    ps_start(0);
+
+    for (int link = 0; link < 3; link++) begin
+      ind_context_read(link, reported, word, response);
+      expected = context_word(1'b1, 1'b1, 2, 2900, 32'b0, 0);
+      if (response != RESP_OKAY)
+        fail($sformatf("context read of link %0d station %0d answered %0d", link, reported, response));
+      else if (word != expected)
+        fail($sformatf("link %0d station %0d reads %016h after an association and a report %s, expected %016h",
+                       link, reported, word, (link == 0) ? "while link 0 was stopped" : "on a running link",
+                       expected));
+
+      ind_context_read(link, written, word, response);
+      if (link == 0) begin
+        expected = context_word(1'b1, status[17], int'(status[13:12]), int'(status[11:0]), 32'b0, 0);
+        compared = ALL_BITS;
+      end else begin
+        expected = context_word(1'b1, 1'b0, 0, 0, 32'b0, 0);
+        compared = ACTIVE_BIT | KNOWN_BIT | MU_BITS | TRIGGER_BITS;
+      end
+      if (response != RESP_OKAY)
+        fail($sformatf("context read of link %0d station %0d answered %0d", link, written, response));
+      else if (((word ^ expected) & compared) != 64'b0)
+        fail($sformatf("link %0d station %0d reads %016h after an association and a status write %s, expected %016h (bits %016h compared)",
+                       link, written, word, (link == 0) ? "while link 0 was stopped" : "on a running link",
+                       expected, compared));
+    end
+    qm_put(qm_word(1, 3'b000, 0, 0, reported));
+    qm_put(qm_word(1, 3'b000, 0, 0, written));
+  endtask
+
+  // TEST: SLOT EVENT DURING THE REFILL
+  // Station 255 (lane 0, bank address 255) has the largest queue size on link 0 and leaves the link
+  // while it is stopped. A slot event comes while link 0 refills, and the first set after the restart
+  // must grant stations 3, 2 and 1 alone.
+  task automatic test_ps_refill_slot();
+    bit [31:0] normal [4];
+    bit [31:0] data;
+    bit [1:0] response;
+    int seen [$];
+    int expected [$];
+    int number;
+    real restart;
+    test_start("ps_refill_slot");
+    fresh_start();
+    for (int ac = 0; ac < 4; ac++)
+      normal[ac] = edca_word((ac == 1) ? 1 : 0, 0, 0, 3000);
+    configure_link(0, normal, normal, 100, 100, 50, 4, 16'h2B07);
+    setup_station(255, 3'b001, 1'b1, 1, 4000, 32'b0, 0);
+    for (int station = 1; station <= 3; station++)
+      setup_station(station, 3'b001, 1'b1, 1, 10 * station, 32'b0, 0);
+    ps_stop(0);
+    qm_put(qm_word(1, 3'b000, 0, 0, 255));
+    station_links[255] = 3'b000;
+    core_wait(40);
+
+    // restart with a slot event while the link refills
+    tx_forbidden[0] = 1'b0;
+    link_refilling[0] = 1'b1;
+    axi_write(ADDR_PS_REQ, {29'b0, model.ps_req & 3'b110});
+    restart = real'(axi_write_edge);
+    model.restart(0, restart);
+    core_until(restart + 40.0);
+    phy_send(0, EV_SLOT);
+    axi_read(ADDR_PS_STATUS, data, response);
+    if (!data[4])
+      fail($sformatf("test set-up: PS_STATUS reads %03h just after the slot event, so link 0 no longer refilled", data));
+    ps_wait(0, 1'b0);
+    link_refilling[0] = 1'b0;
+
+    // slot events until link 0 sends a set
+    next_slot[0] = now() + 100.0;
+    for (int round = 0; round < 6 && set_after(0, restart, seen) < 0; round++)
+      slot_step(0, 700);
+    number = set_after(0, restart, seen);
+    expected = '{3, 2, 1};
+    if (number < 0)
+      fail("link 0 sent no set in six slots after its restart");
+    else if (listed(seen, 255))
+      fail($sformatf("set %0d of link 0 after the restart has stations%s, and station 255 left the link while it was stopped",
+                     number, station_list(seen)));
+    else if (seen != expected)
+      fail($sformatf("set %0d of link 0 after the restart has stations%s, expected%s", number, station_list(seen),
+                     station_list(expected)));
+    check_context(0, 255);
+    for (int station = 1; station <= 3; station++) begin
+      qm_put(qm_word(1, 3'b000, 0, 0, station));
+      station_links[station] = 3'b000;
+    end
+  endtask
+
+  // TEST: PHY RESET DURING A STOP
+  // Stations 0 to 7 are active on every link with trigger timers 300 + 10 station + link. Each slot event
+  // from the stop request on is taken from the trigger timers once at the refill, also when a PHY reset
+  // of the link comes while it is stopped or while it is still stopping.
+  task automatic pulse_phy_reset(int link);
+    phy_reset_assert(link);
+    #12.0;
+    phy_tick(link);
+    phy_reset_release(link);
+  endtask
+
+  task automatic expect_trigger(int station, int expected, string when);
+    bit [63:0] word;
+    bit [1:0] response;
+    ind_context_read(0, station, word, response);
+    if (response != RESP_OKAY || int'(word[15:0]) != expected)
+      fail($sformatf("link 0 station %0d has trigger timer %0d (IND_RDATA0 %08h) %s, expected %0d", station, word[15:0],
+                     word[31:0], when, expected));
+  endtask
+
+  task automatic test_ps_phy_reset();
+    bit [31:0] data;
+    bit [1:0] response;
+    real slot_time;
+    test_start("ps_phy_reset");
+    fresh_start();
+    for (int station = 0; station < 8; station++) begin
+      station_links[station] = 3'b111;
+      qm_put(qm_word(0, 3'b111, 100 + station, 2, station));
+    end
+    core_wait(40);
+    for (int station = 0; station < 8; station++)
+      for (int link = 0; link < 3; link++)
+        ind_context_write(link, station, context_word(1'b1, 1'b1, 2, 100 + station, 32'b0, 300 + 10 * station + link),
+                          response);
+
+    // five slot events while stopped, then the PHY reset
+    ps_stop(0);
+    for (int slot = 0; slot < 5; slot++) begin
+      core_wait(100);
+      phy_send(0, EV_SLOT);
+    end
+    core_wait(60);
+    pulse_phy_reset(0);
+    core_wait(60);
+    ps_start(0);
+    expect_trigger(0, 295, "after five slot events while stopped and a PHY reset");
+    expect_trigger(7, 365, "after five slot events while stopped and a PHY reset");
+
+    // a sweep, two slot events while stopping, the PHY reset, then three slot events while stopped
+    for (int station = 0; station < 8; station++)
+      ind_context_write(0, station, context_word(1'b1, 1'b1, 2, 100 + station, 32'b0, 400 + 10 * station), response);
+    core_wait(100);
+    phy_send(0, EV_SLOT);
+    slot_time = last_slot[0];
+    core_until(slot_time + 40.0);
+    ps_request(0);
+    for (int slot = 1; slot <= 2; slot++) begin
+      core_until(slot_time + 40.0 + 80.0 * slot);
+      phy_send(0, EV_SLOT);
+    end
+    axi_read(ADDR_PS_STATUS, data, response);
+    if (data[0] || !data[4])
+      fail($sformatf("test set-up: link 0 is not stopping at its PHY reset (PS_STATUS %03h)", data));
+    pulse_phy_reset(0);
+    ps_wait(0, 1'b1);
+    model.links[0].stop_reached(now());
+    tx_forbidden[0] = 1'b1;
+    for (int slot = 0; slot < 3; slot++) begin
+      core_wait(100);
+      phy_send(0, EV_SLOT);
+    end
+    core_wait(60);
+    ps_start(0);
+    expect_trigger(0, 394, "after a sweep, two slot events while stopping, a PHY reset and three slot events while stopped");
+
+    for (int station = 0; station < 8; station++) begin
+      qm_put(qm_word(1, 3'b000, 0, 0, station));
+      station_links[station] = 3'b000;
+    end
+  endtask
+
+  // TEST: ROUND ROBIN
+  // Link 1 sends a set and its last user is held on desc_ while links 0 and 2 arm. Once the held user is
+  // accepted, link 2 follows link 1 and is served first. In the second trial link 2 arms first, and the
+  // slot event that raises its request sweeps a new list into its buffer while its set waits.
+  task automatic round_robin_trial(int trial, bit new_list);
+    int order [$];
+    int stations [4];
+    bit held;
+    real armed;
+    real released;
+    string trial_name;
+    trial_name = new_list ? "link 2 armed first and given a new list" : "link 0 armed first";
+    stations = '{10 + trial, 266 + trial, 522 + trial, 778 + trial};
+    setup_station(stations[0], 3'b001, 1'b1, 2, 900, 32'b0, 0);
+    setup_station(stations[1], 3'b010, 1'b1, 2, 800, 32'b0, 0);
+    setup_station(stations[2], 3'b010, 1'b1, 2, 700, 32'b0, 0);
+    setup_station(stations[3], 3'b100, 1'b1, 2, 600, 32'b0, 0);
+    fork
+      phy_send(0, EV_IDLE);
+      phy_send(1, EV_IDLE);
+      phy_send(2, EV_IDLE);
+    join
+    for (int link = 0; link < 3; link++)
+      next_slot[link] = now() + 100.0 + 20.0 * link;
+    fork
+      send_slot_at(0, 700);
+      send_slot_at(1, 700);
+      send_slot_at(2, 700);
+    join
+    core_until(last_slot[2] + 610.0);
+
+    // link 1 sends its set up to its last user, which stays on desc_
+    next_slot[1] = now() + 40.0;
+    send_slot_at(1, 700);
+    if (!slot_armed[1])
+      fail($sformatf("test set-up: link 1 did not arm in round-robin trial %0d", trial));
+    hold_last_user(1, last_slot[1] + 400.0, held);
+    if (!held)
+      fail($sformatf("test set-up: link 1 does not hold the last user of its set in round-robin trial %0d", trial));
+
+    if (!new_list) begin
+      next_slot[0] = now() + 40.0;
+      send_slot_at(0, 700);
+      if (!slot_armed[0])
+        fail($sformatf("test set-up: link 0 did not arm in round-robin trial %0d", trial));
+      next_slot[2] = now() + 60.0;
+      send_slot_at(2, 700);
+      if (!slot_armed[2])
+        fail($sformatf("test set-up: link 2 did not arm in round-robin trial %0d", trial));
+      core_until(last_slot[2] + 150.0);
+    end else begin
+      next_slot[2] = now() + 40.0;
+      send_slot_at(2, 700);
+      armed = last_slot[2];
+      if (!slot_armed[2])
+        fail($sformatf("test set-up: link 2 did not arm in round-robin trial %0d", trial));
+      next_slot[0] = now() + 60.0;
+      send_slot_at(0, 700);
+      if (!slot_armed[0])
+        fail($sformatf("test set-up: link 0 did not arm in round-robin trial %0d", trial));
+      next_slot[2] = armed + 640.0;
+      send_slot_at(2, 700);
+      phy_wait(2, 3);
+      if (tx_seen_edge[2] <= last_slot_edge[2])
+        fail($sformatf("test set-up: no TX request on link 2 in round-robin trial %0d", trial));
+      else
+        phy_send(2, EV_TX_STARTED, tx_seen_ac[2]);
+      core_until(last_slot[2] + 620.0);
+    end
+
+    released = now();
+    ready_force_high = 1'b1;
+    core_until(released + 200.0);
+    foreach (desc_seen[index])
+      if (desc_seen[index].at >= released && desc_seen[index].kind == 1)
+        order.push_back(desc_seen[index].link);
+    if (order.size() < 2 || order[0] != 2 || order[1] != 0)
+      fail($sformatf("round robin after link 1, %s: sets of links%s once the held user was accepted, expected 2 0",
+                     trial_name, station_list(order)));
+
+    // the TX of every arm
+    if (new_list) begin
+      wait_set_done(2, 300);
+      phy_send(2, EV_TX_ENDED, tx_seen_ac[2], 1'b1);
+    end
+    ready_pinned = 1'b0;
+    ready_force_high = 1'b0;
+    fork
+      slot_step(0, 700);
+      slot_step(1, 700);
+      if (!new_list)
+        slot_step(2, 700);
+    join
+    fork
+      deactivate(0, {stations[0]});
+      deactivate(1, {stations[1], stations[2]});
+      deactivate(2, {stations[3]});
+    join
+    foreach (stations[index])
+      station_links[stations[index]] = 3'b000;
+  endtask
+
+  task automatic test_round_robin();
+    test_start("round_robin");
+    fresh_start();
+    for (int link = 0; link < 3; link++)
+      configure_fixed(link, 1, 0, 3000, 1000);
+    round_robin_trial(0, 1'b0);
+    round_robin_trial(1, 1'b1);
+  endtask
+
+  // TEST: EVENTS THAT THE ENGINE IGNORES
+  // The ledger follows each arm as the EDCA engine does. A TX ended while an arm waits for its request
+  // (link 0) and a TX not started during a TX (link 1) leave the TXOP open, and the TXOP is charged in
+  // full when its TX ends.
+  task automatic expect_engine(int link, bit [2:0] state, string when);
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_read(link_address(link, OFFSET_ENGINE), data, response);
+    if (data[22:20] != state)
+      fail($sformatf("ENGINE link %0d reads %08h %s, expected bits 22:20 = %0d", link, data, when, state));
+    axi_check(link_address(link, OFFSET_ENGINE), $sformatf("ENGINE link %0d %s", link, when));
+  endtask
+
+  task automatic test_ledger_ignored();
+    int first [$];
+    int second [$];
+    int ac;
+    test_start("ledger_ignored");
+    fresh_start();
+    for (int link = 0; link < 2; link++)
+      configure_fixed(link, 1, 0, 2000, 1000, 150, 40, 5);
+    first = '{20, 276};
+    second = '{532, 788};
+    setup_station(first[0], 3'b001, 1'b1, 2, 3000, 32'b0, 0);
+    setup_station(first[1], 3'b001, 1'b1, 2, 2000, 32'b0, 0);
+    setup_station(second[0], 3'b010, 1'b1, 2, 3000, 32'b0, 0);
+    setup_station(second[1], 3'b010, 1'b1, 2, 2000, 32'b0, 0);
+    fork
+      phy_send(0, EV_IDLE);
+      phy_send(1, EV_IDLE);
+    join
+    next_slot[0] = now() + 100.0;
+    next_slot[1] = now() + 140.0;
+    fork
+      send_slot_at(0, 700);
+      send_slot_at(1, 700);
+    join
+
+    // link 0: TX ended while the arm waits, with its trigger held on desc_
+    core_until(last_slot[0] + 610.0);
+    ready_hold_low = 1'b1;
+    send_slot_at(0, 700);
+    if (!slot_armed[0])
+      fail("test set-up: link 0 did not arm");
+    core_until(last_slot[0] + 100.0);
+    phy_send(0, EV_TX_ENDED, 2, 1'b1);
+    core_wait(30);
+    expect_engine(0, 3'b101, "after TX ended with an arm outstanding and no TX in progress");
+    axi_check(link_address(0, OFFSET_LEDGER_LAST), "LEDGER_LAST link 0 after an ignored TX ended");
+    ready_hold_low = 1'b0;
+    core_until(last_slot[0] + 610.0);
+    slot_step(0, 700);
+    core_wait(24);
+    axi_check(link_address(0, OFFSET_LEDGER_LAST), "LEDGER_LAST link 0 after the TX of its arm");
+
+    // link 1: TX not started during the TX of its arm
+    send_slot_at(1, 700);
+    if (!slot_armed[1])
+      fail("test set-up: link 1 did not arm");
+    core_until(last_slot[1] + 610.0);
+    send_slot_at(1, 700);
+    phy_wait(1, 3);
+    if (tx_seen_edge[1] <= last_slot_edge[1])
+      fail("test set-up: no TX request on link 1");
+    else begin
+      ac = tx_seen_ac[1];
+      phy_wait(1, 4);
+      phy_send(1, EV_TX_STARTED, ac);
+      core_wait(30);
+      expect_engine(1, 3'b110, "during its TX");
+      phy_send(1, EV_TX_NOT_STARTED, ac);
+      core_wait(30);
+      expect_engine(1, 3'b110, "after TX not started during a TX");
+      axi_check(link_address(1, OFFSET_LEDGER_LAST), "LEDGER_LAST link 1 after an ignored TX not started");
+      phy_wait(1, 20);
+      phy_send(1, EV_TX_ENDED, ac, 1'b1);
+      core_wait(24);
+      axi_check(link_address(1, OFFSET_LEDGER_LAST), "LEDGER_LAST link 1 after the TX of its arm");
+    end
+    core_until(last_slot[1] + 610.0);
+    fork
+      deactivate(0, first);
+      deactivate(1, second);
+    join
+    foreach (first[index])
+      station_links[first[index]] = 3'b000;
+    foreach (second[index])
+      station_links[second[index]] = 3'b000;
+  endtask
+
+
   // WATCHDOG
   real watchdog_us = 200.0;
 
@@ -4249,6 +4860,14 @@ module cae_tb;
         "reload_sets": test_reload_sets();
         "unaligned": test_unaligned();
         "mutimer_stop": test_mutimer_stop();
+        "assoc_mu": test_assoc_mu();
+        "ps_seed": test_ps_seed();
+        "ps_assoc": test_ps_assoc();
+        "ps_assoc_update": test_ps_assoc_update();
+        "ps_refill_slot": test_ps_refill_slot();
+        "ps_phy_reset": test_ps_phy_reset();
+        "round_robin": test_round_robin();
+        "ledger_ignored": test_ledger_ignored();
         default: fail($sformatf("no test named %s", names[index]));
       endcase
     finish_run();
