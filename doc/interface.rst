@@ -76,6 +76,7 @@ With ``test_mode`` at 1 every clock gate is open, so ``clk_cfg`` runs at the rat
 
 A PHY reset alone leaves the core running.
 It clears the link's ``SLOT_COUNT``, ``TX_COUNT`` and ``ARM_DROP`` counters and its medium state (idle), and it closes the link's arm, TX and TXOP as a TX not started would.
+It leaves the count of slot events taken while the link is stopping or stopped, which only a core reset clears.
 Events of link N that were in the crossing when its reset was asserted are lost, and an arm that was waiting at the PHY side is discarded without a report.
 The core side of the crossing restarts empty one ``clk_core`` cycle after the synchronized PHY reset ends, and the first event written after the reset is delivered.
 
@@ -133,13 +134,15 @@ Queue-manager updates
 
 A buffer status report writes the station's word in the status memory and is forwarded to the context of the station on every link whose bit is set.
 The context takes the queue size and access category, and its "known" flag is set.
-An association with a bit set makes the station active on that link, with a trigger timer of 0 and an unknown buffer status.
+An association with a bit set makes the station active on that link, with trigger and MU-EDCA timers of 0, an unknown buffer status, and a queue size and access category of 0.
 An association with a bit clear makes it inactive on that link.
 An association also writes the station's status word, with its links, the buffer status unknown, and a queue size and access category of 0.
 
 Updates wait in a two-entry buffer, and ``qm_ready`` is 0 while it is full.
 It fills while the oldest update cannot leave, because a context update queue that the update must reach has no credit left or because its status bank is taken by a builder read, a refill read or a software access.
 A link that is stopped or stopping for power save is skipped: its contexts are refreshed from the status memory when it restarts, so no update is lost and ``qm_ready`` never waits for a stopped link.
+An association that skips a link is kept in the station's status word until that link's refill applies it, through any later report or status write of the station.
+While a link is stopping, stopped or refilling, a report or a status write therefore reads the word before writing it, and takes its status bank for two cycles.
 
 Descriptor stream
 -----------------
@@ -251,7 +254,11 @@ Let R be the TXOP remaining in the ledger, A the link's ``GRANT.ap_us`` and S it
 - The trigger descriptor's user count is the number of users sent. The random-access RU count is min(``RA.max``, ceil(U/2)), where U is the count of due stations with unknown buffer status in the sweep that made the list.
 
 A set with no users (an empty list) is not sent.
-The three links are served in round-robin order of sets, starting after the link last served, and only a link whose ledger is open and whose list is buffered takes part.
+The three links are served in round-robin order of sets, starting after the link last served (link 0 first after reset), and only a link whose ledger is open and whose list is buffered takes part.
+The builder takes up a set only when ``desc_`` holds no descriptor, no cancel is owed and no list is on its way to the builder, so a link that becomes ready while another set holds the stream takes its turn.
+It reads R, A and S in the cycle after it takes up the set, then its users' status words, one per cycle, and it takes ``RA.max`` when it loads the trigger descriptor.
+The set keeps each value from the moment it is taken to its last user: a write of ``GRANT``, ``RA`` or a TXOP limit after that moment, or a later update of a status word, does not change the set.
+If before its trigger descriptor is loaded the link's list is replaced, its ledger closes, the link starts to stop or a cancel becomes owed, the set is given up and the next set is chosen in the same round-robin order, starting after the link last served.
 
 Reloads and cancels
 ~~~~~~~~~~~~~~~~~~~
@@ -355,6 +362,7 @@ If a write of ``LFSR_SEED`` and a draw meet in one cycle, the draw uses the old 
 
 A new backoff is ``lfsr & (2^ECW - 1)``, where ``lfsr`` is the link's 16-bit Galois LFSR (taps 0xB400), stepped once before each draw.
 It starts from ``LFSR_SEED`` at reset and when that register is written.
+A write while the link is stopped reseeds the LFSR when the link restarts.
 Simultaneous draws on one link take values in AC order from 0 to 3.
 
 TXOP ledger
@@ -364,7 +372,8 @@ Each link has one ledger, which holds the AC of the arm.
 It opens when the engine arms, with the TXOP limit of the armed AC's current parameter set as its remaining time.
 The trigger and user descriptors of a set are charged in the cycle after they are accepted on ``desc_``, and a cancel is never charged.
 A descriptor accepted after the TXOP has closed is not charged.
-It closes on TX ended, and is refunded and closed on TX not started, a discarded arm or a PHY reset of the link.
+It closes on a TX ended that the engine takes, and is refunded and closed on a TX not started or a discarded arm that the engine takes, or on a PHY reset of the link.
+An event that the engine ignores (see Contention) leaves the ledger as it is.
 ``LEDGER_LAST`` shows the charge of the last closed TXOP of each link and its AC. After a refund the charge reads 0 and the AC is that of the refunded TXOP.
 
 The charges of a set stop when its link arms again.
@@ -401,7 +410,7 @@ Each link keeps a 64-bit context for each of its 1,024 stations.
      - trigger timer, in slots
 
 A slot boundary event on link N starts a sweep of the link's 1,024 contexts if no sweep of the link is running or waiting to start; otherwise it is counted in ``SWEEP_SKIP``.
-The sweep starts once the lanes are between updates and no trigger reload is queued for the link.
+The sweep starts once the lanes are between updates, no trigger reload is queued for the link and any refill of the link has been applied.
 While it waits, the lanes keep applying their queues as long as a reload is queued.
 A reload that reaches the link while the sweep waits is therefore in the context that the sweep reads, and a station whose reload comes later stays out of that sweep's list as a pending station.
 The sweep reads and writes back every context once, in 512 ``clk_core`` cycles.
@@ -636,19 +645,21 @@ Power save
 Writing 1 to ``PS_REQ`` bit N stops link N.
 The stop request takes effect in the cycle in which the link's stopping bit rises.
 The engine stops issuing to the link first: the link's indirect context accesses answer SLVERR, queue-manager updates skip it, its EDCA engine arms no new transmission and the builder sends no new set for it.
-Once every issued request has been applied, the link's sweep and queues are idle, no arm is outstanding, no TX is in progress and no cancel of the link waits, its clock stops and ``PS_STATUS`` bit N becomes 1.
+Once every issued request has been applied, the link's sweep and queues are idle, no arm is outstanding, no TX is in progress, no cancel of the link waits and no PHY event is being delivered to its EDCA engine, its clock stops and ``PS_STATUS`` bit N becomes 1.
 While it is stopped, its PHY port takes events without delivering them, keeps the medium state (busy or idle) and raises no TX request.
 On restart it delivers one medium idle event (type 3) if the medium is idle.
 
 Writing 0 restarts the link.
-A 0 written while the link is still stopping lets the stop complete, and the link then restarts with a refill. A 1 written while it refills lets the refill complete, and the link then stops.
 Its clock starts and every context is refilled from the status memory.
 A station whose status word has the link's bit set becomes active with the word's queue size, access category and known flag, and its timers lose the time spent stopped (below).
+A station associated on the link after the stop request gets trigger and MU-EDCA timers of 0 instead.
 A station without the bit becomes inactive on the link.
-Queue-manager updates, trigger reloads, arms and new sets resume when the refill begins, and slot events start sweeps again from then on.
+Queue-manager updates, trigger reloads, arms and new sets resume when the refill begins, and slot events start sweeps again from then on. A sweep that a slot event starts during the refill waits until the lanes have applied the refill.
 Indirect context accesses are refused until the refill is done and the stopping bit clears.
 Queue-manager updates keep reaching a refilling link in order with the refill, so an update that follows a station's refill copy stays in its context.
 The refill reads each status bank ahead of queue-manager updates and software accesses, so while it runs an update or an indirect status access can wait, and ``qm_ready`` can fall for updates of every link.
+
+A 0 written while the link is still stopping lets the stop complete, and the link then restarts with a refill. A 1 written while it refills lets the refill complete, and the link then stops.
 The common region stops when all three links are stopped, the builder holds no list, ``desc_valid`` is 0, no TXOP is open and no cancel waits.
 
 Slot events and ticks during a stop
@@ -657,7 +668,7 @@ Slot events and ticks during a stop
 A slot event that reached the link before the stop request is swept as usual.
 A sweep that is waiting to start at the stop request still runs, and the link does not stop before it is done.
 From the stop request until the refill begins, slot events start no sweep.
-Each one is counted, up to 65,535, and the refill subtracts the count from every trigger timer, stopping at 0.
+Each one is counted, up to 65,535, also across a PHY reset of the link, and the refill subtracts the count from every trigger timer, stopping at 0.
 An 8 TU tick that comes while the link is stopping is applied by the first sweep after the restart.
 The ticks while it is stopped are counted, up to 255, and the refill subtracts them from every MU-EDCA timer.
 
@@ -684,7 +695,7 @@ Outcomes of requests that meet
    * - a queue-manager update waiting for lane credits, and a later indirect context access of that station
      - the two reach the lane in either order
    * - two links with sets ready for the descriptor stream
-     - round-robin by set, starting after the link served last
+     - round-robin by set, starting after the link served last, chosen when the stream is free
    * - AXI4-Lite read and write of one register in one cycle
      - the write is done first; the read returns the written value
    * - indirect context access to a stopping, stopped or refilling link

@@ -64,6 +64,7 @@ Context k is read on even cycle 2k and written on cycle 2k + 1, so 256 contexts 
 Each written-back context that is due with a known buffer status yields a candidate (queue size as key, station, AC), registered at the lane, on the cycle after its write-back.
 ``sweep_start`` pulses one cycle before the first read, and ``sweep_done`` pulses once the last candidate of the sweep has left the lanes.
 Only a slot event marked by ``ev_sweep`` starts a sweep.
+A sweep requested while the link refills (``refill_busy``) waits with the lane queues open until the refill has been applied.
 While a sweep waits to start, the lanes keep applying their queues as long as a reload is held in a lane queue or in the link's reload input register, and the sweep starts only when none is left.
 A reload that leaves the builder two or more cycles before ``sweep_start`` is therefore in the bank when the sweep reads the context, and a later one finds its station marked in the builder.
 A sweep that is running or waiting to start when the stop request comes runs to its end.
@@ -87,7 +88,7 @@ Pushes of one cycle are ordered reload, software, status.
      - buffer status report
      - [11:0] queue size, [13:12] AC, [14] known
    * - 1
-     - association: active, trigger timer 0, status unknown
+     - association: active, trigger and MU-EDCA timers 0, status unknown, queue size and AC 0; also the refill of a station whose status word marks an association made while the link was stopping or stopped
      - unused
    * - 2
      - disassociation: inactive
@@ -124,6 +125,8 @@ The request is registered from the port register of the slot event, so it rises 
 
 Each delivered event carries ``ev_sweep``, which is 1 when the core side took it from the FIFO while ``link_stop`` was 0.
 Every slot event taken while ``link_stop`` is 1 is counted in ``stopped_slots`` instead, which is cleared at the rise of ``link_stop`` and saturates at 0xFFFF.
+The count and its edge detector take the core reset alone, so a PHY reset during a stop keeps them.
+``ev_next`` is 1 in the cycle before an event is delivered, and the power-save sequencer takes it as work of the link, so a link does not stop while an event is on its way to its EDCA engine.
 Either way each slot event is accounted once, by a sweep or by the refill.
 
 While ``link_stopped`` is 1, the core side delivers no event and keeps the medium state (busy or idle).
@@ -142,8 +145,8 @@ Ledger and builder
 ~~~~~~~~~~~~~~~~~~
 
 ``u_ledger`` keeps one open flag, AC and remaining time per link.
-It opens on ``arm_valid``, is charged by the builder on each accepted trigger and user descriptor, closes on TX ended, and closes with a refund on TX not started, arm discarded (type 7) or ``phy_abort``.
-It also follows each arm to its outcome as the EDCA engine does.
+It opens on ``arm_valid`` and is charged by the builder on each accepted trigger and user descriptor.
+It also follows each arm to its outcome as the EDCA engine does, and closes only on the outcomes that the engine takes: on TX ended while its TX is in progress, and with a refund on TX not started or arm discarded (type 7) while its arm is outstanding, or on ``phy_abort``.
 ``tx_start`` pulses when TX started is taken for an outstanding arm, ``tx_live`` is 1 while that TX is in progress, and ``arm_fail`` pulses when the arm ends with type 6, type 7 or ``phy_abort``.
 
 ``u_builder`` holds one list buffer per link with its RA count, reads the status word of each user through ``bs_rd_*`` (result on ``bs_rd_data_valid`` a fixed number of cycles later), and sends sets as the interface note describes.
@@ -156,6 +159,7 @@ For each link the builder keeps a record of the users of its last set, at most `
 - If ``arm_fail`` comes first and the set's trigger is already on ``desc_``, no reload is pushed and a cancel is owed for the link. The trigger cannot be taken back, so a trigger that is presented but not yet accepted counts as sent.
 - An owed cancel is loaded once no set is in its user phase and ahead of any trigger, lowest link first. It carries the set number of the failed set, is not charged and does not advance the set number.
 - A link's next set waits until the last one has left the descriptor register and its reloads are out, because it takes over the record.
+- A set is taken up only in a cycle in which ``desc_valid`` is 0, no cancel is owed, no list is reaching the builder and no status read is outstanding, so the round robin is decided when the stream is free. A set given up before its trigger is loaded (its list replaced, its ledger closed, its link stopping or a cancel owed) leaves ``last_served`` unchanged.
 - Reloads are held while the link's ``link_stop`` is 1, because a gated link cannot take them, and are pushed after the restart. Their order with the refill of the same station is not fixed.
 
 A recorded station is pending from its acceptance until the cycle after its reload leaves, when the lane takes it, or until the cancel of its set is accepted.
@@ -176,8 +180,10 @@ Queue-manager interface
 
 ``u_status`` takes an update into a two-entry skid buffer, writes the status word (queue size, AC, links, known) into its bank, and pushes the update to lane ``station[9:8]`` of each link that is not stopped or stopping (``link_stop``).
 A report goes to the links whose bit is set, and an association goes to all of them, as kind 1 where the bit is set and kind 2 where it is clear.
+An association also sets status word bits 20:18 (marks) for the links that it cannot reach, those with ``link_stop`` or ``stop_next`` at 1, and a link's refill pushes a marked station as kind 1 and writes the word back without that link's mark.
+While any link is stopping, stopped or refilling, a report or a software status write reads the word first and writes it back with its marks (merge), and the bank takes no other write or refill read in between.
 It keeps a credit counter per lane and holds an update while a lane that it must reach has none.
-Each bank has a fixed arbiter: a builder read goes first, then a refill read, a software access and a queue-manager write.
+Each bank has a fixed arbiter: a builder read goes first, then a mark clear, a merge write, a refill read, a software access and a queue-manager write.
 On ``link_refill`` it reads all 1,024 status words and pushes a refill for each to the link's lanes, through the same ordered path as updates, which continue to reach a refilling link.
 ``refill_done`` rises once every credit that the lanes owed when the last refill left has come back, so the lanes have applied the refill and not only received it.
 Links that restart together are refilled one at a time.
@@ -189,7 +195,7 @@ Registers
 Configuration outputs are held in ``clk_cfg`` registers and read directly by ``clk_core`` logic, which is a synchronous path.
 An indirect request (``ind_valid`` with its fields) is held for exactly one ``clk_cfg`` cycle, and the core side takes it in the ``clk_core`` cycle where ``cfg_take`` is 1, so it is taken once.
 A core-side completion (``ind_done`` with ``ind_rdata``) is held until the end of a ``cfg_take`` cycle, so ``clk_cfg`` samples it once.
-``lfsr_load`` is a one-cycle ``clk_cfg`` pulse taken the same way.
+``lfsr_load`` is a one-cycle ``clk_cfg`` pulse taken the same way, held while the link is stopped so that its gated clock takes it at the restart.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
