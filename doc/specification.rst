@@ -88,8 +88,8 @@ Pushes of one cycle are ordered reload, software, status.
      - buffer status report
      - [11:0] queue size, [13:12] AC, [14] known
    * - 1
-     - association: active, trigger and MU-EDCA timers 0, status unknown, queue size and AC 0; also the refill of a station whose status word marks an association made while the link was stopping or stopped
-     - unused
+     - association: active, trigger and MU-EDCA timers 0, buffer status from ``upd_data``; also the refill of a station whose status word marks an association made while the link was stopping or stopped
+     - as kind 0: all 0 for an association from the queue manager, the status word's fields for a marked refill
    * - 2
      - disassociation: inactive
      - unused
