@@ -82,18 +82,6 @@ module cae_status #(
 
   wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, head_pop};
 
-  // MARK KEEPING
-  // Marks can be held only while a link is on its way to a stop, stopped or refilling. Then a
-  // report or status write reads the word first and writes it back with its marks (merge).
-  reg merge_mode;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      merge_mode <= 1'b0;
-    else
-      merge_mode <= |(link_stop | stop_next | link_refill);
-  end
-
   always @(posedge clk) begin
     if (skid_push && !skid_write_slot)
       skid_slot0 <= qm_entry;
@@ -236,10 +224,24 @@ module cae_status #(
   wire [3:0] bank_taken;
   wire [2:0] head_credit = {credit_available[{2'd2, head_bank}], credit_available[{2'd1, head_bank}], credit_available[{2'd0, head_bank}]};
   wire [3:0] merge_block;
+  reg        merge_mode;
   wire       qm_grant    = head_valid & (&(head_credit | ~head_targets)) & ~bank_taken[head_bank] &
                            ~(merge_mode & ~head_associate & merge_block[head_bank]);
 
   assign head_pop = qm_grant;
+
+  // MARK KEEPING
+  // Marks are held from an association that sets one until every link runs again, because a
+  // link's refill reads and clears its marks before the link leaves refilling. Meanwhile a
+  // report or status write reads the word first and writes it back with its marks (merge).
+  wire head_marking = head_associate & (head_marks != 3'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      merge_mode <= 1'b0;
+    else
+      merge_mode <= (merge_mode | (qm_grant & head_marking)) & |(link_stop | stop_next | link_refill);
+  end
 
   // BANKS
   wire [71:0] bank_rdata;
