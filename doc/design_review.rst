@@ -176,11 +176,57 @@ In a debug build that was not kept, all nine arms landed in the predicted cycle,
 If the depth of the event crossing changes, the test must be run on release 1.0's RTL again, because a one-cycle miss would still pass on the fix.
 A TXOP closed by TX not started, a discarded arm or a PHY reset ahead of the race is not tested.
 
+Faults of release 1.1
+---------------------
+
+Seven faults were seen at the block's ports on release 1.1's RTL, at list depth 4 and 16.
+Each cause was mended wherever it occurs in the RTL, and each got a directed bench test.
+The errors below are those of each test on release 1.1's RTL (``rtl/`` at ``0d7f9b9``) with the bench and model of ``b90d07c`` (those of ``d22f722`` too), in a Verilator build of the bench's own files; every test passes on ``d22f722``.
+Each fault is also planted again by a patch in ``tests/cases/faults`` that the sign-off command's faults check applies to a copy of the project (``signoff/cae.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 40 26
+
+   * - no.
+     - fault
+     - mend
+     - test
+   * - 1
+     - An association left the context's MU-EDCA timers as they were, so the wrong parameter set could stay in use after power-up, and a station that associated again took over its predecessor's timers.
+     - The lane's association sets the MU-EDCA timers to 0 (``cae_lane.v``).
+     - ``+test=assoc_mu`` (run ``+test=assoc_mu,mutimer,mutimer_stop``): 31 errors on release 1.1. Fault patch ``assoc_mu_timers``.
+   * - 2
+     - A write of ``LFSR_SEED`` while the link was stopped did not reseed the LFSR, because ``lfsr_load`` was a one-cycle ``clk_cfg`` pulse that the gated engine missed.
+     - The request is held while the link is stopped (``cae_registers.v``). Of the other one-cycle requests into the gated regions, a PHY event delivered in the cycle in which the link stopped had the same cause; the sequencer now counts an event about to be delivered as work of the link (``ev_next``).
+     - ``+test=ps_seed``: 2 errors on release 1.1. Fault patch ``stopped_seed``. The event at the stop edge has no directed test.
+   * - 3
+     - An association while the link was stopped was lost at the restart: the refill kept the station's old timers less the stopped time.
+     - An association marks the links that it cannot reach in status word bits 20:18, the refill applies a marked station as an association with the word's buffer status and clears the mark, and from such an association until every link runs again a report or status write keeps the marks by reading the word first (``cae_status.v``, ``cae_clocks.v``).
+     - ``+test=ps_assoc``: 4 errors on release 1.1. ``+test=ps_assoc_update`` (a report and a status write after the association): 12 errors on release 1.1, and 4 on the marks without the merge. Fault patches ``stopped_association`` and ``merge_off``.
+   * - 4
+     - A slot event during the refill started a sweep that read contexts from before the stop, so a station that had left the link was granted.
+     - A sweep requested while the refill is not yet applied waits, with the lane queues open, until it is (``cae_sweep.v``).
+     - ``+test=ps_refill_slot``: 1 error on release 1.1. Fault patch ``refill_sweep``.
+   * - 5
+     - The round robin was decided when the builder went idle, while ``desc_`` could still hold the last user of another set, so a link that became ready later lost its turn.
+     - A set is taken up only when ``desc_`` is empty, no cancel is owed and no list is reaching the builder (``cae_builder.v``).
+     - ``+test=round_robin`` (run ``+test=collisions,unaligned,round_robin``): 4 errors on release 1.1. Fault patch ``early_choice``.
+   * - 6
+     - The ledger closed a TXOP on a TX ended with no TX in progress and refunded on a TX not started with a TX in progress, events that the engine ignores.
+     - The ledger closes and refunds only on the outcomes that its own arm and TX flags take (``cae_ledger.v``).
+     - ``+test=ledger_ignored`` (run ``+test=ledger,ledger_race,ledger_ignored``): 8 errors on release 1.1. Fault patch ``ledger_close``.
+   * - 7
+     - A PHY reset during a stop cleared the count of slot events taken so far.
+     - The count and its stop edge detector take the core reset alone (``cae_phy.v``).
+     - ``+test=ps_phy_reset``: 6 errors on release 1.1. Fault patch ``phy_reset_count``.
+
 Surviving mutants
 -----------------
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic.
 On release 1.0 the bench catches 26 of 30 and 20 of 20, against bars of 26 and 14 (mutant runs of the release 1.0 bench, before and after the review below, gave the same draw and the same four survivors).
+On the RTL and bench of ``b90d07c``, with the mends of the faults above, the mutant check of a CI run gave the same draw, 26 of 30 and 20 of 20, and the same four survivors; the line numbers below are those of ``b90d07c``.
 We traced each survivor through the RTL.
 Three change no output under any input sequence from reset, and the fourth reaches an output only through the ledger race of row 5 above.
 None of them can be caught by a bench run that passes on release 1.0, so the release 1.0 bench is unchanged.
@@ -194,7 +240,7 @@ None of them can be caught by a bench run that passes on release 1.0, so the rel
      - verdict
      - reason
    * - 1
-     - ``rtl/cae_lane.v`` line 159, ``u_link0.u_lane1``: ``head_kind[2]`` stuck at 0 in ``head_kind == KIND_REFILL`` (logic of ``op_set_status``)
+     - ``rtl/cae_lane.v`` line 162, ``u_link0.u_lane1``: ``head_kind[2]`` stuck at 0 in ``head_kind == KIND_REFILL`` (logic of ``op_set_status``)
      - equivalent
      - The compare then matches kind 7 as well as kind 3, and no queue entry ever holds kind 7.
        Reload and software entries are written with kinds 4, 5 and 6, and a status entry has a 0 above its 2-bit kind, so it holds kinds 0 to 3.
@@ -206,7 +252,7 @@ None of them can be caught by a bench run that passes on release 1.0, so the rel
      - ``LFSR_SEED_WORD`` is 11 (binary 001011).
        Clearing bit 1 could only move an offset of 12 or 13 under the limit, and neither has bit 1 set, so the compare gives the same result for all 64 offsets, and ``rresp`` and ``rdata`` are unchanged for every read address.
    * - 3
-     - ``rtl/cae_link.v`` line 109, ``u_link0``: ``reload_station[4]`` stuck at 0 on the hold input of ``reload_station <= rl_station``
+     - ``rtl/cae_link.v`` line 110, ``u_link0``: ``reload_station[4]`` stuck at 0 on the hold input of ``reload_station <= rl_station``
      - equivalent in RTL and in zero-delay gate simulation
      - The mutant clears bit 4 in every cycle with ``rl_valid`` low.
        ``reload_station`` is read only while ``reload_valid`` is high, and ``reload_ahead`` uses only bits 9:8.
@@ -214,7 +260,7 @@ None of them can be caught by a bench run that passes on release 1.0, so the rel
        The two registers can disagree only through a timing failure, such as a hold violation at the load enable of ``reload_station``.
        A miter of the reload input register and its readers, original against mutant, passes an unbounded proof, and a control that reads the register without the ``reload_valid`` gate fails (``make mutant-proofs``).
    * - 4
-     - ``rtl/cae_ledger.v`` line 103, ``g_link[1]``: bit 3 of ``remaining - charge_us`` stuck at 1
+     - ``rtl/cae_ledger.v`` line 101, ``g_link[1]``: bit 3 of ``remaining - charge_us`` stuck at 1
      - not caught by a passing bench on release 1.0
      - The builder reads a remaining time only when a set starts, and every set starts before its own first charge, because charges follow its trigger and ``arm_used`` holds back another set until the next arm.
        A charged remaining time is therefore read only when the last descriptor of a set is accepted in the same cycle as the next arm of its link, which is the race of row 5.

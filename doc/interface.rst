@@ -142,7 +142,7 @@ Updates wait in a two-entry buffer, and ``qm_ready`` is 0 while it is full.
 It fills while the oldest update cannot leave, because a context update queue that the update must reach has no credit left or because its status bank is taken by a builder read, a refill read or a software access.
 A link that is stopped or stopping for power save is skipped: its contexts are refreshed from the status memory when it restarts, so no update is lost and ``qm_ready`` never waits for a stopped link.
 An association that skips a link is kept in the station's status word until that link's refill applies it, through any later report or status write of the station.
-While a link is stopping, stopped or refilling, a report or a status write therefore reads the word before writing it, and takes its status bank for two cycles.
+From such an association until every link runs again, a report or a status write therefore reads the word before writing it and takes its status bank for three cycles, so ``qm_ready`` can fall.
 
 Descriptor stream
 -----------------

@@ -181,7 +181,7 @@ Queue-manager interface
 ``u_status`` takes an update into a two-entry skid buffer, writes the status word (queue size, AC, links, known) into its bank, and pushes the update to lane ``station[9:8]`` of each link that is not stopped or stopping (``link_stop``).
 A report goes to the links whose bit is set, and an association goes to all of them, as kind 1 where the bit is set and kind 2 where it is clear.
 An association also sets status word bits 20:18 (marks) for the links that it cannot reach, those with ``link_stop`` or ``stop_next`` at 1, and a link's refill pushes a marked station as kind 1 and writes the word back without that link's mark.
-While any link is stopping, stopped or refilling, a report or a software status write reads the word first and writes it back with its marks (merge), and the bank takes no other write or refill read in between.
+From an association that sets a mark until every link runs again (``merge_mode``), a report or a software status write reads the word first and writes it back with its marks (merge), and the bank takes no other write or refill read in between. A link's refill reads and clears its marks before the link leaves refilling, so no mark is left once every link runs.
 It keeps a credit counter per lane and holds an update while a lane that it must reach has none.
 Each bank has a fixed arbiter: a builder read goes first, then a mark clear, a merge write, a refill read, a software access and a queue-manager write.
 On ``link_refill`` it reads all 1,024 status words and pushes a refill for each to the link's lanes, through the same ordered path as updates, which continue to reach a refilling link.

@@ -1,0 +1,89 @@
+Faults of release 1.1
+=====================
+
+Seven faults of release 1.1 were seen at the block's ports, at list depth 4 and 16, and each is mended in ``rtl/`` at ``d22f722`` (design review, Faults of release 1.1).
+This record gives the runs that show each directed test failing on release 1.1 and passing on the mend, the trials on the way to the mend of the third fault, and the state of release 1.2's layout.
+
+Bench builds
+------------
+
+The trials were run in Verilator builds of the bench's own files (``design.json``'s RTL, ``model/cae_model.sv`` and ``tb/cae_tb.sv``) with the kit's SRAM and clock gate models as the sign-off command's bench writes them, at ``-O0``, and each run with the plusargs of its ``design.json`` entry, ``+verilator+seed+1`` and ``+period_ns=1.25``.
+These are not the sign-off command's bench check; that check runs in CI (``make bench``) and in the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - RTL
+     - bench and model
+   * - old
+     - release 1.1's ``rtl/`` (``0d7f9b9``)
+     - ``b90d07c``
+   * - base
+     - the first six mends, with the association marks but without the merge of later reports
+     - ``b90d07c``
+   * - rmw
+     - base with the merge, the refill of a marked station as an association without buffer status
+     - ``b90d07c``
+   * - rmw2
+     - ``b90d07c``
+     - ``b90d07c``
+   * - rmw3
+     - ``d22f722``
+     - ``d22f722`` (the same as ``b90d07c``)
+
+Directed tests on release 1.1
+-----------------------------
+
+Each directed test run alone in the old build fails; the first error of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - test
+     - errors
+     - first error
+   * - ``assoc_mu``
+     - 31
+     - context of link 0 station 9 reads 80001f2e3d4c0000, expected 8009000000000000: MU-EDCA timers 1f2e3d4c after its association, expected 0
+   * - ``ps_seed``
+     - 2
+     - link 0 raised TX requests at slots 3 9 20 25 35 and link 1 at slots 3 13 26 32 35 37, expected the same slots once both LFSRs restarted from ``LFSR_SEED``
+   * - ``ps_assoc``
+     - 4
+     - link 0 station 5 reads 80000a0b0c0d0025 after its association while link 0 was stopped, expected active with the trigger and MU-EDCA timers at 0
+   * - ``ps_assoc_update``
+     - 12
+     - link 0 station 17 reads eb541122334401be after an association and a report while link 0 was stopped, expected eb54000000000000
+   * - ``ps_refill_slot``
+     - 1
+     - set 0 of link 0 after the restart has stations 255 3 2 1, and station 255 left the link while it was stopped
+   * - ``round_robin``
+     - 4
+     - trigger of link 0 shown when ``desc_`` freed at cycle 3827, ahead of the set of link 2 armed at cycle 3675; link 1 was served last
+   * - ``ledger_ignored``
+     - 8
+     - ``ENGINE`` link 0 reads 00102344 after TX ended with an arm outstanding and no TX in progress, expected bits 22:20 = 5
+   * - ``ps_phy_reset``
+     - 6
+     - link 0 station 0 has trigger timer 300 (``IND_RDATA0`` 0000012c) after five slot events while stopped and a PHY reset, expected 295
+
+The mend of the third fault
+---------------------------
+
+The association marks alone (build base) passed ``ps_assoc`` but failed ``ps_assoc_update`` with 4 errors: a report and a status write after the association wrote the station's word without its mark, so the refill kept the old timers of stations 17 and 530 (``eb541122334401be`` and ``f5dc050607080056``).
+With the merge (build rmw) the timers came out 0, and the same test still failed with 4 errors, because the refill applied a marked station as an association from the queue manager, with an unknown buffer status, and lost the report's queue size (``8000000000000000`` for ``eb54000000000000``).
+In ``b90d07c`` an association takes its buffer status from its data, which the status interface sends as 0 for an association from the queue manager and as the word's fields for a marked refill.
+
+The bench on the mend
+---------------------
+
+In build rmw2 (``b90d07c``) all 12 runs of ``design.json`` pass, the eight directed tests among them, four runs at a time beside the flow.
+
+The CI run of ``b90d07c`` (``.ci/run`` in a clean clone with an empty HOME) passed every part but the 900 MHz grade's bench, which failed its power-save run with 7 errors at a period of 1.11111 ns.
+Its first error was ``review7_stopped_link_updates``: 241 updates for link 1 alone waited more than 3 cycles while link 1 was stopped.
+In ``b90d07c`` every report read its word first while any link was stopping, stopped or refilling, which takes the bank for three cycles, so ``qm_ready`` fell for updates although no mark was held.
+The later errors of that run (link 2 did not arm in ``review9_common_gate_descriptor``, and link 2 then did not stop in time) followed from it: the same run on the base build passed at 1.11111 ns.
+In ``d22f722`` the merge is on only from an association that sets a mark until every link runs again.
+In build rmw3 all 12 runs pass at 1.25 ns, and the power-save run passes at 1.11111 ns.

@@ -6,6 +6,19 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 
 <img src="runs/final.png" width="320" alt="Final layout of release 1.1 (ledger-2): the L, context and status banks, placement regions and clock trunks">
 
+## Release 1.2 (in progress)
+
+Release 1.2 is release 1.1 with seven functional faults mended in the RTL: an association that kept the MU-EDCA timers, a seed write lost while the link is stopped, an association lost at the restart of a stopped link, a slot event during the refill that swept old contexts, a round robin decided before the stream was free, a ledger that closed on events that the engine ignores, and a PHY reset that cleared the count of slots taken during a stop (design review, Faults of release 1.1).
+Each has a directed bench test that fails on release 1.1's RTL and passes on the mend, and a patch in `tests/cases/faults` that plants it again for the sign-off command's faults check.
+Release 1.1's charge fix and race test are part of `rtl/`, `tb/` and `model/`, so the next layout is a new run of the whole flow from `rtl/`.
+
+What stands at this commit:
+
+- RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
+- Release 1.2's layout is not built yet and not signed off. route-6, `make databases` from an empty build folder with the flow inputs of `d22f722`, is under way (runs, Faults of release 1.1).
+- The tables of release 1.1.1, 1.1 and 1.0 below are of release 1.1's layout and RTL (`464b2f2`, judged again at `19eaf98`), not of `rtl/` as it stands.
+- Release 1.1's ECO files stay in the tree outside the build and CI: `eco/ledger_rtl.patch`, `eco/ledger_bench.patch`, `flow/ledger.mk`, `flow/ledger/`, `flow/config_ledger.mk` and `signoff/cae_ledger.toml`. They run at `19eaf98`, whose make includes `flow/ledger.mk` and whose `rtl/` is release 1.0's.
+
 ## Release 1.1.1
 
 Release 1.1.1 is commit `19eaf98`. Its layouts are those of release 1.1 for both configurations: no stage input changed since `464b2f2`, so every stamp of release 1.0's flow and of release 1.1's ECO hashes the same files, and the run below repeated every figure of signoff-8.
@@ -37,7 +50,7 @@ No target is missed: the 81.7 ps spans two domains, which the specification's ta
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one functional fix, made as an ECO on release 1.0's final database: a descriptor accepted in the same cycle as the next arm of its link is no longer charged to the new TXOP (design review, Weaknesses found after RTL freeze, 5; interface, TXOP ledger).
-The fix and its test are patches in `eco/`, which make applies to a copy of the sources in `build/ledger/src`; `rtl/`, `tb/` and release 1.0's flow scripts are unchanged, so `make` still rebuilds release 1.0's database with its figures.
+At release 1.1 the fix and its test were patches in `eco/`, which make applied to a copy of the sources in `build/ledger/src`, while `rtl/`, `tb/` and release 1.0's flow scripts stayed as they were; since `0d7f9b9` both are part of `rtl/`, `tb/` and `model/`.
 The ECO (`flow/ledger/eco.tcl`) adds five gates by query in the places of fill cells beside the charge register, legalizes them with every other cell locked, routes only their nets and the router's cut-wire nets, and leaves the clock tree and every other wire alone; its database, extraction, timing check and views are in `build/ledger` and `build/views_ledger`.
 Its sign-off configuration is `signoff/cae_ledger.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.0's final database, goals on the frozen figures set from the planned change, and the released RTL planted back as a fault.
 
@@ -66,12 +79,12 @@ The ECO's own timing stage, on its extraction, gave every mode at SS, TT and FF 
 ## Rebuilding from an empty build folder
 
 `make signoff` from a clean clone of `464b2f2` with an empty build folder did not rebuild release 1.1: release 1.0's sign-off run started beside the ledger ECO's router, and the kernel's out-of-memory killer ended the router at 27 GB, so release 1.1 was neither built nor judged.
-Since then `make signoff` first builds every database of both releases, one stage at a time (`make databases`), and starts the two sign-off runs side by side only when nothing is left to build, so that no router runs beside a sign-off run.
+From `19eaf98` on, `make signoff` first builds every database, one stage at a time (`make databases`), and starts the sign-off runs only when nothing is left to build, so that no router runs beside a sign-off run. At `19eaf98` that was both releases' databases and two sign-off runs side by side; since `0d7f9b9` it is the one flow from `rtl/` and one sign-off run.
 Every recipe line's wall time and the peak memory of its largest process go to `build/record/stages.txt`, the memory summed over each step's processes and the machine's memory in use go beside it, and `make run-record` prints them as a table.
-None of this changes a stage's inputs, so the layouts of both releases are those of release 1.1.
+At `19eaf98` none of this changed a stage's inputs, so the layouts of both releases were those of release 1.1.
 The two sign-off runs side by side peak at about 38 GiB of the machine's 47, so neither may share the machine with a router (about 35 GiB).
 
-From an empty folder the whole run takes longer than a working session on this machine, so it is made in steps that resume from the stamps:
+From an empty folder the whole run takes longer than a working session on this machine, so it is made in steps that resume from the stamps. The times are those of signoff-9, at `19eaf98`:
 
 | step | what it builds | time |
 |---|---|---|
@@ -84,8 +97,9 @@ signoff-9 is that rebuild, `make signoff` from a clean clone of `19eaf98` with a
 ## 900 MHz grade (release 2.0, in progress)
 
 The 900 MHz grade is release 1.1's function with `clk_core` at 900 MHz and `clk_cfg` at 450 MHz, for an SoC part that keeps the same floorplan, so it must drop in at the same outline, pins, macros and interfaces (Marmolada-CAE 900 MHz grade).
-It is built beside release 1.x by `make g900-STAGE` in `build/g900`, from release 1.1's sources with the ledger's unread subtraction left out, with its own SDC, settings and sign-off configuration (`signoff/cae_900.toml`); release 1.x's stage inputs are unchanged.
+It is built beside release 1.x by `make g900-STAGE` in `build/g900`, from `rtl/` with the ledger's unread subtraction left out (`g900/ledger_remaining.patch`), with its own SDC, settings and sign-off configuration (`signoff/cae_900.toml`); release 1.x's stage inputs are unchanged.
 It is not signed off.
+The results below were made on release 1.1's sources, before the mends of release 1.2, and are to be made again on `rtl/` as it now stands.
 So far:
 
 - The locked bench passes on the grade's sources at the grade's clocks (18 of 18 items), and the mutants give 27 of 30 and 20 of 20, with the three equivalent survivors of release 1.x.
@@ -167,7 +181,7 @@ The test command, which `.ci/run` calls, is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | bench, mutants, coverage, release 1.1's bench, the 900 MHz grade's bench and SDC checks, the mutant proofs and the depth-16 bench beside the flow through detailed placement, then the floorplan check, the early sign-off run and the grade's early run on its netlist, with a log for each part in `build/ci` |
+| `make ci` | bench, mutants, coverage, the 900 MHz grade's bench and SDC checks, the mutant proofs and the depth-16 bench beside the flow through detailed placement, then the floorplan check, the early sign-off run and the grade's early run on its netlist, with a log for each part in `build/ci` |
 | `make bench` | `signoff run signoff/cae.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | the same command with `--only mutants` and `--only coverage` |
 | `make bench-depth16` | the bench's backpressure run with the list depth at 16, in Verilator |
@@ -176,16 +190,13 @@ The test command, which `.ci/run` calls, is `make ci`.
 | `make early` | `signoff run signoff/cae.toml --early` on the placed database |
 | `make ir` | static IR drop on the placed database |
 | `make cts`, `make hold`, `make global_route`, `make route`, `make eco`, `make final`, `make gds` | clock tree with repair at SS, hold repair at FF and TT (func) and at SS, TT and FF (shift), global routing with repair, detailed routing and fill, the ECO on the routed database (`flow/eco.tcl`), its second round for nets still near the slew limit (`flow/eco_slew.tcl`), its third round for clock sinks far from the rest of their domain (`flow/eco_clock.tcl`), the Vt stage (`flow/eco_vt.tcl`) and the check on a fresh extraction (`flow/eco_check.tcl`), final database, GDS |
-| `make views`, `make views-check-bad` | hand-off views of release 1.0 into `build/views` and of release 1.1 into `build/views_ledger`, with a late and an early timing model per corner, their read-back checks, and each check on its bad input (release 1.0's views) |
+| `make views`, `make views-check-bad` | hand-off views into `build/views`, with a late and an early timing model per corner, their read-back checks, and each check on its bad input |
 | `make picture` | layout picture from the final DEF |
-| `make ledger-src`, `make ledger-bench`, `make ledger-synth` | release 1.1's patched copy of the sources in `build/ledger/src`, its bench (`signoff run signoff/cae_ledger.toml --only lock,design,bench`), and synthesis of the patched RTL |
-| `make ledger` | release 1.1's ECO on release 1.0's final database (`flow/ledger/eco.tcl`), its extraction, the timing check of every mode at SS, TT and FF (`flow/ledger/check.tcl`), final database and GDS in `build/ledger` |
-| `make ledger-checks`, `make ledger-views` | the project's own checks and the hand-off views on release 1.1's layout alone, into `build/checks_ledger` and `build/views_ledger` |
 | `make mutant-proofs` | the equivalence proofs of two surviving mutants and their controls, which must fail (SymbiYosys) |
-| `make databases` | every database of both releases, one stage at a time: release 1.0's flow to GDS, then release 1.1's sources, synthesis and ECO to GDS |
-| `make signoff` | `make databases`, then release 1.0 (`signoff run signoff/cae.toml`, own checks, views) and release 1.1 (`signoff run signoff/cae_ledger.toml`, own checks, views) side by side; `SIGNOFF_FLAGS=--record` or `LEDGER_SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make databases` | every database of the flow to the final database, netlist and GDS, one stage at a time |
+| `make signoff` | `make databases`, then `signoff run signoff/cae.toml`, the own checks and the views; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make run-record` | each stage's start, minutes and peak memory from `build/record`, and each step's memory peaks |
-| `make g900-src`, `make g900-bench` | the 900 MHz grade's patched sources in `build/g900/src` and the locked bench on them (`signoff run signoff/cae_900.toml --only lock,design,bench`) |
+| `make g900-src`, `make g900-bench` | the 900 MHz grade's patched sources in `build/g900/src` (from `rtl/` with the patches in `g900/`) and the locked bench on them (`signoff run signoff/cae_900.toml --only lock,design,bench`) |
 | `make g900-synth` to `make g900-gds` | release 1.x's stage of that name for the grade, in `build/g900/flow` |
 | `make g900-early`, `make g900-ir` | the early sign-off run on the grade's synthesized netlist, and static IR drop on its placement with the macro estimates scaled to 900 MHz |
 | `make g900-sdc-check`, `make g900-sdc-check-bad` | the committed grade SDC against its generator, and the generator on three broken release SDCs, which it must refuse |
