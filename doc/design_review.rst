@@ -226,7 +226,7 @@ Surviving mutants
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic.
 On release 1.0 the bench catches 26 of 30 and 20 of 20, against bars of 26 and 14 (mutant runs of the release 1.0 bench, before and after the review below, gave the same draw and the same four survivors).
-On the RTL and bench of ``b90d07c``, with the mends of the faults above, the mutant check of a CI run gave the same draw, 26 of 30 and 20 of 20, and the same four survivors; the line numbers below are those of ``b90d07c``.
+On the RTL and bench of ``b90d07c`` and of ``d22f722``, with the mends of the faults above, the mutant checks of the CI runs of ``b90d07c`` and ``27b46b2`` gave the same draw, 26 of 30 and 20 of 20, and the same four survivors; the line numbers below are those of ``d22f722``.
 We traced each survivor through the RTL.
 Three change no output under any input sequence from reset, and the fourth reaches an output only through the ledger race of row 5 above.
 None of them can be caught by a bench run that passes on release 1.0, so the release 1.0 bench is unchanged.

@@ -3,7 +3,7 @@ Marmolada-CAE specification
 
 The channel access engine ``cae`` serves the three links of a tri-band Wi-Fi 7 access point (2.4, 5 and 6 GHz).
 For each link it runs EDCA contention for four access categories, keeps a 64-bit context for each of 1,024 stations, sweeps those contexts once per slot, sorts the due stations into a candidate list, and builds trigger and grant descriptors for the TX builder while a TXOP ledger charges every grant.
-It is implemented flat in ASAP7 at 800 MHz as one level, ``cae``, with about 87,000 standard cells at a list depth of 4 (48,000 were planned) and 16 SRAM macros, in an L-shaped outline around the TX builder.
+It is implemented flat in ASAP7 at 800 MHz as one level, ``cae``, with about 89,000 standard cells at a list depth of 4 (89,104 in route-6's synthesis; 48,000 were planned) and 16 SRAM macros, in an L-shaped outline around the TX builder.
 
 What is seen at the ports and registers is given in the interface note (Marmolada-CAE interface).
 This note gives the structure, the timing that the structure fixes, the clocks, the floorplan and the derived sizes.

@@ -87,3 +87,35 @@ In ``b90d07c`` every report read its word first while any link was stopping, sto
 The later errors of that run (link 2 did not arm in ``review9_common_gate_descriptor``, and link 2 then did not stop in time) followed from it: the same run on the base build passed at 1.11111 ns.
 In ``d22f722`` the merge is on only from an association that sets a mark until every link runs again.
 In build rmw3 all 12 runs pass at 1.25 ns, and the power-save run passes at 1.11111 ns.
+
+Faults check
+------------
+
+A trial of the sign-off command's faults check alone, ``signoff run signoff/cae.toml --only faults -j 4`` on the working tree of ``b90d07c`` with the patches of ``3ec13d6``, took 4,619 s beside the flow and a CI run, for the clean bench and one copy for each of the eight patches.
+Seven patches failed the bench, each first in the run of its directed test or, for ``assoc_mu_timers``, in the workload run (25 errors; ``ENGINE`` bits 19:16 set on link 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - first failing run, errors
+   * - ``assoc_mu_timers``
+     - ``+test=workload``, 25
+   * - ``stopped_seed``
+     - the power-save run, 2
+   * - ``stopped_association``
+     - the power-save run, 8
+   * - ``merge_off``
+     - the power-save run, 4
+   * - ``early_choice``
+     - ``+test=collisions,unaligned,round_robin``, 4
+   * - ``ledger_close``
+     - ``+test=ledger,ledger_race,ledger_ignored``, 8
+   * - ``phy_reset_count``
+     - the power-save run, 6
+
+``refill_sweep`` was not caught: no bench item went from pass to fail.
+That patch took ``~refill_busy`` out of the sweep's start condition alone and left it in ``sweep_hold``, so the lane queues stayed open during the refill and the sweep did not start until the lanes were quiet.
+The patch now takes the term out of both, which is release 1.1's sweep.
+That the start condition without ``~refill_busy`` passes the bench is a weakness: whether the lanes can fall quiet in the middle of a refill, and let a sweep start there, is not tested.
+In Verilator builds of ``d22f722`` with one patch each, the power-save run fails with the new ``refill_sweep`` patch (1 error: set 0 of link 0 after the restart has stations 255 3 2 1, and station 255 left the link while it was stopped) and with the ``merge_off`` patch of ``d22f722`` (4 errors: station 17 on link 0 reads eb541122334401be after an association and a report while link 0 was stopped).

@@ -163,7 +163,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
 - CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `0060457`, which ran the 900 MHz grade's bench after the ledger ECO's, passed in 27.6 minutes beside signoff-9's flow. The grade's bench now follows the release bench beside the ledger ECO's, and a run of the changed parts alone on `62aa346` (bench, then the grade's bench, synthesis and early run) took 20.9 minutes, against 20.7 minutes for the placement part and the checks after it in the full run.
-- The cell count is about 80% above the planned 48,000 at the smallest accepted list depth.
+- The cell count is about 86% above the planned 48,000 at the smallest accepted list depth: 89,104 cells in route-6's synthesis of release 1.2 (86,850 on release 1.0).
 
 ## Required tools
 
