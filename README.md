@@ -162,7 +162,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 with the same command version, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
-- CI (`make ci`) runs its parts side by side. A clean run with an empty HOME on `0060457`, which ran the 900 MHz grade's bench after the ledger ECO's, passed in 27.6 minutes beside signoff-9's flow. The grade's bench now follows the release bench beside the ledger ECO's, and a run of the changed parts alone on `62aa346` (bench, then the grade's bench, synthesis and early run) took 20.9 minutes, against 20.7 minutes for the placement part and the checks after it in the full run.
+- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `27b46b2` (the RTL, bench and CI of `d22f722`) passed in 45.5 minutes, from 17:57 to 18:42 UTC, beside route-6's synthesis, placement and router: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. The run before it, on `b90d07c`, failed only the grade's bench (runs, Faults of release 1.1).
 - The cell count is about 86% above the planned 48,000 at the smallest accepted list depth: 89,104 cells in route-6's synthesis of release 1.2 (86,850 on release 1.0).
 
 ## Required tools
