@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=powersave,ps_assoc,ps_assoc_update,ps_seed,ps_refill_slot,ps_phy_reset",
+      "+test=powersave,ps_assoc,ps_assoc_update,ps_seed,ps_refill_slot,ps_phy_reset,ps_event_edge",
       "+test=collisions,unaligned,round_robin",
       "+test=ledger,ledger_race,ledger_ignored",
       "+test=arm_race",

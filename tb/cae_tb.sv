@@ -4582,6 +4582,173 @@ module cae_tb;
     end
   endtask
 
+  // TEST: PHY EVENT AT THE STOP
+  // AC 1 alone contends on link 0, with AIFSN 10 and ECW 0 so that every backoff is 0. A medium idle
+  // event loads AIFS, and a slot event then reaches the port close to a PS_REQ write. Once the link has
+  // stopped a busy event follows, so the restart delivers no medium idle event and AIFS keeps the value
+  // it had at the stop. The engine arms when AIFS reaches 2, so the TX request comes at slot event 9 after
+  // the restart if the engine took the slot event at the stop, and at slot event 10 if it did not.
+  localparam int EDGE_AIFSN = 10;
+  localparam real EDGE_LEAD = 12.0;     // clk_core cycles from the trial start to the PS_REQ write
+  localparam real EDGE_SWEPT = 250.0;   // a stop later than this waited for a sweep
+  real edge_offset [$];
+  int edge_outcome [$];                 // 0 swept before the stop, 1 taken while stopping, 2 not taken
+
+  task automatic event_edge_trial(real delay, output int outcome);
+    bit [31:0] data;
+    bit [1:0] response;
+    real start;
+    longint start_cycle;
+    real offset;
+    real stopped;
+    int request_slot;
+    outcome = -1;
+    phy_send(0, EV_IDLE);
+    core_wait(30);
+    cfg_wait();
+    start = now();
+    start_cycle = core_cycle;
+    fork
+      begin
+        core_until(start + EDGE_LEAD);
+        ps_request(0);
+      end
+      begin
+        phy_until(0, start + delay);
+        phy_send(0, EV_SLOT);
+      end
+    join
+
+    // The clk_core half period is rounded to the time precision, so now() drifts from core_cycle over
+    // a long run. The offset is therefore taken from differences within the trial.
+    offset = last_slot[0] - start - real'(axi_write_edge - start_cycle);
+    ps_wait(0, 1'b1);
+    stopped = now() - start - real'(axi_write_edge - start_cycle);
+    model.links[0].stop_reached(now());
+    tx_forbidden[0] = 1'b1;
+    phy_send(0, EV_BUSY);
+    core_wait(20);
+    ps_start(0);
+
+    // slot events until the TX request
+    request_slot = 0;
+    for (int index = 1; index <= EDGE_AIFSN + 2 && request_slot == 0; index++) begin
+      phy_send(0, EV_SLOT);
+      phy_wait(0, 3);
+      if (tx_seen_edge[0] > last_slot_edge[0])
+        request_slot = index;
+      else
+        core_until(last_slot[0] + 130.0);
+    end
+    if (request_slot == 0) begin
+      fail($sformatf("test set-up: no TX request on link 0 in %0d slot events after the restart", EDGE_AIFSN + 2));
+      return;
+    end
+    phy_wait(0, 2);
+    phy_send(0, EV_TX_STARTED, tx_seen_ac[0]);
+    phy_wait(0, 12);
+    phy_send(0, EV_TX_ENDED, tx_seen_ac[0], 1'b1);
+
+    // The last slot event may have started a sweep, which must end before the next stop request.
+    core_until(last_slot[0] + 700.0);
+    axi_read(link_address(0, OFFSET_ENGINE), data, response);
+    if (data[21:20] != 2'b00 || data[7:4] != 4'd0)
+      fail($sformatf("ENGINE link 0 reads %08h after a successful TX, expected no arm, no TX and ECW 0 for AC 1",
+                     data));
+
+    if (stopped > EDGE_SWEPT) begin
+      outcome = 0;
+      if (request_slot != EDGE_AIFSN - 1)
+        fail($sformatf("link 0 raised its TX request at slot event %0d after the restart, expected %0d, and the slot event %0.2f cycles from the PS_REQ write started a sweep before the stop",
+                       request_slot, EDGE_AIFSN - 1, offset));
+    end else if (request_slot == EDGE_AIFSN - 1)
+      outcome = 1;
+    else if (request_slot == EDGE_AIFSN)
+      outcome = 2;
+    else
+      fail($sformatf("link 0 raised its TX request at slot event %0d after the restart, expected %0d or %0d",
+                     request_slot, EDGE_AIFSN - 1, EDGE_AIFSN));
+    if (outcome >= 0) begin
+      edge_offset.push_back(offset);
+      edge_outcome.push_back(outcome);
+    end
+  endtask
+
+  // A slot event taken from the FIFO in the first stopping cycle is not marked for a sweep, and the link
+  // stops no earlier than the second stopping cycle, later if that cycle delivers an event. Unmarked slot
+  // events taken in those two cycles reach the engine, so along the port a slot event that the engine
+  // did not take comes more than two clk_core cycles after the last one that was swept.
+  task automatic test_ps_event_edge();
+    bit [31:0] normal [4];
+    bit [1:0] response;
+    real last_swept;
+    real first_lost;
+    real swept_delay;
+    real lost_delay;
+    int outcome;
+    string text;
+    test_start("ps_event_edge");
+    fresh_start();
+    for (int ac = 0; ac < 4; ac++)
+      normal[ac] = edca_word((ac == 1) ? EDGE_AIFSN : 0, 0, 0, 30);
+    configure_link(0, normal, normal, 16, 100, 50, 4, 16'h3A5C);
+    setup_station(40, 3'b001, 1'b1, 1, 500, 32'b0, 0);
+    core_wait(40);
+    model.links[0].lose_edca(now(), "AIFS at a stop is measured by the test");
+    edge_offset.delete();
+    edge_outcome.delete();
+
+    // coarse pass until a slot event is not taken
+    swept_delay = -1.0;
+    lost_delay = -1.0;
+    for (real delay = 6.0; delay < 40.0 && lost_delay < 0.0; delay += 2.0) begin
+      event_edge_trial(delay, outcome);
+      if (outcome == 0)
+        swept_delay = delay;
+      if (outcome == 2)
+        lost_delay = delay;
+    end
+    if (swept_delay < 0.0 || lost_delay < 0.0) begin
+      fail($sformatf("test set-up: the coarse pass found no swept and not taken slot events (last swept at delay %0.1f, first not taken at %0.1f)",
+                     swept_delay, lost_delay));
+      return;
+    end
+
+    // fine passes across the stop
+    for (int pass = 0; pass < 2; pass++)
+      for (real delay = swept_delay - 0.5 + 0.25 * pass; delay <= lost_delay + 0.5; delay += 0.5)
+        event_edge_trial(delay, outcome);
+
+    // order along the port and the gap
+    last_swept = -1.0e9;
+    first_lost = 1.0e9;
+    foreach (edge_outcome[index]) begin
+      if (edge_outcome[index] == 0 && edge_offset[index] > last_swept)
+        last_swept = edge_offset[index];
+      if (edge_outcome[index] == 2 && edge_offset[index] < first_lost)
+        first_lost = edge_offset[index];
+    end
+    text = "";
+    foreach (edge_outcome[index])
+      text = {text, $sformatf(" %0.2f:%0d", edge_offset[index], edge_outcome[index])};
+    $display("ps_event_edge: offset:outcome (0 swept, 1 taken while stopping, 2 not taken)%s", text);
+    foreach (edge_outcome[index]) begin
+      if (edge_outcome[index] != 0 && edge_offset[index] < last_swept)
+        fail($sformatf("slot event %0.2f cycles from the PS_REQ write was not swept, and a later one at %0.2f was",
+                       edge_offset[index], last_swept));
+      if (edge_outcome[index] != 2 && edge_offset[index] > first_lost)
+        fail($sformatf("slot event %0.2f cycles from the PS_REQ write reached the engine, and an earlier one at %0.2f did not",
+                       edge_offset[index], first_lost));
+    end
+    if (first_lost - last_swept <= 2.0)
+      fail($sformatf("slot events %0.2f and %0.2f cycles from the PS_REQ write were swept and not taken, at most two clk_core cycles apart, so a slot event delivered as the link stopped was lost",
+                     last_swept, first_lost));
+
+    core_wait(100);
+    ind_context_write(0, 40, context_word(1'b0, 1'b0, 0, 0, 32'b0, 0), response);
+    station_links[40] = 3'b000;
+  endtask
+
   // TEST: ROUND ROBIN
   // Link 1 sends a set and its last user is held on desc_ while links 0 and 2 arm. Once the held user is
   // accepted, link 2 follows link 1 and is served first. In the second trial link 2 arms first, and the
@@ -4866,6 +5033,7 @@ module cae_tb;
         "ps_assoc_update": test_ps_assoc_update();
         "ps_refill_slot": test_ps_refill_slot();
         "ps_phy_reset": test_ps_phy_reset();
+        "ps_event_edge": test_ps_event_edge();
         "round_robin": test_round_robin();
         "ledger_ignored": test_ledger_ignored();
         default: fail($sformatf("no test named %s", names[index]));
