@@ -199,7 +199,7 @@ Each fault is also planted again by a patch in ``tests/cases/faults`` that the s
    * - 2
      - A write of ``LFSR_SEED`` while the link was stopped did not reseed the LFSR, because ``lfsr_load`` was a one-cycle ``clk_cfg`` pulse that the gated engine missed.
      - The request is held while the link is stopped (``cae_registers.v``). Of the other one-cycle requests into the gated regions, a PHY event delivered in the cycle in which the link stopped had the same cause; the sequencer now counts an event about to be delivered as work of the link (``ev_next``).
-     - ``+test=ps_seed``: 2 errors on release 1.1. Fault patch ``stopped_seed``. The event at the stop edge has no directed test.
+     - ``+test=ps_seed``: 2 errors on release 1.1. Fault patch ``stopped_seed``. ``+test=ps_event_edge`` sweeps a slot event across the stop and fails with 1 error when the sequencer ignores ``ev_next`` (fault patch ``event_at_stop``). A single event cannot show that fault at the ports, so the test compares the window of offsets in which the engine takes the event (about two cycles wide on the mend, one without it), and its smallest margin seen on the mend was 2.10 cycles against a bound of 2.
    * - 3
      - An association while the link was stopped was lost at the restart: the refill kept the station's old timers less the stopped time.
      - An association marks the links that it cannot reach in status word bits 20:18, the refill applies a marked station as an association with the word's buffer status and clears the mark, and from such an association until every link runs again a report or status write keeps the marks by reading the word first (``cae_status.v``, ``cae_clocks.v``).

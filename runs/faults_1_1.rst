@@ -118,4 +118,32 @@ Seven patches failed the bench, each first in the run of its directed test or, f
 That patch took ``~refill_busy`` out of the sweep's start condition alone and left it in ``sweep_hold``, so the lane queues stayed open during the refill and the sweep did not start until the lanes were quiet.
 The patch now takes the term out of both, which is release 1.1's sweep.
 That the start condition without ``~refill_busy`` passes the bench is a weakness: whether the lanes can fall quiet in the middle of a refill, and let a sweep start there, is not tested.
+The same cause in the PHY event path, an event delivered in the cycle in which the link stops, has its own test, ``ps_event_edge`` (``db4836c``), in the power-save run.
+Link 0 contends on AC 1 with every backoff 0, and in each of 19 to 28 trials a slot event is sent at an offset swept across the ``PS_REQ`` write, and the slot of the TX request after the restart shows whether the engine took it.
+On the mend the offsets at which the event is taken while stopping span about two ``clk_core`` cycles, and with the sequencer's ``~ev_next`` taken out (``tests/cases/faults/event_at_stop.patch``) about one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - 1.25 ns
+     - 1.11111 ns
+   * - mend, ``ps_event_edge`` alone
+     - pass (gap 2.81 cycles)
+     - pass (gap 2.32)
+   * - mend, power-save run
+     - pass, 16.0 s (gap 2.10)
+     - pass, 13.8 s (gap 2.76)
+   * - ``event_at_stop``, ``ps_event_edge`` alone
+     - 1 error
+     - 1 error
+   * - ``event_at_stop``, power-save run
+     - 1 error
+     - 1 error
+
+The error reads ``slot events -1.27 and 0.33 cycles from the PS_REQ write were swept and not taken, at most two clk_core cycles apart, so a slot event delivered as the link stopped was lost``.
+An outcome event cannot be the lost one, because an outstanding arm or a TX in progress keeps the link busy, and a lost medium idle event is replaced by the one delivered at the restart, so only a slot event's count-down shows the fault, and only across trials.
+The smallest gap on the mend, 2.10 cycles against the bound of 2, comes from the spacing of the trials.
+At 1.11111 ns the bench rounds the ``clk_core`` half period to 1 ps, so its time and its cycle count drift apart by about 80 cycles in 100,000, and the test takes every offset within one trial; other tests that compare times far apart were not checked for this.
+
 In Verilator builds of ``d22f722`` with one patch each, the power-save run fails with the new ``refill_sweep`` patch (1 error: set 0 of link 0 after the restart has stations 255 3 2 1, and station 255 left the link while it was stopped) and with the ``merge_off`` patch of ``d22f722`` (4 errors: station 17 on link 0 reads eb541122334401be after an association and a report while link 0 was stopped).

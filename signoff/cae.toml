@@ -44,3 +44,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/phy_reset_count.patch"   # +test=ps_phy_reset
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/event_at_stop.patch"     # +test=ps_event_edge
+fails = "bench"
