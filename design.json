@@ -83,7 +83,7 @@
       "+test=ledger,ledger_race,ledger_ignored",
       "+test=arm_race",
       "+test=backpressure",
-      "+test=queues",
+      "+test=queues,ps_refill_sweeps",
       "+test=assoc_mu,mutimer,mutimer_stop",
       "+test=reloads",
       "+test=reload_wait",

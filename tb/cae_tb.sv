@@ -4500,6 +4500,101 @@ module cae_tb;
     end
   endtask
 
+  // TEST: SWEEPS REQUESTED ACROSS THE REFILL
+  // Stations 255, 511, 767 and 1023, at the last address of each bank, have the largest queue sizes on
+  // link 0 and leave it while it is stopped. Meanwhile the stations at bank addresses 64, 128 and 192 of
+  // every bank associate on link 0. The refill clears their marks in all four banks in the same cycle, and
+  // each clear leaves the four lanes idle for one cycle in the middle of the refill. A sweep requested by a
+  // slot event during the refill must still wait for the whole refill, so the first set after the restart
+  // grants stations 3, 2 and 1 alone.
+  task automatic refill_sweep_trial(int offset);
+    int departed [4] = '{255, 511, 767, 1023};
+    int marked [$];
+    int seen [$];
+    int expected [$];
+    int number;
+    bit [31:0] data;
+    bit [1:0] response;
+    real restart;
+    for (int bank = 0; bank < 4; bank++)
+      for (int address = 64; address < 256; address += 64)
+        marked.push_back(256 * bank + address);
+    foreach (departed[index])
+      setup_station(departed[index], 3'b001, 1'b1, 1, 4000 - index, 32'b0, 0);
+    for (int station = 1; station <= 3; station++)
+      setup_station(station, 3'b001, 1'b1, 1, 10 * station, 32'b0, 0);
+    core_wait(40);
+
+    // departures and marked associations while stopped
+    ps_stop(0);
+    foreach (departed[index]) begin
+      qm_put(qm_word(1, 3'b000, 0, 0, departed[index]));
+      station_links[departed[index]] = 3'b000;
+    end
+    foreach (marked[index]) begin
+      qm_put(qm_word(1, 3'b001, 0, 0, marked[index]));
+      station_links[marked[index]] = 3'b001;
+    end
+    core_wait(40);
+
+    // restart with a slot event while the link refills
+    tx_forbidden[0] = 1'b0;
+    link_refilling[0] = 1'b1;
+    axi_write(ADDR_PS_REQ, {29'b0, model.ps_req & 3'b110});
+    restart = real'(axi_write_edge);
+    model.restart(0, restart);
+    core_until(restart + offset);
+    phy_send(0, EV_SLOT);
+    axi_read(ADDR_PS_STATUS, data, response);
+    if (!data[4])
+      fail($sformatf("test set-up: PS_STATUS reads %03h just after the slot event %0d cycles from the restart, so link 0 no longer refilled",
+                     data, offset));
+    ps_wait(0, 1'b0);
+    link_refilling[0] = 1'b0;
+
+    // slot events until link 0 sends a set
+    next_slot[0] = now() + 100.0;
+    for (int round = 0; round < 6 && set_after(0, restart, seen) < 0; round++)
+      slot_step(0, 700);
+    number = set_after(0, restart, seen);
+    expected = '{3, 2, 1};
+    if (number < 0)
+      fail($sformatf("link 0 sent no set in six slots after its restart (slot event %0d cycles into the refill)",
+                     offset));
+    else if (seen != expected)
+      fail($sformatf("set %0d of link 0 after a slot event %0d cycles into the refill has stations%s, expected%s",
+                     number, offset, station_list(seen), station_list(expected)));
+    foreach (departed[index])
+      check_context(0, departed[index]);
+    check_context(0, marked[marked.size() - 1]);
+
+    // leave link 0 as found
+    foreach (marked[index]) begin
+      qm_put(qm_word(1, 3'b000, 0, 0, marked[index]));
+      station_links[marked[index]] = 3'b000;
+    end
+    for (int station = 1; station <= 3; station++) begin
+      qm_put(qm_word(1, 3'b000, 0, 0, station));
+      station_links[station] = 3'b000;
+    end
+    core_wait(40);
+  endtask
+
+  // Offsets 40, 150 and 300 fall just ahead of the clears at bank addresses 64, 128 and 192, and offset
+  // 450 after the last of them.
+  task automatic test_ps_refill_sweeps();
+    int offsets [4] = '{40, 150, 300, 450};
+    bit [31:0] normal [4];
+    test_start("ps_refill_sweeps");
+    for (int ac = 0; ac < 4; ac++)
+      normal[ac] = edca_word((ac == 1) ? 1 : 0, 0, 0, 3000);
+    foreach (offsets[index]) begin
+      fresh_start();
+      configure_link(0, normal, normal, 100, 100, 50, 4, 16'h2B07);
+      refill_sweep_trial(offsets[index]);
+    end
+  endtask
+
   // TEST: PHY RESET DURING A STOP
   // Stations 0 to 7 are active on every link with trigger timers 300 + 10 station + link. Each slot event
   // from the stop request on is taken from the trigger timers once at the refill, also when a PHY reset
@@ -5034,6 +5129,7 @@ module cae_tb;
         "ps_refill_slot": test_ps_refill_slot();
         "ps_phy_reset": test_ps_phy_reset();
         "ps_event_edge": test_ps_event_edge();
+        "ps_refill_sweeps": test_ps_refill_sweeps();
         "round_robin": test_round_robin();
         "ledger_ignored": test_ledger_ignored();
         default: fail($sformatf("no test named %s", names[index]));
