@@ -207,7 +207,7 @@ Each fault is also planted again by a patch in ``tests/cases/faults`` that the s
    * - 4
      - A slot event during the refill started a sweep that read contexts from before the stop, so a station that had left the link was granted.
      - A sweep requested while the refill is not yet applied waits, with the lane queues open, until it is (``cae_sweep.v``).
-     - ``+test=ps_refill_slot``: 1 error on release 1.1. Fault patch ``refill_sweep``. The start condition alone without the refill term passes the bench: whether the lanes can fall quiet in the middle of a refill and let a sweep start there is not tested (runs, Faults of release 1.1).
+     - ``+test=ps_refill_slot``: 1 error on release 1.1. Fault patch ``refill_sweep``. ``+test=ps_refill_sweeps`` (run ``+test=queues,ps_refill_sweeps``) also catches the start condition alone without the refill term (3 errors), which ``ps_refill_slot`` misses: the lanes fall quiet in the middle of a refill only when every bank clears a mark at the same address, and the test sets such marks. It relies on the four banks' refill walks staying in step, with no builder read or software access during the refill.
    * - 5
      - The round robin was decided when the builder went idle, while ``desc_`` could still hold the last user of another set, so a link that became ready later lost its turn.
      - A set is taken up only when ``desc_`` is empty, no cancel is owed and no list is reaching the builder (``cae_builder.v``).

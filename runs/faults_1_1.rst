@@ -117,7 +117,25 @@ Seven patches failed the bench, each first in the run of its directed test or, f
 ``refill_sweep`` was not caught: no bench item went from pass to fail.
 That patch took ``~refill_busy`` out of the sweep's start condition alone and left it in ``sweep_hold``, so the lane queues stayed open during the refill and the sweep did not start until the lanes were quiet.
 The patch now takes the term out of both, which is release 1.1's sweep.
-That the start condition without ``~refill_busy`` passes the bench is a weakness: whether the lanes can fall quiet in the middle of a refill, and let a sweep start there, is not tested.
+The start condition without ``~refill_busy`` passed the bench then.
+The refill walks of the four banks start together and advance in step, two cycles per address, and the lanes keep pace, so with that patch the lanes fell quiet during ``ps_refill_slot``'s refill only before the first entry reached them (7 cycles) and after the last address, and the sweep started after the whole refill.
+A mark clear costs its bank one extra cycle, and when every bank clears a mark at the same address all four lanes are idle together for a cycle.
+``ps_refill_sweeps`` (``1078b1a``, in the run ``+test=queues,ps_refill_sweeps``) gives 12 stations at bank addresses 64, 128 and 192 an association during the stop, sends the four stations at the last address of each bank off the link, and sends a slot event 40, 150, 300 or 450 cycles into the refill; the first set after the restart must be stations 3, 2 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - ``ps_refill_sweeps``, 1.25 ns and 1.11111 ns
+   * - ``d22f722``
+     - pass (seeds 1 to 6)
+   * - start condition without ``~refill_busy``
+     - 3 errors (offsets 40, 150 and 300): ``set 0 of link 0 after a slot event 40 cycles into the refill has stations 255 511 767 1023, expected 3 2 1``
+   * - ``refill_sweep.patch``
+     - 4 errors
+
+The test relies on the walks staying in step, which a builder read or software status access in one bank during the refill would break, and the 7 idle cycles at the start of each refill are not aimed at.
+A first version of the test ran two trials without a reset between them, and on ``d22f722`` link 0 then did not stop within 4,000 cycles (``PS_STATUS`` 0x010); each trial now starts from reset, and that stop was not traced.
 The same cause in the PHY event path, an event delivered in the cycle in which the link stops, has its own test, ``ps_event_edge`` (``db4836c``), in the power-save run.
 Link 0 contends on AC 1 with every backoff 0, and in each of 19 to 28 trials a slot event is sent at an offset swept across the ``PS_REQ`` write, and the slot of the TX request after the restart shows whether the engine took it.
 On the mend the offsets at which the event is taken while stopping span about two ``clk_core`` cycles, and with the sequencer's ``~ev_next`` taken out (``tests/cases/faults/event_at_stop.patch``) about one:
