@@ -9,7 +9,7 @@ The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an
 ## Release 1.2 (in progress)
 
 Release 1.2 is release 1.1 with seven functional faults mended in the RTL: an association that kept the MU-EDCA timers, a seed write lost while the link is stopped, an association lost at the restart of a stopped link, a slot event during the refill that swept old contexts, a round robin decided before the stream was free, a ledger that closed on events that the engine ignores, and a PHY reset that cleared the count of slots taken during a stop (design review, Faults of release 1.1).
-Each has a directed bench test that fails on release 1.1's RTL and passes on the mend, and a patch in `tests/cases/faults` that plants it again for the sign-off command's faults check; a ninth test, `ps_event_edge`, covers a PHY event delivered as a link stops, a fault of the same cause as the lost seed write.
+Each has a directed bench test that fails on release 1.1's RTL and passes on the mend, and a patch in `tests/cases/faults` that plants it again for the sign-off command's faults check; a ninth test, `ps_event_edge`, covers a PHY event delivered as a link stops, a fault of the same cause as the lost seed write, and a tenth, `ps_refill_sweeps`, a sweep that starts in the middle of a refill.
 Release 1.1's charge fix and race test are part of `rtl/`, `tb/` and `model/`, so the next layout is a new run of the whole flow from `rtl/`.
 
 What stands at this commit:
