@@ -165,3 +165,83 @@ The smallest gap on the mend, 2.10 cycles against the bound of 2, comes from the
 At 1.11111 ns the bench rounds the ``clk_core`` half period to 1 ps, so its time and its cycle count drift apart by about 80 cycles in 100,000, and the test takes every offset within one trial; other tests that compare times far apart were not checked for this.
 
 In Verilator builds of ``d22f722`` with one patch each, the power-save run fails with the new ``refill_sweep`` patch (1 error: set 0 of link 0 after the restart has stations 255 3 2 1, and station 255 left the link while it was stopped) and with the ``merge_off`` patch of ``d22f722`` (4 errors: station 17 on link 0 reads eb541122334401be after an association and a report while link 0 was stopped).
+
+Release 1.2's layout (route-6)
+------------------------------
+
+route-6 is ``make databases`` in a clean clone whose flow inputs are those of ``d22f722``, with an empty build folder, started at 17:34 UTC (a first start at 16:21 on ``b90d07c``'s status interface was ended in detailed routing when ``d22f722`` changed it).
+A CI run and the bench builds of this record ran beside it.
+Stage times from the stage record (``make run-record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - started (UTC)
+     - minutes
+   * - synthesis (89,104 cells)
+     - 17:34
+     - 2.4
+   * - floorplan (54.0% of the L)
+     - 17:37
+     - 1.9
+   * - global placement, scan stitching and repair
+     - 17:39
+     - 10.8
+   * - detailed placement (WNS 0)
+     - 17:50
+     - 3.2
+   * - clock tree (WNS 0)
+     - 17:53
+     - 4.5
+   * - hold repair, func FF, func TT, shift
+     - 17:58
+     - 11.1
+   * - global routing with repair (WNS 0, hold +25.0 ps, no overflow)
+     - 18:09
+     - 5.6
+   * - detailed routing, 12 threads (0 markers after 16 passes, 33.0 GiB)
+     - 18:14
+     - 76.0
+   * - extraction of the routed database
+     - 19:30
+     - 0.8
+
+The route step took 1 h 56 min, against 2 h 16 min in signoff-9.
+On the global routes the clock report gives, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, region
+     - sinks
+     - earliest, latest (ps)
+     - skew (ps)
+   * - ``clk_core``, link0
+     - 2,244
+     - 325.3, 350.5
+     - 25.2
+   * - ``clk_core``, link2
+     - 2,244
+     - 323.8, 361.4
+     - 37.6
+   * - ``clk_core``, common
+     - 2,070
+     - 301.4, 348.3
+     - 46.9
+   * - ``clk_core``, rest
+     - 1,305
+     - 307.8, 408.9
+     - 101.2
+   * - ``clk_cfg``
+     - 1,157
+     - 309.6, 391.7
+     - 82.1
+   * - ``clk_phy2``
+     - 139
+     - 237.7, 314.8
+     - 77.1
+
+On this estimate ``clk_core`` misses its limits on the extracted layout (350 ps of insertion and 80 ps of skew at SS), in the rest region, and ``clk_cfg`` is 2.1 ps above its 80 ps of skew.
+The ECO's first and third rounds on the routed database size and move far leaf buffers and move clock sinks outside the window of their domain, and whether they bring these figures within the limits is not known yet.
+``clk_phy2`` arrives about 120 ps later than ``clk_phy0`` and ``clk_phy1`` (114.5 to 128.3 ps), which was not traced.

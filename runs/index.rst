@@ -494,3 +494,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 2,555, 273, 172, 18, then the stop
      - n/a
      - ``grade_trial.rst``
+   * - route-6
+     - ``make databases`` from an empty build folder with the flow inputs of ``d22f722`` (release 1.2's RTL): 89,104 cells synthesized, 54.0% of the L at the floorplan, WNS 0 at placement, tree and global routing, no overflow (23.7%); detailed routing 0 markers after 16 passes in 76.0 minutes at 33.0 GiB (12 threads); clocks on the global routes at SS: ``clk_core`` 301.4 to 408.9 ps (107.6 ps of skew), ``clk_cfg`` 309.6 to 391.7 ps (82.1 ps)
+     - 0 (global routing)
+     - 0
+     - +25.0 (global routing)
+     - 0, 23.7%
+     - 0 markers
+     - 22,409 (global routing)
+     - ``faults_1_1.rst``
