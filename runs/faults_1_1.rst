@@ -245,3 +245,17 @@ On the global routes the clock report gives, at SS:
 On this estimate ``clk_core`` misses its limits on the extracted layout (350 ps of insertion and 80 ps of skew at SS), in the rest region, and ``clk_cfg`` is 2.1 ps above its 80 ps of skew.
 The ECO's first and third rounds on the routed database size and move far leaf buffers and move clock sinks outside the window of their domain, and whether they bring these figures within the limits is not known yet.
 ``clk_phy2`` arrives about 120 ps later than ``clk_phy0`` and ``clk_phy1`` (114.5 to 128.3 ps), which was not traced.
+
+The first ECO round (eco-16) started at 19:31 and took 58.4 minutes at 35.9 GiB, with a CI run beside it.
+Its log gives, on route-6's extraction:
+
+.. code-block:: text
+
+   eco: clock pins over 50 ps on 11 nets; 8 leaf buffers sized up and moved, 0 copied, 3 buffers added
+   eco: 200 pins over 272.0 ps on the extraction; 59 nets: 56 drivers sized up, 2 buffered at the driver, 1 split
+   eco: 359 cells new, moved or resized; 542 nets to route again
+   eco: 180 nets with a wire end on a GCell line inside a pin routed again
+
+Hold went from -2.6 ps to +10.0 ps on the estimate, and the router reached 0 markers after 10 passes (3,577 after the first, 363 after the second).
+The second round started at 20:30; the third round, the Vt stage, the check on a fresh extraction, the final database and the sign-off run have not run.
+The stamps of route-6 are in its build folder, so ``make databases`` with the same flow inputs resumes after the last stage that ended.

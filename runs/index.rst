@@ -503,3 +503,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers
      - 22,409 (global routing)
      - ``faults_1_1.rst``
+   * - eco-16
+     - route-6's first ECO round (``flow/eco.tcl``, 8 threads): clock pins over 50 ps on 11 nets (8 leaf buffers sized up and moved, 3 buffers added), 59 nets with pins over 272 ps of slew mended, hold repaired on the extraction (-2.6 ps before, +10.0 ps after, estimate), 359 cells new, moved or resized and 542 nets routed again; 0 markers after 10 passes in 58.4 minutes at 35.9 GiB
+     - n/a
+     - n/a
+     - +10.0 (estimate)
+     - n/a
+     - 0 markers
+     - n/a
+     - ``faults_1_1.rst``
