@@ -164,6 +164,8 @@ An outcome event cannot be the lost one, because an outstanding arm or a TX in p
 The smallest gap on the mend, 2.10 cycles against the bound of 2, comes from the spacing of the trials.
 At 1.11111 ns the bench rounds the ``clk_core`` half period to 1 ps, so its time and its cycle count drift apart by about 80 cycles in 100,000, and the test takes every offset within one trial; other tests that compare times far apart were not checked for this.
 
+CI runs of ``.ci/run`` in clean clones with an empty HOME: ``b90d07c`` failed only the grade's bench (above); ``27b46b2`` passed in 45.5 minutes, from 17:57 to 18:42 UTC; ``1078b1a``, with both further tests, passed in 49 minutes, from 19:57 to 20:46 UTC. Both passing runs gave mutants 26 of 30 and 20 of 20 with the four survivors of release 1.1, and coverage 99.4% of lines and 98.7% of branches.
+
 In Verilator builds of ``d22f722`` with one patch each, the power-save run fails with the new ``refill_sweep`` patch (1 error: set 0 of link 0 after the restart has stations 255 3 2 1, and station 255 left the link while it was stopped) and with the ``merge_off`` patch of ``d22f722`` (4 errors: station 17 on link 0 reads eb541122334401be after an association and a report while link 0 was stopped).
 
 Release 1.2's layout (route-6)

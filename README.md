@@ -15,7 +15,7 @@ Release 1.1's charge fix and race test are part of `rtl/`, `tb/` and `model/`, s
 What stands at this commit:
 
 - RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
-- Release 1.2's layout is not built yet and not signed off. route-6, `make databases` from an empty build folder with the flow inputs of `d22f722`, is under way (runs, Faults of release 1.1).
+- Release 1.2's layout is not finished and not signed off. route-6, `make databases` from an empty build folder with the flow inputs of `d22f722`, reached the routed database (0 markers after 16 passes, WNS 0 and no overflow at global routing) and the first ECO round (eco-16, 0 markers after 10 passes); the second and third rounds, the Vt stage, the final database, the GDS and the sign-off run have not run (runs, Faults of release 1.1). `make databases` resumes from the stamps of that build folder.
 - The tables of release 1.1.1, 1.1 and 1.0 below are of release 1.1's layout and RTL (`464b2f2`, judged again at `19eaf98`), not of `rtl/` as it stands.
 - Release 1.1's ECO files stay in the tree outside the build and CI: `eco/ledger_rtl.patch`, `eco/ledger_bench.patch`, `flow/ledger.mk`, `flow/ledger/`, `flow/config_ledger.mk` and `signoff/cae_ledger.toml`. They run at `19eaf98`, whose make includes `flow/ledger.mk` and whose `rtl/` is release 1.0's.
 
@@ -162,7 +162,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 with the same command version, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
-- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `27b46b2` (the RTL, bench and CI of `d22f722`) passed in 45.5 minutes, from 17:57 to 18:42 UTC, beside route-6's synthesis, placement and router: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. The run before it, on `b90d07c`, failed only the grade's bench (runs, Faults of release 1.1).
+- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `1078b1a` (the RTL, bench and CI of this commit) passed in 49 minutes, from 19:57 to 20:46 UTC, beside route-6's first ECO round: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. Earlier runs on `b90d07c` (the grade's bench failed) and `27b46b2` (passed) are in the run record (runs, Faults of release 1.1).
 - The cell count is about 86% above the planned 48,000 at the smallest accepted list depth: 89,104 cells in route-6's synthesis of release 1.2 (86,850 on release 1.0).
 
 ## Required tools
