@@ -259,5 +259,7 @@ Its log gives, on route-6's extraction:
    eco: 180 nets with a wire end on a GCell line inside a pin routed again
 
 Hold went from -2.6 ps to +10.0 ps on the estimate, and the router reached 0 markers after 10 passes (3,577 after the first, 363 after the second).
-The second round started at 20:30; the third round, the Vt stage, the check on a fresh extraction, the final database and the sign-off run have not run.
+The second round (eco-17) started at 20:30 and took 44.9 minutes at 35.8 GiB, alone on the machine after the CI run ended.
+On eco-16's extraction it found 12 pins over 272 ps of slew on 5 nets and sized up their drivers, routed those nets and 80 cut-wire nets again, and reached 0 markers after 8 passes (1,099 after the first); the worst hold slack on its estimate is +0.8 ps.
+The third round started at 21:16 and was ended with the working session; it, the Vt stage, the check on a fresh extraction, the final database and the sign-off run have not run.
 The stamps of route-6 are in its build folder, so ``make databases`` with the same flow inputs resumes after the last stage that ended.

@@ -512,3 +512,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers
      - n/a
      - ``faults_1_1.rst``
+   * - eco-17
+     - route-6's second ECO round (``flow/eco_slew.tcl``, 8 threads) on eco-16's extraction: 12 pins over 272 ps of slew, 5 drivers sized up, 10 nets and 80 cut-wire nets routed again; hold +0.8 ps on the estimate; 0 markers after 8 passes in 44.9 minutes at 35.8 GiB
+     - n/a
+     - n/a
+     - +0.8 (estimate)
+     - n/a
+     - 0 markers
+     - n/a
+     - ``faults_1_1.rst``
