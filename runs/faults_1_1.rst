@@ -261,5 +261,16 @@ Its log gives, on route-6's extraction:
 Hold went from -2.6 ps to +10.0 ps on the estimate, and the router reached 0 markers after 10 passes (3,577 after the first, 363 after the second).
 The second round (eco-17) started at 20:30 and took 44.9 minutes at 35.8 GiB, alone on the machine after the CI run ended.
 On eco-16's extraction it found 12 pins over 272 ps of slew on 5 nets and sized up their drivers, routed those nets and 80 cut-wire nets again, and reached 0 markers after 8 passes (1,099 after the first); the worst hold slack on its estimate is +0.8 ps.
-The third round started at 21:16 and was ended with the working session; it, the Vt stage, the check on a fresh extraction, the final database and the sign-off run have not run.
+The third round started at 21:16. On eco-17's extraction it reads, at SS:
+
+.. code-block:: text
+
+   eco_clock: clk_core: 7863 sinks, 291.6 to 374.8 ps
+   eco_clock: clk_core: window 312.7 to 367.7 ps holds 7817 sinks
+   eco_clock: clk_phy2: 139 sinks, 203.7 to 267.2 ps
+   eco_clock: clk_cfg: 1157 sinks, 282.0 to 360.8 ps
+   eco_clock: clk_cfg: window 308.3 to 363.3 ps holds 1155 sinks
+   eco_clock: 16 sinks moved
+
+On this measure ``clk_cfg`` spreads over 78.8 ps, and ``clk_core`` over 83.2 ps with its latest sinks above 350 ps; the window that the round moves sinks into ends at 367.7 ps, so ``clk_core``'s insertion on the final layout is the first figure to read. The round was ended with the working session in its router's first pass, and it, the Vt stage, the check on a fresh extraction, the final database and the sign-off run have not run.
 The stamps of route-6 are in its build folder, so ``make databases`` with the same flow inputs resumes after the last stage that ended.
