@@ -79,7 +79,7 @@ $(B)/synth.v: $(B)/synth.stamp | $(LVT_LIBS) $(RVT_LIBS)
 # FLOORPLAN
 
 $(B)/floorplan.stamp: $(B)/synth.v FORCE
-	$(call stamp,$(B)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+	$(call stamp,$(B)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/common.tcl flow/slvt.tcl flow/config.mk constraints/cae_func.sdc)
 
 $(B)/floorplan.odb: $(B)/floorplan.stamp
 	$(OPENROAD) -log $(B)/logs/floorplan.log flow/floorplan.tcl
@@ -87,7 +87,7 @@ $(B)/floorplan.odb: $(B)/floorplan.stamp
 # SCAN FLOP SWAP
 
 $(B)/scan.stamp: $(B)/floorplan.odb FORCE
-	$(call stamp,$(B)/floorplan.odb flow/scan_swap.tcl flow/common.tcl flow/config.mk)
+	$(call stamp,$(B)/floorplan.odb flow/scan_swap.tcl flow/common.tcl flow/slvt.tcl flow/config.mk)
 
 $(B)/scan.odb: $(B)/scan.stamp
 	$(OPENROAD) -log $(B)/logs/scan.log flow/scan_swap.tcl
@@ -95,7 +95,7 @@ $(B)/scan.odb: $(B)/scan.stamp
 # GLOBAL PLACEMENT, STITCH AND REPAIR
 
 $(B)/global_place.stamp: $(B)/scan.odb FORCE
-	$(call stamp,$(B)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+	$(call stamp,$(B)/scan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl flow/slvt.tcl flow/config.mk constraints/cae_func.sdc)
 
 $(B)/global_place.odb: $(B)/global_place.stamp
 	$(OPENROAD) -log $(B)/logs/global_place.log flow/global_place.tcl
@@ -103,7 +103,7 @@ $(B)/global_place.odb: $(B)/global_place.stamp
 # DETAILED PLACEMENT
 
 $(B)/place.stamp: $(B)/global_place.odb FORCE
-	$(call stamp,$(B)/global_place.odb flow/detail_place.tcl flow/picture.py flow/common.tcl flow/config.mk constraints/cae_func.sdc)
+	$(call stamp,$(B)/global_place.odb flow/detail_place.tcl flow/picture.py flow/common.tcl flow/slvt.tcl flow/config.mk constraints/cae_func.sdc)
 
 $(B)/place.odb: $(B)/place.stamp
 	$(OPENROAD) -log $(B)/logs/place.log flow/detail_place.tcl
@@ -111,7 +111,7 @@ $(B)/place.odb: $(B)/place.stamp
 # CLOCK TREE, HOLD AND SETUP REPAIR
 
 $(B)/cts.stamp: $(B)/place.odb FORCE
-	$(call stamp,$(B)/place.odb flow/cts.tcl flow/clock_report.tcl flow/common.tcl flow/config.mk flow/config_route.mk \
+	$(call stamp,$(B)/place.odb flow/cts.tcl flow/clock_report.tcl flow/common.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk \
 	  constraints/cae_func.sdc)
 
 $(B)/cts.odb: $(B)/cts.stamp
@@ -119,7 +119,7 @@ $(B)/cts.odb: $(B)/cts.stamp
 
 # HOLD REPAIR AT FF AND TT, AND IN SHIFT MODE
 
-HOLD_INPUTS = flow/hold.tcl flow/common.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc \
+HOLD_INPUTS = flow/hold.tcl flow/common.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk constraints/cae_func.sdc \
   constraints/cae_shift.sdc
 
 # Hold repair starts from the tree stage's database. A grade with a tree step of its own after
@@ -150,14 +150,14 @@ $(B)/hold.odb: $(B)/hold.stamp
 # ROUTING
 
 $(B)/global_route.stamp: $(B)/hold.odb FORCE
-	$(call stamp,$(B)/hold.odb flow/global_route.tcl flow/clock_report.tcl flow/common.tcl flow/config.mk flow/config_route.mk \
+	$(call stamp,$(B)/hold.odb flow/global_route.tcl flow/clock_report.tcl flow/common.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk \
 	  constraints/cae_func.sdc)
 
 $(B)/global_route.odb: $(B)/global_route.stamp
 	$(OPENROAD) -log $(B)/logs/global_route.log flow/global_route.tcl
 
 $(B)/route.stamp: $(B)/global_route.odb FORCE
-	$(call stamp,$(B)/global_route.odb flow/detail_route.tcl flow/common.tcl flow/config.mk flow/config_route.mk)
+	$(call stamp,$(B)/global_route.odb flow/detail_route.tcl flow/common.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk)
 
 $(B)/route.odb: $(B)/route.stamp
 	@# Line-buffered so that the router's progress can be followed in route.out
@@ -165,10 +165,10 @@ $(B)/route.odb: $(B)/route.stamp
 
 # ECO ON THE ROUTED DATABASE
 
-ECO_INPUTS = flow/eco_common.tcl flow/common.tcl flow/config.mk flow/config_route.mk flow/config_eco.mk
+ECO_INPUTS = flow/eco_common.tcl flow/common.tcl flow/slvt.tcl flow/config.mk flow/config_route.mk flow/config_eco.mk
 
 $(B)/route_spef.stamp: $(B)/route.odb FORCE
-	$(call stamp,$(B)/route.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+	$(call stamp,$(B)/route.odb flow/extract.tcl flow/common.tcl flow/slvt.tcl flow/config.mk)
 
 $(B)/route.spef: $(B)/route_spef.stamp
 	EXTRACT_DB=$(B)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_route.log flow/extract.tcl
@@ -187,7 +187,7 @@ $(B)/eco_routed.odb: $(B)/eco.stamp $(B)/route.spef
 	done; exit 1
 
 $(B)/eco_spef.stamp: $(B)/eco_routed.odb FORCE
-	$(call stamp,$(B)/eco_routed.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+	$(call stamp,$(B)/eco_routed.odb flow/extract.tcl flow/common.tcl flow/slvt.tcl flow/config.mk)
 
 $(B)/eco_routed.spef: $(B)/eco_spef.stamp
 	EXTRACT_DB=$(B)/eco_routed.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco.log flow/extract.tcl
@@ -207,7 +207,7 @@ $(B)/eco_slew.odb: $(B)/eco_slew.stamp
 	done; exit 1
 
 $(B)/eco_slew_spef.stamp: $(B)/eco_slew.odb FORCE
-	$(call stamp,$(B)/eco_slew.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+	$(call stamp,$(B)/eco_slew.odb flow/extract.tcl flow/common.tcl flow/slvt.tcl flow/config.mk)
 
 $(B)/eco_slew.spef: $(B)/eco_slew_spef.stamp
 	EXTRACT_DB=$(B)/eco_slew.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_slew.log flow/extract.tcl
@@ -228,7 +228,7 @@ $(B)/eco_clock.odb: $(B)/eco_clock.stamp
 	done; exit 1
 
 $(B)/eco_clock_spef.stamp: $(B)/eco_clock.odb FORCE
-	$(call stamp,$(B)/eco_clock.odb flow/extract.tcl flow/common.tcl flow/config.mk)
+	$(call stamp,$(B)/eco_clock.odb flow/extract.tcl flow/common.tcl flow/slvt.tcl flow/config.mk)
 
 $(B)/eco_clock.spef: $(B)/eco_clock_spef.stamp
 	EXTRACT_DB=$(B)/eco_clock.odb EXTRACT_SPEF=$@ $(OPENROAD) -log $(B)/logs/extract_eco_clock.log flow/extract.tcl

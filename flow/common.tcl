@@ -35,6 +35,13 @@ if {[llength $::corners] == 1} {
   }
 }
 
+# With CTS_SLVT the tree stage gives every clock buffer its SLVT twin, so each stage loads the
+# SLVT Liberty of its corners; repair keeps to LVT (set_repair_dont_use).
+source flow/slvt.tcl
+if {$::env(CTS_SLVT)} {
+  read_slvt_liberty
+}
+
 # Repair and sizing stay in LVT. The swap to scan flops is scripted, so SDFH may be resized.
 proc set_repair_dont_use {} {
   foreach pattern $::env(DONT_USE) {
@@ -43,6 +50,39 @@ proc set_repair_dont_use {} {
     }
   }
   set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+  if {$::env(CTS_SLVT)} {
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  }
+}
+
+# A net with loads and no driver stops the stage: an edit that takes out a driver and leaves
+# its loads, such as a delay chain removed from a shared tree net, unclocks a whole region.
+proc check_drivers {} {
+  set undriven {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+        break
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        set driven 1
+      }
+    }
+    if {!$driven && [llength [$net getITerms]]} {
+      lappend undriven [$net getName]
+    }
+  }
+  if {[llength $undriven]} {
+    utl::error FLW 26 "[llength $undriven] nets with loads and no driver, such as [lrange $undriven 0 4]"
+  }
+  utl::report "every net with loads has a driver"
 }
 
 # PARASITICS

@@ -14,6 +14,12 @@ export CLOCK_GATE_CELL := ICGx5_ASAP7_75t_L
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export LIFTED_GATES := u_clocks/u_gate_link2.u_icg
+# Buffers of these trees farther than the reach (um) from a load move among their loads, and
+# every tree buffer takes SLVT. route-6's LVT tree read 291.6 to 374.8 ps of clk_core at SS
+# after routing, against the 350 ps limit.
+export CTS_MOVE_NETS := clk_core_regs
+export CTS_MOVE_REACH := 50
+export CTS_SLVT := 1
 # A clk_cfg or PHY leaf sink farther than this from its buffer gets a buffer of its own. At 35 um
 # every clock pin of those trees was at 37 ps or less at SS on the tree's estimate.
 export LEAF_RADIUS := 35
@@ -31,8 +37,13 @@ export DETAIL_ROUTE_ITERATIONS := 64
 # Detailed routing of route-4 took 2 h 47 min and 31.6 GB at 8 threads, most of its memory in
 # the router's own data rather than in its workers, so it runs at 12.
 export ROUTE_THREADS := 12
+# The filler placer fills a gap beside an SLVT cell only with SLVT fillers (DPL-0050), so the
+# list has both flavours. SLVT fillers and decaps count in neither the SLVT share nor the
+# utilization.
 export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-                     DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+                     DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L \
+                     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL \
+                     DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
 export FLOW_UTIL := /opt/orfs/flow/util
 export PYTHON_EXE ?= python3
 export CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds

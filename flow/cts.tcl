@@ -98,6 +98,19 @@ proc remove_delay_chain {pin} {
   }
   set head [[[lindex $chain end] findITerm A] getNet]
   $pin disconnect
+  # A chain net can also feed another gate (route-6 left link1's gate undriven), so every other
+  # load on the chain joins the head with the pin.
+  set others {}
+  foreach inst $chain {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $chain [$iterm getInst]] < 0} {
+        lappend others $iterm
+      }
+    }
+  }
+  foreach iterm $others {
+    $iterm disconnect
+  }
   foreach inst $chain {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
@@ -106,6 +119,10 @@ proc remove_delay_chain {pin} {
     }
   }
   $pin connect $head
+  foreach iterm $others {
+    $iterm connect $head
+    utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$head getName] too"
+  }
   utl::report "[[$pin getInst] getName]/[[$pin getMTerm] getName]: [llength $chain] delay buffers taken out, joins [$head getName]"
   return [llength $chain]
 }
@@ -231,8 +248,104 @@ foreach bank $banks {
   incr count
 }
 
+# TREE BUFFERS AMONG THEIR LOADS
+
+# The H-tree of the ungated registers puts its buffers at the centres of sink partitions, and
+# legalization left level-4 buffers up to 150 um from their loads in the notch and among the
+# banks. Each buffer of the listed trees beyond the reach moves to the centroid of its loads,
+# the lowest level first, so that a parent follows its children.
+set reach [expr {$::env(CTS_MOVE_REACH) * $dbu}]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_([0-9]+)_[0-9]+_0_(.+)$} [$inst getName] -> level tree]
+      && [lsearch -exact $::env(CTS_MOVE_NETS) $tree] >= 0} {
+    lappend buffers [list $level $inst]
+  }
+}
+set moved 0
+foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+  set inst [lindex $entry 1]
+  lassign [$inst getLocation] x0 y0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  set farthest 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set farthest [expr {max($farthest, abs($x - $x0) + abs($y - $y0))}]
+    incr loads
+  }
+  if {$farthest <= $reach} {
+    continue
+  }
+  $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+  $inst setPlacementStatus PLACED
+  utl::report [format "%s: farthest load %.1f um, moved" [$inst getName] [expr {$farthest / double($dbu)}]]
+  incr moved
+}
+utl::report "$moved tree buffers moved among their loads"
+
+# SLVT TREE
+
+# Every buffer and inverter of the trees, from the clock ports through the gates and test
+# muxes to the sinks, takes its SLVT twin, which keeps footprint and pins. The tree builder's
+# dummy loads, whose outputs drive nothing, stay LVT. On the LVT tree
+# route-6's clk_core insertion came to 374.8 ps at SS after routing.
+if {$::env(CTS_SLVT)} {
+  if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $::env(SLVT_LEF)
+  }
+  set queue {}
+  foreach port {clk_core clk_phy0 clk_phy1 clk_phy2} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  set swapped 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] < 2)} {
+        continue
+      }
+      if {[regexp {^(BUF|INV)[^_]*_ASAP7_75t_L$} $master]} {
+        set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+        if {$twin eq "NULL"} {
+          utl::error FLW 27 "no SLVT twin of $master"
+        }
+        $inst swapMaster $twin
+        incr swapped
+      } elseif {![regexp {^(ICG|AND2|AO21)} $master]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  utl::report "$swapped clock buffers and inverters swapped to SLVT"
+}
+
 detailed_placement
 check_placement
+check_drivers
 
 # PORTS FROM THE BUILT TREE
 
@@ -261,6 +374,7 @@ detailed_placement
 check_placement
 global_connect
 check_supplies
+check_drivers
 
 # REPORTS
 

@@ -8,12 +8,7 @@ export TYPICAL_LIBS := $(TYPICAL_LIBS) $(foreach group,$(call SLVT_GROUPS,TT),$(
 
 # Hold repair starts from the tree step after the tree stage (flow/g900/tree.tcl).
 TREE_DB = $(BUILD)/tree.odb
-
-# GRADE: FILL
-
-# The filler placer fills a gap beside an SLVT cell only with SLVT fillers (DPL-0050, "No fillers
-# found for SLVTN", after g900-route-1's detailed routing), so the grade's fill list has both
-# flavours. The SLVT fillers and decaps are spacers and count in neither the SLVT share nor the
-# utilization.
-export FILL_CELLS := $(FILL_CELLS) FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL \
-                     DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
+# The tree step, not the tree stage, moves the buffers and swaps them to SLVT, and the grade reads
+# SLVT Liberty with the LVT from synthesis on.
+export CTS_MOVE_NETS :=
+export CTS_SLVT := 0
