@@ -13,9 +13,10 @@ export ECO_CLOCK_SLEW_TRIGGER := 50
 # Such a leaf buffer becomes this cell and moves this fraction of the way to its sinks; a gate or a
 # trunk sink gets this buffer the same fraction of the way from its net's driver. eco-12 moved
 # leaves the whole way and put the buffer beside the gate, which made the clock tree miss its
-# insertion and skew limits on signoff-3 (run records, eco section).
-export ECO_CLOCK_LEAF := BUFx16f_ASAP7_75t_L
-export ECO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_L
+# insertion and skew limits on signoff-3 (run records, eco section). Both are SLVT, as the tree's
+# buffers are.
+export ECO_CLOCK_LEAF := BUFx16f_ASAP7_75t_SL
+export ECO_CLOCK_BUFFER := BUFx16f_ASAP7_75t_SL
 export ECO_CLOCK_FRACTION := 0.5
 # Nets with a pin above this fraction of the 320 ps slew limit on the extraction are mended: an
 # inverter or buffer below this drive strength is sized up to it, another cell gets this buffer

@@ -1,0 +1,84 @@
+Release 1.2's layout: an unclocked region and an SLVT tree (route-7)
+======================================================================
+
+Link1's gate without a driver
+-----------------------------
+
+Before the third ECO round of route-6 we read ``clk_core``'s latest sink on eco-17's extraction, and the arrivals of the 16 banks.
+The four banks of link1 had no clock at all, and their clock net led back through ``clk_link[1]`` to ``u_clocks/u_gate_link1.u_icg``, whose CLK pin sat alone on ``u_clocks/delaynet_14_clk_core``:
+
+.. code-block:: text
+
+   net clk_link[1] <- u_clocks/u_gate_link1.u_icg (ICGx5_ASAP7_75t_L) clocks: 0
+   net u_clocks/delaynet_14_clk_core: 1 iterms 0 bterms
+     u_clocks/u_gate_link1.u_icg ICGx5_ASAP7_75t_L CLK io INPUT
+
+The same net is undriven in every checkpoint of route-6 from the tree stage's ``cts_tree.odb`` on, and the tree stage's clock report of route-6 has no link1 row (clk_core: link0, link2, common and rest only).
+The tree builder had put link1's gate on the net of one delay buffer in the chain ahead of the divider gate, and the tree stage takes that chain out and destroys its buffers, so the gate lost its driver.
+Link1's 2,244 registers and four banks were then unclocked through hold repair, global routing and both ECO rounds, and none of their paths was timed or repaired after placement.
+Nothing in the flow stopped on it: the flow's constraint check runs before the tree, and the clock report skips a sink without a clock.
+route-6 and its ECO rounds (eco-16, eco-17) are therefore void as a layout of release 1.2.
+
+Two changes in the tree stage (``flow/cts.tcl``) mend it:
+
+- When a delay chain is taken out, every other load of the chain's nets joins the chain's head net together with the gate that the chain served. On route-7 this reads ``u_clocks/u_gate_link1.u_icg/CLK joins clknet_1_1_0_clk_core too``.
+- ``check_drivers`` (``flow/common.tcl``) stops the stage on any signal or clock net with loads and no driver, after the tree edits and again before the checkpoint. On route-6's ``cts_tree.odb`` it fails with ``FLW-0026 1 nets with loads and no driver, such as u_clocks/delaynet_14_clk_core``, and on route-6's placement it passes.
+
+An SLVT tree
+------------
+
+On eco-17's extraction ``clk_core`` read 291.6 to 374.8 ps at SS, above its 350 ps limit, and the latest sinks hang on leaves fed over a 41 ps wire from an H-tree buffer of the ungated register tree (``clkbuf_4_10_0_clk_core_regs``, 126.5 ps of slew at the leaf's input).
+The path to the latest sink crosses ten BUFx12 and BUFx8 stages, four of them delay buffers at the root.
+The grade's tree step had met the same H-tree (buffers up to 150 um from their loads) and brought its tree to 304.4 ps by moving those buffers and giving every clock buffer its SLVT twin (runs, Placement trial of the 900 MHz grade).
+The tree stage now does both for release 1.x, after the tree edits and before repair:
+
+- each buffer of ``clk_core_regs`` whose farthest load is more than 50 um away moves to the centroid of its loads (7 on route-7);
+- every buffer and inverter with loads on the trees from the four clock ports, through the gates and test muxes, takes its SLVT twin (1,714 on route-7); the tree builder's dummy loads (about 1,200, outputs unconnected) stay LVT.
+
+Every stage reads SLVT Liberty from then on, repair keeps to LVT, and the fill list has SLVT fillers, since the filler placer fills beside an SLVT cell only with SLVT fillers (DPL-0050 on the grade).
+A first start of route-7 swapped the dummy loads too (2,921 cells) and was restarted from the tree stage once the count showed it.
+
+Figures at SS from the flow's clock report (``clock_report.tcl``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-6, tree stage
+     - route-6, global routes
+     - route-7, tree stage
+     - route-7, global routes
+   * - ``clk_core`` earliest, latest
+     - 295.0, 398.8
+     - 301.4, 408.9
+     - 259.2, 331.3
+     - 263.0, 337.0
+   * - ``clk_core`` skew
+     - 103.8
+     - 107.6
+     - 72.1
+     - 74.0
+   * - ``clk_core`` link1 sinks
+     - none clocked
+     - none clocked
+     - 2,244 (13.6 skew)
+     - 2,244 (16.8 skew)
+   * - ``clk_cfg`` earliest, latest
+     - 302.6, 381.3
+     - 309.6, 391.7
+     - 273.1, 341.8
+     - 280.1, 351.1
+   * - ``clk_phy2`` earliest, latest
+     - 240.1, 316.7
+     - 237.7, 314.8
+     - 220.7, 287.6
+     - 218.1, 285.4
+
+route-7 is ``make databases`` in a clone of ``5f15784`` with route-6's build folder, so synthesis is route-6's and the flow ran again from the floorplan (``flow/common.tcl`` changed).
+Global routing gave WNS 0 at SS, hold +25.9 ps on the estimate and no overflow (23.70% of the routing resource).
+The largest clock pin slew on the estimate is 144.1 ps, in the ungated register tree, and the ECO's first round mends clock pins over 50 ps.
+The four sorter count flops and the ``desc_data`` bits tied low share one tie cell (760 ps of slew on its net); the ECO's first round gives every such load a tie cell of its own, as on every run since route-4.
+``clk_phy2`` still arrives about 110 ps after ``clk_phy0`` and ``clk_phy1``: its test mux (``u_clocks/_1091_``) is placed away from the ``clk_phy2`` port, whose net carries 15.8 fF against 2.8 fF on ``clk_phy0``. Its skew (67.3 ps) is within the 80 ps limit, the PHY clocks have no insertion limit, and the mux was left where the placer put it.
+
+The ECO's first round sizes far clock leaves up and adds clock buffers; those cells are now the SLVT BUFx16f, as the tree's are, so that a mended leaf does not come later than its neighbours.
+The change reached route-7 after its detailed routing had started, so that make session was ended with the router left running, and a new one took over at the extraction of the routed database.
