@@ -279,16 +279,21 @@ We aim at 330 ps and 60 ps at the tree stage and at 50 ps of pin slew, so that r
    * - regional and divider gates
      - ICGx5, sized up from the RTL's ICGx1 before the tree is built; link2's gate hangs one trunk level nearer the root, because its region lies farthest from it
    * - divider gate and test AND gate
-     - on the ``clk_core`` trunk, without the delay chains that the tree builder gives them as sinks
+     - on the ``clk_core`` trunk, without the delay chains that the tree builder gives them as sinks; a gate that the builder hung on such a chain joins the trunk with them
    * - test muxes
      - AO21x2, each the root of its PHY tree
    * - leaves
      - the tree builder's clusters (BUFx4 to BUFx12); in the ``clk_cfg`` and PHY trees a sink more than 35 um from its leaf buffer gets a buffer of its own beside it
+   * - ungated trunk
+     - an H-tree buffer more than 50 um from its farthest load moves to the centroid of its loads
    * - SRAMs
      - one BUFx12 per bank beside its clock pin, on the net that feeds the leaf buffer of the nearest register
+   * - flavour
+     - every buffer and inverter that drives a tree net is SLVT; the gates, test muxes and the tree builder's dummy loads stay LVT
 
 The leaf radius comes from the pin slew: with sinks up to 128 um from their buffer, a ``clk_phy2`` port register had 142 ps on the estimate and 90 ps at TT after routing, while at 35 um no pin of those trees exceeds 37 ps at SS on the estimate.
 The ``clk_core`` leaves keep the tree builder's clusters, because splitting them spread the ungated group from 63 to 94 ps.
+With an LVT tree ``clk_core`` came to 374.8 ps at SS on route-6's routed layout, and the SLVT tree with the moved trunk buffers reads 331.3 ps and 72.1 ps of skew at the tree stage of route-7 (runs, An unclocked region and an SLVT tree).
 
 Hold is repaired before routing in both modes at every corner, with a margin of 15 ps on the placement estimate.
 The estimate was optimistic against the extraction by 10.8 ps at FF and 16.3 ps at SS (shift mode) at the 99th percentile of the endpoints within 40 ps of a miss, and by up to 28.5 ps.

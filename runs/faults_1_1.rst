@@ -274,3 +274,5 @@ The third round started at 21:16. On eco-17's extraction it reads, at SS:
 
 On this measure ``clk_cfg`` spreads over 78.8 ps, and ``clk_core`` over 83.2 ps with its latest sinks above 350 ps; the window that the round moves sinks into ends at 367.7 ps, so ``clk_core``'s insertion on the final layout is the first figure to read. The round was ended with the working session in its router's first pass, and it, the Vt stage, the check on a fresh extraction, the final database and the sign-off run have not run.
 The stamps of route-6 are in its build folder, so ``make databases`` with the same flow inputs resumes after the last stage that ended.
+
+The clock tree of route-6 left link1's gate without a driver, so route-6 and both its ECO rounds are void as a layout of release 1.2, and route-7 replaces them (runs, An unclocked region and an SLVT tree).

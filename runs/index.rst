@@ -495,7 +495,7 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - ``grade_trial.rst``
    * - route-6
-     - ``make databases`` from an empty build folder with the flow inputs of ``d22f722`` (release 1.2's RTL): 89,104 cells synthesized, 54.0% of the L at the floorplan, WNS 0 at placement, tree and global routing, no overflow (23.7%); detailed routing 0 markers after 16 passes in 76.0 minutes at 33.0 GiB (12 threads); clocks on the global routes at SS: ``clk_core`` 301.4 to 408.9 ps (107.6 ps of skew), ``clk_cfg`` 309.6 to 391.7 ps (82.1 ps)
+     - void, since link1's gate had no driver from the tree stage on (``route_7.rst``); ``make databases`` from an empty build folder with the flow inputs of ``d22f722`` (release 1.2's RTL): 89,104 cells synthesized, 54.0% of the L at the floorplan, WNS 0 at placement, tree and global routing, no overflow (23.7%); detailed routing 0 markers after 16 passes in 76.0 minutes at 33.0 GiB (12 threads); clocks on the global routes at SS: ``clk_core`` 301.4 to 408.9 ps (107.6 ps of skew), ``clk_cfg`` 309.6 to 391.7 ps (82.1 ps)
      - 0 (global routing)
      - 0
      - +25.0 (global routing)
@@ -521,3 +521,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers
      - n/a
      - ``faults_1_1.rst``
+   * - route-7
+     - ``make databases`` at ``5f15784`` in route-6's build folder (synthesis kept, floorplan on run again): delay chain's other loads joined to its head (link1's gate now driven), far H-tree buffers moved and 1,714 tree buffers in SLVT; WNS 0 at placement, tree and global routing, no overflow (23.7%); clocks on the global routes at SS: ``clk_core`` 263.0 to 337.0 ps (74.0 ps of skew), ``clk_cfg`` 280.1 to 351.1 ps (70.9 ps)
+     - 0 (global routing)
+     - 0
+     - +25.9 (global routing)
+     - 0, 23.7%
+     - detailed routing running
+     - 22,430 (global routing)
+     - ``route_7.rst``

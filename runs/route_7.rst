@@ -1,5 +1,5 @@
-Release 1.2's layout: an unclocked region and an SLVT tree (route-7)
-======================================================================
+An unclocked region and an SLVT tree
+====================================
 
 Link1's gate without a driver
 -----------------------------
