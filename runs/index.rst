@@ -527,6 +527,15 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0
      - +25.9 (global routing)
      - 0, 23.7%
-     - detailed routing running
+     - 0 markers after 12 passes in 53.6 minutes at 34,147 MB (12 threads)
      - 22,430 (global routing)
+     - ``route_7.rst``
+   * - eco-18
+     - route-7's first ECO round (``flow/eco.tcl``, 8 threads): clock pins over 50 ps on 7 nets (5 leaf buffers sized up to the SLVT BUFx16f and moved, 2 buffers added), 55 nets with pins over 272 ps of slew mended, hold repaired on the extraction (-5.6 ps before, +10.0 ps after, estimate), 311 cells new, moved or resized and 452 nets routed again; 0 markers after 10 passes in 36.6 minutes at 36,812 MB
+     - n/a
+     - n/a
+     - +10.0 (estimate)
+     - n/a
+     - 0 markers
+     - n/a
      - ``route_7.rst``

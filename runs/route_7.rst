@@ -82,3 +82,18 @@ The four sorter count flops and the ``desc_data`` bits tied low share one tie ce
 
 The ECO's first round sizes far clock leaves up and adds clock buffers; those cells are now the SLVT BUFx16f, as the tree's are, so that a mended leaf does not come later than its neighbours.
 The change reached route-7 after its detailed routing had started, so that make session was ended with the router left running, and a new one took over at the extraction of the routed database.
+
+Detailed routing and ECO rounds
+-------------------------------
+
+Detailed routing started at 23:51 UTC and reached 0 markers after 12 passes (34,536 after the first, 156 after the fourth) in 53.6 minutes at a peak of 34,147 MB, with 12 threads.
+The first ECO round (eco-18) started at 00:46 and took 36.6 minutes at 36,812 MB. Its log gives, on route-7's extraction:
+
+.. code-block:: text
+
+   eco: clock pins over 50 ps on 7 nets; 5 leaf buffers sized up and moved, 0 copied, 2 buffers added
+   eco: 180 pins over 272.0 ps on the extraction; 55 nets: 49 drivers sized up, 4 buffered at the driver, 2 split
+   eco: 311 cells new, moved or resized; 452 nets to route again
+   eco: 175 nets with a wire end on a GCell line inside a pin routed again
+
+Hold went from -5.6 ps to +10.0 ps on the estimate, and the router reached 0 markers after 10 passes (2,907 after the first).
