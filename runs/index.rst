@@ -539,3 +539,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers
      - n/a
      - ``route_7.rst``
+   * - eco-19
+     - route-7's second ECO round (``flow/eco_slew.tcl``, 8 threads) on eco-18's extraction: 3 pins over 272 ps of slew, 1 driver sized up, 2 nets and 79 cut-wire nets routed again; hold +8.4 ps on the estimate; 0 markers after 4 passes in 32.2 minutes at 36,935 MB
+     - n/a
+     - n/a
+     - +8.4 (estimate)
+     - n/a
+     - 0 markers
+     - n/a
+     - ``route_7.rst``

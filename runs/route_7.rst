@@ -97,3 +97,18 @@ The first ECO round (eco-18) started at 00:46 and took 36.6 minutes at 36,812 MB
    eco: 175 nets with a wire end on a GCell line inside a pin routed again
 
 Hold went from -5.6 ps to +10.0 ps on the estimate, and the router reached 0 markers after 10 passes (2,907 after the first).
+The second round (eco-19) started at 01:21 and took 32.2 minutes at 36,935 MB.
+On eco-18's extraction it found 3 pins over 272 ps of slew on one net and sized up its driver, routed that net and 79 cut-wire nets again, and reached 0 markers after 4 passes (602 after the first); the worst hold slack on its estimate is +8.4 ps.
+The third round started at 01:54. On eco-19's extraction it reads, at SS:
+
+.. code-block:: text
+
+   eco_clock: clk_core: 10107 sinks, 237.2 to 318.5 ps
+   eco_clock: clk_core: window 256.5 to 311.5 ps holds 10080 sinks
+   eco_clock: clk_phy2: 139 sinks, 187.6 to 243.2 ps
+   eco_clock: clk_cfg: 1157 sinks, 255.6 to 321.4 ps
+   eco_clock: 3 sinks moved
+
+Against route-6's 291.6 to 374.8 ps on the same measure, ``clk_core`` ends 56.3 ps earlier and now lies under its 350 ps limit.
+Its spread (81.3 ps) triggers the round, which moves the earliest sink and two late ones onto leaves near them; the other 24 sinks outside the window have no leaf within reach whose sinks all lie inside it.
+Nine ``clk_cfg`` leaf buffers drive only dummy loads, since the tree stage moved their far sinks to buffers of their own, and the round removes them with their dummies.
