@@ -111,4 +111,4 @@ The third round started at 01:54. On eco-19's extraction it reads, at SS:
 
 Against route-6's 291.6 to 374.8 ps on the same measure, ``clk_core`` ends 56.3 ps earlier and now lies under its 350 ps limit.
 Its spread (81.3 ps) triggers the round, which moves the earliest sink and two late ones onto leaves near them; the other 24 sinks outside the window have no leaf within reach whose sinks all lie inside it.
-Nine ``clk_cfg`` leaf buffers drive only dummy loads, since the tree stage moved their far sinks to buffers of their own, and the round removes them with their dummies.
+Nine ``clk_cfg`` leaf buffers drive only dummy loads, which was not traced, and the round removes them with their dummies.
