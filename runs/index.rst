@@ -548,3 +548,21 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers
      - n/a
      - ``route_7.rst``
+   * - eco-20
+     - route-7's third ECO round (``flow/eco_clock.tcl``, 8 threads) on eco-19's extraction: 3 clock sinks moved to leaves near them, 9 ``clk_cfg`` leaves with only dummy loads removed; 0 markers after 7 passes in 34.4 minutes at 35,985 MB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - n/a
+     - ``route_7.rst``
+   * - final-7
+     - Vt stage (no cell swapped), the flow's check in both modes at SS, TT and FF on eco-20's extraction, final database and GDS of route-7; not judged by the sign-off command
+     - +23.5 (func, SS)
+     - 0
+     - +8.2 (func FF and shift)
+     - n/a
+     - 0 markers (eco-20)
+     - 22,447 (cell area)
+     - ``route_7.rst``

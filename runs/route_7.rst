@@ -112,3 +112,52 @@ The third round started at 01:54. On eco-19's extraction it reads, at SS:
 Against route-6's 291.6 to 374.8 ps on the same measure, ``clk_core`` ends 56.3 ps earlier and now lies under its 350 ps limit.
 Its spread (81.3 ps) triggers the round, which moves the earliest sink and two late ones onto leaves near them; the other 24 sinks outside the window have no leaf within reach whose sinks all lie inside it.
 Nine ``clk_cfg`` leaf buffers drive only dummy loads, which was not traced, and the round removes them with their dummies.
+The round's router reached 0 markers after 7 passes (664 after the first) in 34.4 minutes at 35,985 MB.
+
+Vt stage, check and final database
+----------------------------------
+
+On eco-20's extraction the Vt stage found nothing under its margins and swapped no cell, and the flow's check after it reads:
+
+.. code-block:: text
+
+   func SS: setup 23.5 ps, hold 32.5 ps
+   func TT: setup 215.8 ps, hold 17.1 ps
+   func FF: setup 326.1 ps, hold 8.2 ps
+   shift SS TT FF: setup 4395.8 ps, hold 8.2 ps
+
+The final database and the GDS were written at 02:41 and 03:15 UTC (``runs/route_7.png`` is ``make picture`` on it), with 22,447 um2 of cell area in the flow's count.
+The project's own checks that read the layout ran on it with the flow's own extraction (``make check-clock-tree check-slvt-share check-utilization check-clock-slew check-scan-chains check-pin-tracks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` insertion
+     - 350 ps
+     - 318.6
+     - 252.8
+     - 217.7
+   * - ``clk_core`` skew
+     - 80 ps
+     - 62.2
+     - 57.2
+     - 55.2
+   * - ``clk_cfg`` insertion
+     - 420 ps
+     - 314.6
+     - 247.7
+     - 212.8
+   * - ``clk_cfg`` skew
+     - 80 ps
+     - 59.1
+     - 51.3
+     - 47.9
+
+The SLVT share is 1.90% (1,708 of 90,127 cells), utilization over the L 58.34% (limit 50 to 60%), the 16 chains hold 729 or 730 flops each (ratio 1.0014), and no signal pin box is off its track; all pass.
+The clock slew check reports NOT CHECKED, as on earlier layouts, because neither SDC sets a clock-path slew limit, and the sign-off command judges clock pin slew.
+The scan shift and four-state simulations were not run on this layout, and the sign-off command has not judged it: ``make signoff SIGNOFF_FLAGS=--record`` on this build folder is the next step, and release 1.2 is not signed off until it passes.
