@@ -566,3 +566,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - 0 markers (eco-20)
      - 22,447 (cell area)
      - ``route_7.rst``
+   * - route7-timing
+     - ``signoff run --only lock,design,parasitics,corners,slack,clocks,electrical`` on final-7 (signoff 1.6d): all 7 groups pass, SIGNOFF PARTIAL
+     - +23.5 (setup, worst of all)
+     - n/a
+     - +8.2 (worst of all)
+     - n/a
+     - n/a
+     - n/a
+     - ``route_7.rst``

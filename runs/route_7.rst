@@ -161,3 +161,16 @@ The project's own checks that read the layout ran on it with the flow's own extr
 The SLVT share is 1.90% (1,708 of 90,127 cells), utilization over the L 58.34% (limit 50 to 60%), the 16 chains hold 729 or 730 flops each (ratio 1.0014), and no signal pin box is off its track; all pass.
 The clock slew check reports NOT CHECKED, as on earlier layouts, because neither SDC sets a clock-path slew limit, and the sign-off command judges clock pin slew.
 The scan shift and four-state simulations were not run on this layout, and the sign-off command has not judged it: ``make signoff SIGNOFF_FLAGS=--record`` on this build folder is the next step, and release 1.2 is not signed off until it passes.
+
+A partial run of the sign-off command on the same build folder, ``signoff run signoff/cae.toml --only lock,design,parasitics,corners,slack,clocks,electrical`` (route7-timing, signoff 1.6d, 8 jobs, from 03:28 to 03:39 UTC), passed every group that it ran:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 221 s
+   PASS  parasitics   3 of 3 items passed, 221 s
+   PASS  slack        36 of 36 items passed, 222 s
+   PASS  corners      11 of 11 items passed, 222 s
+   PASS  clocks       22 of 22 items passed, 680 s
+   figures: period_ns=1.25 setup_slack_ns=0.023528 hold_slack_ns=0.008184
+
+Its verdict is SIGNOFF PARTIAL, since the bench, equivalence, crossings, placement, routing, grid, IR drop, power, DRC, LVS, faults and the other groups did not run.

@@ -16,7 +16,7 @@ What stands at this commit:
 
 - RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
 - Release 1.2's layout is not signed off. route-6 (flow inputs of `d22f722`) reached its second ECO round, but its tree stage had left link1's clock gate without a driver, so its layout is void. The tree stage now keeps every load of the delay chains that it takes out, stops on a net without a driver, and builds an SLVT tree with the ungated trunk's far buffers moved among their loads (runs, An unclocked region and an SLVT tree).
-- route-7, `make databases` at `5f15784` with the ECO settings of `035315c`, reached the final database and GDS: detailed routing and three ECO rounds at 0 markers, and on the flow's check of eco-20's extraction setup +23.5 ps at SS and hold +8.2 ps at FF in both modes. The project's own checks on its own extraction of that database pass: `clk_core` 318.6 ps and 62.2 ps of skew at SS, `clk_cfg` 314.6 ps and 59.1 ps, 1.90% SLVT, 58.34% of the L, scan chains and pin tracks (`runs/route_7.png`). The sign-off command, the scan shift and the four-state simulation have not run on it; `make signoff SIGNOFF_FLAGS=--record` in its build folder is the next step. `make databases` resumes from the stamps of that folder.
+- route-7, `make databases` at `5f15784` with the ECO settings of `035315c`, reached the final database and GDS: detailed routing and three ECO rounds at 0 markers, and on the flow's check of eco-20's extraction setup +23.5 ps at SS and hold +8.2 ps at FF in both modes. The project's own checks on its own extraction of that database pass: `clk_core` 318.6 ps and 62.2 ps of skew at SS, `clk_cfg` 314.6 ps and 59.1 ps, 1.90% SLVT, 58.34% of the L, scan chains and pin tracks (`runs/route_7.png`). A partial sign-off run of its timing, clock, parasitics and electrical groups (route7-timing) passes them all, with setup +23.5 ps and hold +8.2 ps. The full sign-off run, the scan shift and the four-state simulation have not run on it; `make signoff SIGNOFF_FLAGS=--record` in its build folder is the next step. `make databases` resumes from the stamps of that folder.
 - The tables of release 1.1.1, 1.1 and 1.0 below are of release 1.1's layout and RTL (`464b2f2`, judged again at `19eaf98`), not of `rtl/` as it stands.
 - Release 1.1's ECO files stay in the tree outside the build and CI: `eco/ledger_rtl.patch`, `eco/ledger_bench.patch`, `flow/ledger.mk`, `flow/ledger/`, `flow/config_ledger.mk` and `signoff/cae_ledger.toml`. They run at `19eaf98`, whose make includes `flow/ledger.mk` and whose `rtl/` is release 1.0's.
 
