@@ -163,7 +163,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 and, with signoff 1.6d, on 2026-12-28, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
-- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `1078b1a` (the RTL, bench and CI of this commit) passed in 49 minutes, from 19:57 to 20:46 UTC, beside route-6's first ECO round: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. Earlier runs on `b90d07c` (the grade's bench failed) and `27b46b2` (passed) are in the run record (runs, Faults of release 1.1).
+- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `5f15784` (the tree stage's change, which CI's placement reads) passed in 45 minutes, from 23:36 to 00:21 UTC, beside route-7's placement and global routing, with every part passing. An earlier clean run on `1078b1a` (the RTL and bench of this commit) passed in 49 minutes, from 19:57 to 20:46 UTC, beside route-6's first ECO round: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. Earlier runs on `b90d07c` (the grade's bench failed) and `27b46b2` (passed) are in the run record (runs, Faults of release 1.1).
 - The cell count is about 86% above the planned 48,000 at the smallest accepted list depth: 89,104 cells in route-6's synthesis of release 1.2 (86,850 on release 1.0).
 
 ## Required tools
