@@ -144,21 +144,12 @@ signoff-release: $(B)/cae.gds $(B)/final.odb $(B)/final.v
 	  command_status=$$?; \
 	  $(MAKE) own-checks; \
 	  checks_status=$$?; \
-	  $(MAKE) rtl-prescan; \
-	  prescan_status=$$?; \
 	  $(MAKE) views-check; \
 	  views_status=$$?; \
-	  test $$command_status -eq 0 -a $$checks_status -eq 0 -a $$prescan_status -eq 0 -a $$views_status -eq 0
-
-# The sign-off command's rtl check on the synthesized netlist before the scan swap. With the equiv
-# check of the full run, which proves the final netlist equal to the synthesized one, it stands in
-# for the rtl check of the final netlist (signoff/pending, cae:rtl:registers). A check that fails
-# ends the command with status 1; one that passes under --only ends it with SIGNOFF PARTIAL and 0.
-rtl-prescan: $(B)/floorplan.odb
-	signoff run signoff/cae_prescan.toml --only rtl --out build/signoff/cae_prescan -j $(SIGNOFF_JOBS)
+	  test $$command_status -eq 0 -a $$checks_status -eq 0 -a $$views_status -eq 0
 
 # The stage record as a table: each stage's start, minutes and peak memory, and each step's peaks
 run-record:
 	python3 flow/record/report.py $(RECORD)/stages.txt $(wildcard $(RECORD)/memory_*.txt)
 
-.PHONY: bench mutants coverage ir ci databases signoff signoff-release rtl-prescan run-record
+.PHONY: bench mutants coverage ir ci databases signoff signoff-release run-record

@@ -35,8 +35,10 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod]] "
 # GENERIC SYNTHESIS
 
 # No adder map and no early ABC pass: at 800 MHz the gate-level adders from the Kogge-Stone
-# carry map are faster than the kit's FA and HA cells.
-synth -top cae -flatten -noabc -extra-map /opt/orfs/flow/platforms/common/lcu_kogge_stone.v
+# carry map are faster than the kit's FA and HA cells. State machines keep the RTL's encoding,
+# because a recoded state register reuses the RTL's bit names for other meanings, and the
+# sign-off rtl check then fails to pair the builder's registers on the scan-stitched netlist.
+synth -top cae -flatten -noabc -nofsm -extra-map /opt/orfs/flow/platforms/common/lcu_kogge_stone.v
 renames -wire
 opt -purge
 
