@@ -575,3 +575,30 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - n/a
      - ``route_7.rst``
+   * - signoff-10
+     - ``make signoff SIGNOFF_FLAGS=--record`` on final-7 (signoff 1.6d, 8 jobs): SIGNOFF FAIL, 28 groups passed, ``rtl`` failed (949 of 11,453 registers reported as differing, while ``equiv`` proves all 11,670 equal to the synthesized netlist); own checks and views check pass
+     - +23.5 (func, SS)
+     - 0
+     - +8.2 (FF, func and shift)
+     - n/a
+     - 0 (routing, DRC, LVS)
+     - 12,434.5 (cell area)
+     - ``signoff_10.rst``
+   * - rtl-probe
+     - the command's rtl check alone on route-7's floorplan, scan, place, tree, routed and final databases, and on a floorplan database synthesized without FSM recoding: passes on both floorplan databases and fails from the scan swap on (938 of 11,601 registers from ``place.odb`` on)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_10.rst``
+   * - rtl-trace
+     - the rtl check alone on new builds to placement of release 1.1's and release 1.2's RTL: release 1.1's ``place.odb`` passes, release 1.2's fails (938) and so does its scan database stitched without placement (937); with ``synth -nofsm`` release 1.2's ``place.odb`` passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_10.rst``

@@ -126,7 +126,7 @@ On eco-20's extraction the Vt stage found nothing under its margins and swapped 
    func FF: setup 326.1 ps, hold 8.2 ps
    shift SS TT FF: setup 4395.8 ps, hold 8.2 ps
 
-The final database and the GDS were written at 02:41 and 03:15 UTC (``runs/route_7.png`` is ``make picture`` on it), with 22,447 um2 of cell area in the flow's count.
+The final database and the GDS were written at 02:41 and 03:15 UTC (``runs/final.png`` is ``make picture`` on it), with 22,447 um2 of cell area in the flow's count.
 The project's own checks that read the layout ran on it with the flow's own extraction (``make check-clock-tree check-slvt-share check-utilization check-clock-slew check-scan-chains check-pin-tracks``):
 
 .. list-table::

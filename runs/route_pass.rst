@@ -175,7 +175,7 @@ Final views and GDS
 Its worst hold at SS, -30.6 ps, is from ``scan_in[3]`` to a scan input, which the functional SDC times because it leaves ``scan_en`` free; sign-off holds ``scan_en`` at 0 in ``func`` and finds hold met at SS.
 These two figures were later found to carry no wire parasitics: in this OpenROAD, ``extract_parasitics`` reaches the timer only through a SPEF that is written and read back (a clock check that extracted in its own session found all 83,254 drivers unannotated). The final stage now writes ``final.spef`` and reads it before its reports; the sign-off figures below were always from extracted SPEF.
 The GDS streamed in 3 minutes 36 seconds with the final stage. KLayout's DEF reader warned at 14 places that it joined paths with short-edged segments, which is where the GDS lost the 11 M2 shapes that lvs reports.
-``runs/final.png`` is the routed layout from ``make picture``.
+``make picture`` drew this routed layout too; ``runs/final.png`` now shows the final layout of release 1.2 (route-7).
 
 Sign-off (signoff-1)
 --------------------

@@ -4,7 +4,7 @@ Marmolada-CAE is the multi-link channel access engine of a tri-band Wi-Fi 7 acce
 One engine serves the 2.4, 5 and 6 GHz links: it runs EDCA contention for four access categories per link, keeps a 64-bit context for each of 1,024 stations per link in twelve SRAM banks, sweeps them every slot, sorts the stations due for a Trigger frame, and sends trigger and grant descriptors to the TX builder while a TXOP ledger charges every grant.
 The block `cae` is one flat level in ASAP7 at 800 MHz, with 16 SRAM macros in an L-shaped outline around the TX builder.
 
-<img src="runs/final.png" width="320" alt="Final layout of release 1.1 (ledger-2): the L, context and status banks, placement regions and clock trunks">
+<img src="runs/final.png" width="320" alt="Final layout of release 1.2 (route-7): the L, context and status banks, placement regions and clock trunks">
 
 ## Release 1.2 (in progress)
 
@@ -15,8 +15,37 @@ Release 1.1's charge fix and race test are part of `rtl/`, `tb/` and `model/`, s
 What stands at this commit:
 
 - RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
-- Release 1.2's layout is not signed off. route-6 (flow inputs of `d22f722`) reached its second ECO round, but its tree stage had left link1's clock gate without a driver, so its layout is void. The tree stage now keeps every load of the delay chains that it takes out, stops on a net without a driver, and builds an SLVT tree with the ungated trunk's far buffers moved among their loads (runs, An unclocked region and an SLVT tree).
-- route-7, `make databases` at `5f15784` with the ECO settings of `035315c`, reached the final database and GDS: detailed routing and three ECO rounds at 0 markers, and on the flow's check of eco-20's extraction setup +23.5 ps at SS and hold +8.2 ps at FF in both modes. The project's own checks on its own extraction of that database pass: `clk_core` 318.6 ps and 62.2 ps of skew at SS, `clk_cfg` 314.6 ps and 59.1 ps, 1.90% SLVT, 58.34% of the L, scan chains and pin tracks (`runs/route_7.png`). A partial sign-off run of its timing, clock, parasitics and electrical groups (route7-timing) passes them all, with setup +23.5 ps and hold +8.2 ps. The full sign-off run, the scan shift and the four-state simulation have not run on it; `make signoff SIGNOFF_FLAGS=--record` in its build folder is the next step. `make databases` resumes from the stamps of that folder.
+- Synthesis keeps the RTL's encoding of every state machine (`synth -nofsm` in `flow/synth.tcl`). The sign-off command's `rtl` check compares the final netlist with the RTL register by register, and on a one-hot recoded builder state it failed once the scan chains were stitched. With the encoding kept, the check passes on the placed database of release 1.2 (runs, Release 1.2 before the sign-off command).
+- **Release 1.2 is not signed off.** Its layout is being rebuilt from `rtl/` by `make databases` at `6e2520d` (route-8), and no sign-off run has judged it yet.
+- The last layout of release 1.2 that finished is route-7 (`make databases` at `5f15784` with `flow/config_eco.mk` of `035315c`), and it is not signed off: signoff-10 ended in `SIGNOFF FAIL` on the `rtl` check, for the recoded state above. Its database is no longer kept. The table below gives its figures.
+- The last signed-off layout is release 1.1's (`464b2f2`), whose tables follow further down.
+
+Release 1.2's route-7 in signoff-10 (`make signoff` at `532b331`):
+
+| target | limit | measured |
+|---|---|---|
+| verdict of the sign-off command | `SIGNOFF PASS` | **`SIGNOFF FAIL`**: 28 passed; failed: `rtl`; not applicable: frozen, antenna, rebuilt, levels, record |
+| setup slack, both modes, SS TT FF | 0 | +23.5 ps (func, SS) |
+| hold slack, both modes, SS TT FF | 0 | +8.2 ps (FF, func and shift) |
+| bench runs | all pass | 12 of 12 (18 of 18 items), on the RTL, the synthesized and the final netlist |
+| faults of release 1.1 planted again | each caught | 9 of 9 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.7% of branches |
+| equivalence with the synthesized netlist | pass | 11,670 of 11,670 registers |
+| equivalence with the RTL | pass | **fail**: 949 of 11,453 registers, the builder's one-hot state and the registers that it feeds |
+| standard cells | about 48,000 (ceiling 96,000) | 89,088 synthesized, 90,127 placed |
+| utilization over the L | 50 to 60% | 58.34% (own check) |
+| scan chains | 16, within 10% | 729 to 730 flops; shift of all 11,665 flops (own checks) |
+| `clk_core` insertion and skew, SS | 350 ps, 80 ps | 318.6 ps, 62.2 ps (own clock check) |
+| `clk_cfg` insertion and skew, SS | 420 ps, 80 ps | 314.6 ps, 59.1 ps (own clock check) |
+| clock pin slew, TT | 60 ps | 44.9 ps |
+| port skew at port registers, SS | 62.5 ps (`clk_core`), 125 ps (`clk_cfg`) | 26.0 ps, 33.6 ps |
+| data slew and capacitance | Liberty limits | 0 pins over; worst 272 ps at SS against 320 |
+| SLVT share | 25% | 1.90% (own check) |
+| static IR drop | 3% per rail | VDD 1.10%, VSS 1.00% |
+| power at 800 MHz, workload | reported | 135.5 mW |
+| routing rules, DRC, LVS | 0 | pass, pass (258 rules), pass |
+
 - The tables of release 1.1.1, 1.1 and 1.0 below are of release 1.1's layout and RTL (`464b2f2`, judged again at `19eaf98`), not of `rtl/` as it stands.
 - Release 1.1's ECO files stay in the tree outside the build and CI: `eco/ledger_rtl.patch`, `eco/ledger_bench.patch`, `flow/ledger.mk`, `flow/ledger/`, `flow/config_ledger.mk` and `signoff/cae_ledger.toml`. They run at `19eaf98`, whose make includes `flow/ledger.mk` and whose `rtl/` is release 1.0's.
 
