@@ -594,7 +594,7 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - ``signoff_10.rst``
    * - rtl-trace
-     - the rtl check alone on new builds to placement of release 1.1's and release 1.2's RTL: release 1.1's ``place.odb`` passes, release 1.2's fails (938) and so does its scan database stitched without placement (937); with ``synth -nofsm`` release 1.2's ``place.odb`` passes
+     - the rtl check alone on new builds to placement of release 1.1's and release 1.2's RTL: release 1.1's ``place.odb`` passes, release 1.2's fails (938) and so does its scan database stitched without placement (937); with ``synth -nofsm`` release 1.2's ``place.odb`` passes, and route-8's ``hold.odb`` too
      - n/a
      - n/a
      - n/a

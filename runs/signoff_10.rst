@@ -186,6 +186,8 @@ Release 1.1's RTL came from ``0d7f9b9``, whose flow to placement is the same as 
      - fail: 937 of 11,601 registers
    * - release 1.2 synthesized with ``synth -nofsm``, ``place.odb``
      - pass: 7 of 7 items, 55 of 36,865 points on random cycles
+   * - route-8 (``make databases`` at ``6e2520d``, the same ``place.odb``), ``hold.odb`` after the tree and hold repair
+     - pass: 7 of 7 items, 55 of 36,865 points on random cycles
 
 The unstitched scan database fails on both releases alike, because its SE pins are open and the held ``scan_en`` reaches none of them, so it tells nothing.
 Once stitched, release 1.1 passes and release 1.2 fails, without placement or any buffer.
@@ -206,7 +208,7 @@ On release 1.1's placed database no builder register is among the points left un
 
 The mend is in the flow: synthesis keeps the RTL's state encoding (``synth -nofsm``), so that every state flop has the name and meaning of an RTL bit.
 That removes 14 flops (two in the builder, two in each sweep and two in each link's clock control) and 568 cells: 88,542 synthesized cells against 89,110.
-On that netlist the rtl check passes at placement, which is where release 1.2's check first failed.
+On that netlist the rtl check passes at placement, which is where release 1.2's check first failed, and again after the clock tree and hold repair of route-8.
 The layout is rebuilt from synthesis (route-8).
 
 Not done
