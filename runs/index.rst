@@ -602,3 +602,12 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - n/a
      - ``signoff_10.rst``
+   * - route-8
+     - ``make databases`` at ``6e2520d`` from an empty build folder: detailed routing at 0 markers after 17 passes; the first ECO round stopped with DRT-0206 on two output nets under the notch edge (``desc_data[91]``, ``desc_data[108]``), one marker left
+     - 0 (global routing)
+     - 0
+     - +21.3 (global routing)
+     - 0
+     - 0 (detailed routing)
+     - n/a
+     - ``route_8.rst``

@@ -16,7 +16,7 @@ What stands at this commit:
 
 - RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
 - Synthesis keeps the RTL's encoding of every state machine (`synth -nofsm` in `flow/synth.tcl`). The sign-off command's `rtl` check compares the final netlist with the RTL register by register, and on a one-hot recoded builder state it failed once the scan chains were stitched. With the encoding kept, the check passes on the placed database of release 1.2 (runs, Release 1.2 before the sign-off command).
-- **Release 1.2 is not signed off.** Its layout is being rebuilt from `rtl/` by `make databases` at `6e2520d` (route-8), and no sign-off run has judged it yet.
+- **Release 1.2 is not signed off.** Its new layout, route-8 (`make databases` at `6e2520d` from an empty build folder), routed at 0 markers, and its first ECO round stopped with DRT-0206 on two output nets under the notch edge, beside 37 tie cells that the round had placed there (runs, Release 1.2 with the RTL's state encoding). No sign-off run has judged route-8.
 - The last layout of release 1.2 that finished is route-7 (`make databases` at `5f15784` with `flow/config_eco.mk` of `035315c`), and it is not signed off: signoff-10 ended in `SIGNOFF FAIL` on the `rtl` check, for the recoded state above. Its database is no longer kept. The table below gives its figures.
 - The last signed-off layout is release 1.1's (`464b2f2`), whose tables follow further down.
 
