@@ -203,7 +203,7 @@ On release 1.2's stitched database the check reports exactly that:
    only in the final netlist: u_common.u_builder.state[3]
    only in the final netlist: u_common.u_builder.state[4]
 
-Every other register in the list is the builder's or is fed by it (``set_number``, ``arm_used`` and ``previous_seen`` have flops of their names in both designs but no partner).
+The other registers of the list are mostly the builder's and the ledger's and those that they feed. Among them, ``set_number``, ``arm_used`` and ``previous_seen`` have flops of their names in both designs but no partner.
 On release 1.1's placed database no builder register is among the points left unproved, so the check paired its recoded machine there; why it pairs release 1.1's and not release 1.2's, whose transitions mend 5 changed, was not traced inside the command.
 
 The mend is in the flow: synthesis keeps the RTL's state encoding (``synth -nofsm``), so that every state flop has the name and meaning of an RTL bit.
