@@ -50,14 +50,23 @@ The first ECO round (``flow/eco.tcl``, 8 threads) ran from 03:19 to 04:02 and st
 The router ended its 18 passes with one marker and left the two output nets open.
 Both nets run from their port buffers (``output196`` and ``output234``) along the row under the notch's horizontal edge to M5 pins on that edge (x 130.3 um and 141.2 um).
 Neither net had a pin changed by the ECO, and neither has a wire end on a GCell line inside its driver's pin, so the ECO took up neither before routing.
-A run of the ECO script up to legalization (``eco_legalize``) on the same routed database shows what is new in that area.
-``repair_tie_fanout`` put 37 TIELOx1 cells, one for each tied-low ``desc_data`` port buffer, into the top row under the notch edge between x 106.7 um and 127.4 um, under the wires of both nets, and a new hold buffer and a new split buffer lie under ``desc_data[108]``'s wire further south (y 103.4 um and 102.6 um).
-The router then had to reroute the port nets over those cells, and it did not close them within its passes.
-The router's marker report was not written, because the run stopped before it, so the marker itself was not read.
+In the routed database one tie cell drives 73 tied-low ``desc_data`` ports and six sorter count flops.
+The round's ``repair_tie_fanout`` gives each of those ports a tie cell of its own, 74 in all, and a run of the ECO script up to legalization (``eco_legalize``) on the same routed database puts 37 of them into the top row under the notch's horizontal edge, between x 106.7 um and 127.4 um, beside the ports' M5 pins and under the wires of both open nets.
+The round was run again with the same inputs and a marker report after every router pass (``-drc_report_iter_step 1``, outside the flow, 04:22 to 05:15), and ended the same way.
+The reports of passes 11, 15 and 16 hold the same single marker:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:net8717 net:VDD
+           bbox = (125.0220, 105.8580) - (125.0880, 105.8770) on Layer M5
+
+``net8717`` joins the new tie cell ``cae_8734`` (x 125.1 um, in the top row) to port ``desc_data[65]``, whose M5 pin starts at x 125.088 um on the notch edge, and the marker lies between that net's M5 and VDD's M5 beside the pin.
+While the router worked on it, the two port nets that pass over the new tie cells were left open.
 On route-7 the same tie repair passed, with a different placement.
 
 Not done
 --------
 
-- The ECO was not run again this session, and no fix was tried: the marker has not been read, and moving the tie repair before routing would rebuild the layout from placement.
+- No fix was tried. Giving the tied-low ports their own tie cells before routing would rebuild the layout from placement, and keeping the ECO's new tie cells clear of the port pins' row needs a run of its own.
 - The second and third ECO rounds, the Vt stage, the final database, the GDS and the sign-off run have not run on route-8.
