@@ -14,13 +14,6 @@ set snapshot [eco_snapshot]
 eco_remove_fill
 global_route -start_incremental
 
-# TIE CELLS
-# Synthesis gave a tie cell up to 71 loads (bs_rd_data[18], 400 ps of slew after global routing),
-# and slew repair leaves constant nets alone, so every load gets a tie cell of its own.
-foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
-}
-
 # CLOCK PIN SLEW
 eco_clock_pin_slew $::env(ECO_CLOCK_SLEW_TRIGGER) $::env(ECO_CLOCK_LEAF) $::env(ECO_CLOCK_BUFFER) \
   $::env(ECO_CLOCK_FRACTION)

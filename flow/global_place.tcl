@@ -34,6 +34,15 @@ source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer
 
+# TIE CELLS
+
+# Synthesis gives one tie cell up to 79 loads (73 tied-low desc_data ports among them), and slew
+# repair leaves constant nets alone, so every load gets a tie cell of its own here. Added before
+# detailed placement, they are legalized with the other cells and routed by the full router.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$port] 0]
+}
+
 # REPAIR
 
 # The margins leave room for the wires of detailed routing, above all on the scan_en tree.
