@@ -177,13 +177,16 @@ $(B)/eco.stamp: $(B)/route.odb FORCE
 	$(call stamp,$(B)/route.odb flow/eco.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
 
 # A run that stops on a pin without an access point (DRT-1231) has put its cell into
-# eco_access.txt, and the next run moves that cell to a free place in its row; four runs at most.
+# eco_access.txt, and the next run moves that cell to a free place in its row. A run whose router
+# leaves nets open (DRT-0206) lists them in eco_open.txt, and the next run routes them from their
+# guides. Four runs at most.
 $(B)/eco_routed.odb: $(B)/eco.stamp $(B)/route.spef
-	@rm -f $(B)/eco_access.txt
+	@rm -f $(B)/eco_access.txt $(B)/eco_open.txt
 	@for attempt in 1 2 3 4; do \
 	  echo "eco: run $$attempt"; \
 	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco.$$attempt.log flow/eco.tcl > $(B)/logs/eco.$$attempt.out && exit 0; \
-	  grep -q 'DRT-1231' $(B)/logs/eco.$$attempt.out || exit 1; \
+	  grep -q 'DRT-1231\|DRT-0206' $(B)/logs/eco.$$attempt.out || exit 1; \
+	  sed -n 's/.*checkConnectivity break, net //p' $(B)/logs/eco.$$attempt.out >> $(B)/eco_open.txt; \
 	done; exit 1
 
 $(B)/eco_spef.stamp: $(B)/eco_routed.odb FORCE
@@ -199,11 +202,12 @@ $(B)/eco_slew.stamp: $(B)/eco_routed.odb $(B)/eco_routed.spef FORCE
 	$(call stamp,$(B)/eco_routed.odb $(B)/eco_routed.spef flow/eco_slew.tcl $(ECO_INPUTS) constraints/cae_shift.sdc)
 
 $(B)/eco_slew.odb: $(B)/eco_slew.stamp
-	@rm -f $(B)/eco_access.txt
+	@rm -f $(B)/eco_access.txt $(B)/eco_open.txt
 	@for attempt in 1 2 3; do \
 	  echo "eco_slew: run $$attempt"; \
 	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_slew.$$attempt.log flow/eco_slew.tcl > $(B)/logs/eco_slew.$$attempt.out && exit 0; \
-	  grep -q 'DRT-1231' $(B)/logs/eco_slew.$$attempt.out || exit 1; \
+	  grep -q 'DRT-1231\|DRT-0206' $(B)/logs/eco_slew.$$attempt.out || exit 1; \
+	  sed -n 's/.*checkConnectivity break, net //p' $(B)/logs/eco_slew.$$attempt.out >> $(B)/eco_open.txt; \
 	done; exit 1
 
 $(B)/eco_slew_spef.stamp: $(B)/eco_slew.odb FORCE
@@ -220,11 +224,12 @@ $(B)/eco_clock.stamp: $(B)/eco_slew.odb $(B)/eco_slew.spef FORCE
 	  flow/config_clock_eco.mk constraints/cae_func.sdc)
 
 $(B)/eco_clock.odb: $(B)/eco_clock.stamp
-	@rm -f $(B)/eco_access.txt
+	@rm -f $(B)/eco_access.txt $(B)/eco_open.txt
 	@for attempt in 1 2 3; do \
 	  echo "eco_clock: run $$attempt"; \
 	  stdbuf -oL $(OPENROAD) -log $(B)/logs/eco_clock.$$attempt.log flow/eco_clock.tcl > $(B)/logs/eco_clock.$$attempt.out && exit 0; \
-	  grep -q 'DRT-1231' $(B)/logs/eco_clock.$$attempt.out || exit 1; \
+	  grep -q 'DRT-1231\|DRT-0206' $(B)/logs/eco_clock.$$attempt.out || exit 1; \
+	  sed -n 's/.*checkConnectivity break, net //p' $(B)/logs/eco_clock.$$attempt.out >> $(B)/eco_open.txt; \
 	done; exit 1
 
 $(B)/eco_clock_spef.stamp: $(B)/eco_clock.odb FORCE

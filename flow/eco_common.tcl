@@ -233,8 +233,37 @@ proc eco_take_up_boundary_wires {} {
   return $taken
 }
 
+# Nets that an earlier run's router left open (DRT-0206, listed in eco_open.txt) lose their wires,
+# so that this run routes them from their guides. route-9's first round left desc_data[108] open
+# after its third pass: the net runs from its port buffer at the notch's inner corner along the row
+# under the notch edge to an M5 pin there, and the ECO had changed none of its pins.
+proc eco_take_up_open_nets {} {
+  set open $::build/eco_open.txt
+  if {![file exists $open]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set file [open $open]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set taken 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 16 "$open names $name, which is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  utl::report "eco: $taken nets that an earlier run left open routed again"
+}
+
 proc eco_route {name} {
   set reports $::build/reports
+  eco_take_up_open_nets
   global_route -end_incremental -guide_file $::build/$name.guide \
     -congestion_report_file $reports/${name}_congestion.rpt
   # A pin without an access point (DRT-1231) stops the router. Its cell goes into eco_access.txt,
