@@ -77,7 +77,7 @@ Figures at SS from the flow's clock report (``clock_report.tcl``), in ps:
 route-7 is ``make databases`` in a clone of ``5f15784`` with route-6's build folder, so synthesis is route-6's and the flow ran again from the floorplan (``flow/common.tcl`` changed).
 Global routing gave WNS 0 at SS, hold +25.9 ps on the estimate and no overflow (23.70% of the routing resource).
 The largest clock pin slew on the estimate is 144.1 ps, in the ungated register tree, and the ECO's first round mends clock pins over 50 ps.
-The four sorter count flops and the ``desc_data`` bits tied low share one tie cell (760 ps of slew on its net); the ECO's first round gives every such load a tie cell of its own, as on every run since route-4.
+The four sorter count flops and the ``desc_data`` bits tied low share one tie cell (760 ps of slew on its net); route-7's first ECO round gave every such load a tie cell of its own, as on every run from route-4 to route-8.
 ``clk_phy2`` still arrives about 110 ps after ``clk_phy0`` and ``clk_phy1``: its test mux (``u_clocks/_1091_``) is placed away from the ``clk_phy2`` port, whose net carries 15.8 fF against 2.8 fF on ``clk_phy0``. Its skew (67.3 ps) is within the 80 ps limit, the PHY clocks have no insertion limit, and the mux was left where the placer put it.
 
 The ECO's first round sizes far clock leaves up and adds clock buffers; those cells are now the SLVT BUFx16f, as the tree's are, so that a mended leaf does not come later than its neighbours.

@@ -14,18 +14,3 @@ cae,setup_slack_ns,0.023528
 cae,synth_cells,89088
 cae,timed_endpoints,60607
 cae,wire_length_um,631377
-cae_ledger,bench_sweep_cycles,512
-cae_ledger,bench_tx_latency_cycles,4
-cae_ledger,cell_area_um2,12105.5
-cae_ledger,core_area_um2,54671.8
-cae_ledger,die_area_um2,54924.6
-cae_ledger,excepted_endpoints,13093
-cae_ledger,exceptions,12
-cae_ledger,hold_slack_ns,0.00347
-cae_ledger,max_delays_ns,18.3333
-cae_ledger,period_ns,1.25
-cae_ledger,power_mw,132.93
-cae_ledger,setup_slack_ns,0.042779
-cae_ledger,synth_cells,86860
-cae_ledger,timed_endpoints,58993
-cae_ledger,wire_length_um,627893

@@ -154,7 +154,7 @@ At global routing (groute-6) the clock report read:
 Setup was met after 16 endpoints were repaired (-99.4 ps before), hold at SS was +17.3 ps, and the overflow was 0 (23.5% of M2 to M7).
 The ungated group's latest sink moved from 352.6 ps at the tree stage to 366.3 ps on the global routes, so the 350 ps limit is likely to be missed again after routing unless the ECO or a faster trunk recovers it.
 route-5 then routed groute-6 to 0 markers after 18 passes (34,658 after the first), in 1 h 47 min at 12 threads with a 34.2 GB peak, and the router warned of no port pin off its grid.
-Fourteen pins stayed over the 320 ps slew limit: all are loads of one tie cell (``bs_rd_data[18]``, 71 loads), a net that slew repair leaves alone, and the ECO now gives each tie load a cell of its own.
+Fourteen pins stayed over the 320 ps slew limit: all are loads of one tie cell (``bs_rd_data[18]``, 71 loads), a net that slew repair leaves alone; the ECO of the time then gave each tie load a cell of its own, and the global placement stage does so now.
 
 On route-5's extraction the tree came out faster than on the global routes.
 The project's clock check (``flow/checks/clock_tree.tcl`` at SS with route-5's SPEF) read:

@@ -1,0 +1,84 @@
+Release 1.2 with tie cells given at placement (route-9)
+=======================================================
+
+The change
+----------
+
+On route-8 the first ECO round gave each of the 73 tied-low ``desc_data`` ports a tie cell of its own, put 37 of them into the top row under the notch's horizontal edge, and its router stopped with DRT-0206 (runs, Release 1.2 with the RTL's state encoding).
+At ``7553c49`` the global placement stage gives every tie load a tie cell of its own (``repair_tie_fanout -separation 0.5`` after the port buffers, in ``flow/global_place.tcl``), and the first ECO round no longer does.
+The new tie cells are then legalized with the other cells by the detailed placement stage and routed by the full detailed router.
+
+In the synthesized netlist (read from route-9's ``scan.odb``) one tie cell drives the 73 tied-low ``desc_data`` ports and six flops, another 58 flops, and 20 more up to 16 loads each (the 16 ``scan_out`` ports' tie cell among them, which scan stitching removes).
+The global placement stage inserted 151 TIELO and 12 TIEHI cells, and in route-9's ``place.odb`` 163 tie cells drive one load each, 34 of them in the top row under the notch's horizontal edge.
+
+The run
+-------
+
+route-9 is ``make databases`` at ``7553c49``, started at 14:25 UTC on 2026-12-30 with an empty build folder, on a machine with 15 cores of an Intel Xeon at 2.00 GHz.
+A clean CI run of the same commit (``.ci/run``, empty HOME) ran beside it from 14:25 to 15:48 and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-9
+     - route-8
+   * - synthesized cells
+     - 88,542 (11,651 flops)
+     - 88,542 (11,651 flops)
+   * - scan chains
+     - 16 of 728 to 729 flops, 8 lock-up latches
+     - 16 of 728 to 729 flops, 8 lock-up latches
+   * - tie cells after placement
+     - 163, one load each
+     - those of synthesis (one driving 79 loads), given one load each by the first ECO round
+   * - ``clk_core`` at global routing, earliest and latest (flow's clock report, SS)
+     - 282.7 ps, 348.6 ps (65.8 ps); rest region 146.8 ps pin slew
+     - 282.7 ps, 350.2 ps (67.5 ps); rest region 126.8 ps pin slew
+   * - ``clk_cfg`` at global routing
+     - 281.5 ps, 338.1 ps
+     - 281.5 ps, 338.1 ps
+   * - ``clk_phy2`` at global routing
+     - 237.0 ps, 325.8 ps (88.8 ps)
+     - 238 ps, 326 ps (87.9 ps)
+   * - global routing
+     - no overflow (23.46% of the resource), WNS 0, hold +23.5 ps on the estimate
+     - no overflow (23.48%), WNS 0, hold +21.3 ps
+   * - detailed routing
+     - 0 markers after 20 passes (34,448 after the first, 168 after the fourth), 625,281 um, 120.7 min for the stage at 12 threads, 34.3 GB
+     - 0 markers after 17 passes, 626,065 um, 56.6 min at 12 threads, 34.0 GB
+
+The detailed router's first pass ran beside the CI run (29.2 minutes), and its second and third alone (31.1 and 26.7 minutes); route-8's whole router run took 56.6 minutes on another machine.
+
+First ECO round
+---------------
+
+The first ECO round (``flow/eco.tcl``, 8 threads) started at 17:18 with the inputs of ``7553c49``.
+Before it, hold read -6.8 ps at its worst (TNS -16.9 ps) on route-9's extraction in shift mode at SS, TT and FF.
+It sized up one clock leaf buffer and added two clock buffers (clock pins over 50 ps on 3 nets), mended 41 nets with 151 pins over 272 ps of slew (34 drivers sized up, 5 buffered at the driver, 2 split), and repaired hold to +10.1 ps on the estimate.
+It then held 89,523 cells in place, took up the wires of 234 nets whose pins the ECO had changed and of 179 nets with a wire end on a GCell line inside a pin, and routed.
+
+Run 1 ended after the router's third pass (2,777 markers after the first, 174 after the second, 1 at the end of the third) with DRT-0206:
+
+.. code-block:: text
+
+   Completing 100% with 1 violations.
+   Error: desc_data[108] 1 pin not visited #guides = 27
+   Error: checkConnectivity break, net desc_data[108]
+   [ERROR DRT-0206] checkConnectivity error.
+
+``desc_data[108]`` runs from its port buffer ``output196`` (x 105.57 um, y 105.84 um, at the notch's inner corner) along the row under the notch's horizontal edge to its M5 pin on that edge (x 130.272 to 130.296 um, y 105.910 to 106.110 um).
+The ECO changed none of its pins.
+It is one of the two nets that route-8's first round left open beside 37 tie cells that round had added; on route-9 the round added no tie cell and the net was left open all the same, so the ECO's new tie cells were not needed for its failure (route-9 has 34 tie cells in that row since placement, routed by the full router).
+The GCell line at y 106.020 um crosses the pin, as it crosses every ``desc_data`` pin on the notch edge; in route-9's routed database 139 port pins are crossed by a GCell line, and only two nets (``axi_wready``, ``scan_in[3]``) have a wire point on such a line inside their port pin, ``desc_data[108]`` not among them.
+The router's marker report of the run was not written, since the run stopped first, so the place of the last marker is not known.
+
+At ``e0ab26d`` the round's runs go on after DRT-0206 as after DRT-1231: the nets that a run's router left open go into ``eco_open.txt``, and the next run takes up their wires before routing (``eco_take_up_open_nets``, ``flow/eco_common.tcl``), so that they are routed from their guides.
+A list that names a net not in the database stops the run (FLW-0016, seen on ``route.odb`` with a list naming ``no_such_net[1]``).
+Run 2 is that next run, started by hand at 18:35 through make with the flow's environment (run 1 with the inputs of ``e0ab26d`` is the same run as above, since the new step does nothing without the list); it took up ``desc_data[108]``'s wires with the other nets.
+
+Not done
+--------
+
+- Run 2 of the first ECO round had not ended at this commit; its router was in its first pass (1,810 markers at 80%, 25 minutes in) at 19:19 UTC.
+- The second and third ECO rounds, the Vt stage, the final database, the GDS and the sign-off run have not run on route-9.

@@ -16,7 +16,8 @@ What stands at this commit:
 
 - RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
 - Synthesis keeps the RTL's encoding of every state machine (`synth -nofsm` in `flow/synth.tcl`). The sign-off command's `rtl` check compares the final netlist with the RTL register by register, and on a one-hot recoded builder state it failed once the scan chains were stitched. With the encoding kept, the check passes on the placed database of release 1.2 (runs, Release 1.2 before the sign-off command).
-- **Release 1.2 is not signed off.** Its new layout, route-8 (`make databases` at `6e2520d` from an empty build folder), routed at 0 markers, and its first ECO round stopped with DRT-0206 on two output nets under the notch edge, beside 37 tie cells that the round had placed there (runs, Release 1.2 with the RTL's state encoding). No sign-off run has judged route-8.
+- **Release 1.2 is not signed off.** Its newest layout, route-9 (`make databases` at `7553c49` from an empty build folder, with tie cells given one load each in the global placement stage), routed at 0 markers after 20 passes, and the first run of its first ECO round stopped with DRT-0206 on `desc_data[108]`, an output net under the notch edge that route-8's first round had left open too (runs, Release 1.2 with tie cells given at placement). Run 2 of the round, which takes up that net's wires and routes it from its guides (`e0ab26d`), had not ended at this commit. No sign-off run has judged route-9.
+- `runs/signoff.csv` holds `cae`'s figures from signoff-10 (route-7, `SIGNOFF FAIL`). This commit's `make signoff` builds and judges `cae` alone; release 1.1's `cae_ledger` figures are those of `runs/signoff.csv` at `19eaf98`, where its flow runs.
 - The last layout of release 1.2 that finished is route-7 (`make databases` at `5f15784` with `flow/config_eco.mk` of `035315c`), and it is not signed off: signoff-10 ended in `SIGNOFF FAIL` on the `rtl` check, for the recoded state above. Its database is no longer kept. The table below gives its figures.
 - The last signed-off layout is release 1.1's (`464b2f2`), whose tables follow further down.
 
@@ -192,7 +193,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 and, with signoff 1.6d, on 2026-12-28 and 2026-12-30, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
-- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `6e2520d` (synthesis with the RTL's state encoding, which CI's placement and the grade's early run read) passed in 48 minutes, from 01:41 to 02:29 UTC on 2026-12-30, beside route-8's flow to global routing, with every part passing: bench 18 of 18 items, mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches. An earlier clean run on `1078b1a` (the RTL and bench of this commit) passed in 49 minutes, from 19:57 to 20:46 UTC, beside route-6's first ECO round: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. Earlier runs on `b90d07c` (the grade's bench failed) and `27b46b2` (passed) are in the run record (runs, Faults of release 1.1).
+- CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `7553c49` (tie cells given one load each in the global placement stage, which CI's placement reads) passed in 83 minutes, from 14:25 to 15:48 UTC on 2026-12-30, beside route-9's flow from synthesis into detailed routing, with every part passing: bench 18 of 18 items, mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches. An earlier clean run on `6e2520d` (synthesis with the RTL's state encoding, which CI's placement and the grade's early run read) passed in 48 minutes, from 01:41 to 02:29 UTC on 2026-12-30, beside route-8's flow to global routing, with every part passing: bench 18 of 18 items, mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches. An earlier clean run on `1078b1a` (the RTL and bench of this commit) passed in 49 minutes, from 19:57 to 20:46 UTC, beside route-6's first ECO round: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. Earlier runs on `b90d07c` (the grade's bench failed) and `27b46b2` (passed) are in the run record (runs, Faults of release 1.1).
 - The cell count is about 86% above the planned 48,000 at the smallest accepted list depth: 89,104 cells in route-6's synthesis of release 1.2 (86,850 on release 1.0).
 
 ## Required tools
