@@ -80,5 +80,5 @@ Run 2 is that next run, started by hand at 18:35 through make with the flow's en
 Not done
 --------
 
-- Run 2 of the first ECO round had not ended at this commit; its router was in its first pass (1,810 markers at 80%, 25 minutes in) at 19:19 UTC.
+- Run 2 of the first ECO round had not ended at this commit: its router's first pass ended with 2,785 markers after 32.4 minutes (run 1: 2,777 after 27.1), and its second pass was running at 19:50 UTC.
 - The second and third ECO rounds, the Vt stage, the final database, the GDS and the sign-off run have not run on route-9.
