@@ -612,7 +612,7 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - ``route_8.rst``
    * - route-9
-     - ``make databases`` at ``7553c49`` (tie cells given at global placement) from an empty build folder: detailed routing at 0 markers after 20 passes; run 1 of the first ECO round stopped with DRT-0206 on ``desc_data[108]``, one marker left after the third pass; run 2, with that net routed again from its guides, had not ended at this commit
+     - ``make databases`` at ``7553c49`` (tie cells given at global placement) from an empty build folder: detailed routing at 0 markers after 20 passes; run 1 of the first ECO round stopped with DRT-0206 on ``desc_data[108]``, one marker left after the third pass; run 2, with that net routed again from its guides, routed at 0 markers after 9 passes; later rounds not run
      - 0 (global routing)
      - 0
      - +23.5 (global routing)

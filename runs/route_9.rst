@@ -77,8 +77,10 @@ At ``e0ab26d`` the round's runs go on after DRT-0206 as after DRT-1231: the nets
 A list that names a net not in the database stops the run (FLW-0016, seen on ``route.odb`` with a list naming ``no_such_net[1]``).
 Run 2 is that next run, started by hand at 18:35 through make with the flow's environment (run 1 with the inputs of ``e0ab26d`` is the same run as above, since the new step does nothing without the list); it took up ``desc_data[108]``'s wires with the other nets.
 
+Run 2 routed at 0 markers after 9 passes (2,785 after the first, 246 after the second, 179 after the third, 3 after the fourth), 625,746 um, and wrote ``eco_routed.odb`` at 20:07; it took 92.6 minutes at a peak of 36,921 MB (``build/record/stages.txt``).
+
 Not done
 --------
 
-- Run 2 of the first ECO round had not ended at this commit: its router's first pass ended with 2,785 markers after 32.4 minutes (run 1: 2,777 after 27.1), and its second pass was running at 19:50 UTC.
-- The second and third ECO rounds, the Vt stage, the final database, the GDS and the sign-off run have not run on route-9.
+- The second and third ECO rounds, the Vt stage, the final database, the GDS and the sign-off run have not run on route-9; ``eco_routed.odb`` of run 2 stands in the build folder, which a later ``make databases`` resumes from while it lasts.
+- Neither run's marker report was written before its end, so the place of run 1's last marker and the reason why the router left ``desc_data[108]`` open are not known.
