@@ -190,7 +190,7 @@ The RTL was frozen at commit `0734875`, and commit `60e77ec` fixes two reload fa
 - The project's own checks all pass on signoff-7: clock insertion and skew per domain and region at SS, TT and FF, utilization over the L, SLVT share, scan chains and their shift, the four-state simulation and port pins on their tracks.
 - Clocks: eco-13 sized up the far leaf buffers to BUFx16f and moved them half way to their sinks, and fed link2's gate from a BUFx16f half way along its trunk net, which brought `clk_core` under its limits (346.8 ps and 68.9 ps at SS). eco-15 moved the seven `clk_cfg` sinks outside the 55 ps window that holds the rest onto leaves near them, and `clk_cfg` went from 98.3 ps of skew at SS (signoff-6) to 40.2 ps.
 - Slew: eco-13 sized up the weak inverters of 43 slow nets, and eco-14 gathered the far loads of scan_en's last long nets onto one buffer each.
-- Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 and, with signoff 1.6d, on 2026-12-28 and 2026-12-30, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
+- Open in `signoff/pending`, two `tool:` rows: the router's DRT-1231 on untouched pins, met by taking up the cut wires in each ECO round, release 1.1's among them; and the early run on the 900 MHz grade's synthesized netlist, which judges the `scan_en` bound as matching no path although scan is not yet stitched there (`make g900-sdc-check` stands in, and the same run on the grade's placed database passes every item); tried again on 2026-12-27 and, with signoff 1.6d, on 2026-12-28, 2026-12-30 and 2026-12-31, it failed the same item. The row on the timing models' earliest output arrivals is closed: the views now carry an early model per corner, and the late and early models read as a pair agree with the flat block on every figure.
 - The ledger race of the design review (Weaknesses found after RTL freeze, 5) is fixed in release 1.1 and covered by `+test=ledger_race`; release 1.0 keeps it.
 - The four surviving mutants of both releases are traced in the design review (Surviving mutants): three are equivalent, two of them by the proofs of `make mutant-proofs`, and the ledger subtract is reachable only through the race on release 1.0 and is equivalent on release 1.1. 26 of 30 is exactly the bar.
 - CI (`make ci`) runs its parts side by side. A clean run of `.ci/run` with an empty HOME on `7553c49` (tie cells given one load each in the global placement stage, which CI's placement reads) passed in 83 minutes, from 14:25 to 15:48 UTC on 2026-12-30, beside route-9's flow from synthesis into detailed routing, with every part passing: bench 18 of 18 items, mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches. An earlier clean run on `6e2520d` (synthesis with the RTL's state encoding, which CI's placement and the grade's early run read) passed in 48 minutes, from 01:41 to 02:29 UTC on 2026-12-30, beside route-8's flow to global routing, with every part passing: bench 18 of 18 items, mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches. An earlier clean run on `1078b1a` (the RTL and bench of this commit) passed in 49 minutes, from 19:57 to 20:46 UTC, beside route-6's first ECO round: bench 18 of 18 items (its 12 runs among them), mutants 26 of 30 and 20 of 20, coverage 99.4% of lines and 98.7% of branches, the grade's bench 18 of 18 items. Earlier runs on `b90d07c` (the grade's bench failed) and `27b46b2` (passed) are in the run record (runs, Faults of release 1.1).
