@@ -612,11 +612,11 @@ Slack is in ps; area is standard-cell area in um2 from the placer.
      - n/a
      - ``route_8.rst``
    * - route-9
-     - ``make databases`` at ``7553c49`` (tie cells given at global placement) from an empty build folder: detailed routing at 0 markers after 20 passes; run 1 of the first ECO round stopped with DRT-0206 on ``desc_data[108]``, one marker left after the third pass; run 2, with that net routed again from its guides, routed at 0 markers after 9 passes; later rounds not run
-     - 0 (global routing)
+     - ``make databases`` at ``7553c49`` (tie cells given at global placement) from an empty build folder: detailed routing at 0 markers after 20 passes; run 1 of the first ECO round stopped with DRT-0206 on ``desc_data[108]``, one marker left after the third pass; run 2, with that net routed again from its guides, routed at 0 markers after 9 passes; ``make databases`` at ``13b304f``: second and third rounds at 0 markers after 6 passes each, no Vt swap, final database and GDS
+     - +84.7 (final, SS)
      - 0
-     - +23.5 (global routing)
+     - +8.9 (final, FF)
      - 0
-     - 0 (detailed routing)
+     - 0 (third ECO round)
      - n/a
      - ``route_9.rst``

@@ -79,8 +79,31 @@ Run 2 is that next run, started by hand at 18:35 through make with the flow's en
 
 Run 2 routed at 0 markers after 9 passes (2,785 after the first, 246 after the second, 179 after the third, 3 after the fourth), 625,746 um, and wrote ``eco_routed.odb`` at 20:07; it took 92.6 minutes at a peak of 36,921 MB (``build/record/stages.txt``).
 
+The later stages
+----------------
+
+``make databases`` at ``13b304f`` resumed from the stamps at 02:20 UTC on 2026-12-31 in the same build folder: every stamp up to the first ECO round matched, so run 2's ``eco_routed.odb`` was taken as it was, and make ran every later stage (``build/record/stages.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route-9
+   * - second ECO round (``flow/eco_slew.tcl``)
+     - 15 pins over 272 ps on 5 nets of the first round's extraction: 4 drivers sized up, 1 net's far loads gathered onto a buffer; 10 nets routed again, with 78 signal nets that had a wire end on a GCell line inside a pin; 0 markers after 6 passes (723 after the first); 95.2 min, 36.2 GiB
+   * - third ECO round (``flow/eco_clock.tcl``)
+     - on the second round's extraction ``clk_core`` 258.3 to 325.4 ps, ``clk_cfg`` 255.6 to 317.4 ps, ``clk_phy2`` 205.9 to 282.7 ps; 0 sinks moved (``u_phy2/tx_request_reg`` at 282.7 ps had no leaf within reach); 6 nets routed again, with 73 signal nets; 0 markers after 6 passes (708 after the first); 625,791 um; 76.6 min, 34.2 GiB
+   * - Vt stage (``flow/eco_vt.tcl``)
+     - 0 cells swapped: setup +84.7 ps (func, SS); hold +17.2 ps (func, TT), +8.9 ps (func, FF), +8.9 ps (shift, SS TT FF); 9.1 min
+   * - timing check of the final database (``flow/eco_check.tcl``)
+     - func: setup +84.7 ps and hold +23.3 ps at SS, +258.1 ps and +17.2 ps at TT, +347.3 ps and +8.9 ps at FF; shift: hold +8.9 ps
+   * - final database and GDS
+     - written at 05:35 and 05:37; ``make databases`` ended at 05:38 without an error
+
+The layout picture ``runs/final.png`` is ``make picture`` of this final database.
+
 Not done
 --------
 
-- The second and third ECO rounds, the Vt stage, the final database, the GDS and the sign-off run have not run on route-9; ``eco_routed.odb`` of run 2 stands in the build folder, which a later ``make databases`` resumes from while it lasts.
+- The first ECO round's database is run 2's, started by hand through make with the flow's command and environment, with ``eco_open.txt`` as the loop of ``e0ab26d`` writes it; make has not yet made it itself, through its loop, from an empty build folder.
 - Neither run's marker report was written before its end, so the place of run 1's last marker and the reason why the router left ``desc_data[108]`` open are not known.
