@@ -102,6 +102,14 @@ The later stages
 
 The layout picture ``runs/final.png`` is ``make picture`` of this final database.
 
+The sign-off run
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at ``9d52667`` in the same build folder started at 05:44 UTC on 2026-12-31 with signoff 1.6d and 8 jobs; ``make databases`` found every stamp matching.
+By 09:05 these groups of the sign-off command had ended, each passing: lock, placement, size, structure, grid, design, crossings, lvs, parasitics, electrical, slack, corners, equiv (2,098 s), bench (6,349 s, 18 of 18 items), power, exceptions, constrained, clocks, sdc, coverage, macros, ir, routing, gatesim, drc, mutants, rtl (9,098 s, 7 of 7 items) and goals; rebuilt, frozen, antenna and levels were not applicable.
+In the faults group each of the eight planted faults had failed the bench, and its clean bench, started at 08:55, was running.
+The own checks and the views check had not started.
+
 Not done
 --------
 

@@ -16,7 +16,7 @@ What stands at this commit:
 
 - RTL, bench and model of release 1.2 are those of `d22f722`. The bench's 12 runs pass on it, and each of the eight directed tests (`assoc_mu`, `ps_seed`, `ps_assoc`, `ps_assoc_update`, `ps_refill_slot`, `round_robin`, `ledger_ignored`, `ps_phy_reset`) fails on release 1.1's RTL, in Verilator builds of the bench's own files (runs, Faults of release 1.1).
 - Synthesis keeps the RTL's encoding of every state machine (`synth -nofsm` in `flow/synth.tcl`). The sign-off command's `rtl` check compares the final netlist with the RTL register by register, and on a one-hot recoded builder state it failed once the scan chains were stitched. With the encoding kept, the check passes on the placed database of release 1.2 (runs, Release 1.2 before the sign-off command).
-- **Release 1.2 is not signed off.** Its newest layout, route-9 (`make databases` at `7553c49` from an empty build folder, with tie cells given one load each in the global placement stage), routed at 0 markers after 20 passes, and the first run of its first ECO round stopped with DRT-0206 on `desc_data[108]`, an output net under the notch edge that route-8's first round had left open too (runs, Release 1.2 with tie cells given at placement). Since `e0ab26d` a run that leaves nets open hands them to the next run, which routes them from their guides; route-9's run 2, started by hand with the loop's command and list, so routed the round at 0 markers. `make databases` at `13b304f` then ran the second and third ECO rounds (0 markers after 6 passes each), the Vt stage (no cell swapped), the final database and the GDS, with setup +84.7 ps at SS and hold +8.9 ps at FF in the flow's own timing check. The sign-off run of route-9 (`make signoff SIGNOFF_FLAGS=--record` at `9d52667`) started at 05:44 UTC on 2026-12-31 and had not ended at this commit.
+- **Release 1.2 is not signed off.** Its newest layout, route-9 (`make databases` at `7553c49` from an empty build folder, with tie cells given one load each in the global placement stage), routed at 0 markers after 20 passes, and the first run of its first ECO round stopped with DRT-0206 on `desc_data[108]`, an output net under the notch edge that route-8's first round had left open too (runs, Release 1.2 with tie cells given at placement). Since `e0ab26d` a run that leaves nets open hands them to the next run, which routes them from their guides; route-9's run 2, started by hand with the loop's command and list, so routed the round at 0 markers. `make databases` at `13b304f` then ran the second and third ECO rounds (0 markers after 6 passes each), the Vt stage (no cell swapped), the final database and the GDS, with setup +84.7 ps at SS and hold +8.9 ps at FF in the flow's own timing check. The sign-off run of route-9 (`make signoff SIGNOFF_FLAGS=--record` at `9d52667`) started at 05:44 UTC on 2026-12-31 and had not ended at this commit: by 09:05 the command's 28 groups that had ended had passed (`rtl` among them) and 4 were not applicable, while the `faults` group, whose eight planted faults had each failed the bench, was running its clean bench; the own checks and the views check had not started.
 - `runs/signoff.csv` holds `cae`'s figures from signoff-10 (route-7, `SIGNOFF FAIL`). This commit's `make signoff` builds and judges `cae` alone; release 1.1's `cae_ledger` figures are those of `runs/signoff.csv` at `19eaf98`, where its flow runs.
 - The last layout of release 1.2 that finished is route-9 above, not yet judged by the sign-off command. The one before it, route-7 (`make databases` at `5f15784` with `flow/config_eco.mk` of `035315c`), is not signed off: signoff-10 ended in `SIGNOFF FAIL` on the `rtl` check, for the recoded state above. Its database is no longer kept. The table below gives its figures.
 - The last signed-off layout is release 1.1's (`464b2f2`), whose tables follow further down.
